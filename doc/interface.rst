@@ -245,7 +245,7 @@ The register port is an AHB-Lite slave with a 12-bit byte address. All registers
 
 Unlisted offsets read 0 and ignore writes. Unused bits read 0. Values outside the stated ranges are reserved.
 
-GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, once the last group of the previous picture has left the pipeline, and PENDING then falls. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 20 ns.
+GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic, so software commits the configuration of the first picture after the reset before it lets the candidate port start. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 20 ns.
 
 Transfers
 ~~~~~~~~~
@@ -312,7 +312,7 @@ Where requests meet
    * - A commit while one is pending
      - ERROR response, and the held copy is kept
    * - A commit and a picture start
-     - The copy is taken at the first picture start after the pixel side has seen the commit. Which picture that is depends on the crossing, so software commits during the picture before the one it targets and checks PENDING and PICTURES
+     - The copy is taken at the first picture start after the pixel side has seen the commit. A commit made before the first candidate beat of a picture is accepted, with the previous picture drained, applies to that picture. Software commits during the picture before the one it targets and checks PENDING and PICTURES
    * - A register write during a fabric reset
      - ERROR response, and the write is dropped
    * - A register write and a read of the same register in the next transfer

@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the testbench run (``test=NAME`` in ``design.json``) or the flow run that covers the finding. Severity is high (breaks function or a target), medium or low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - Candidate sets were popped after one stripe row. In stripe 0, row 0 uses block 0 for 8 groups and block 1 for 7, then row 1 needs block 0 again, which is gone, so rows 1 to 31 use the wrong vectors.
+     - The upstream sends the two or three blocks that a stripe crosses once per block row. The block keeps them in a table for 32 rows and fills a second table for the next block row. Slot 0 carries a start-of-picture flag and the block column.
+     - ``test=blockrows``: several block rows and stripes with a different set for every block, bit exact against the model. Also ``test=workload`` and the case-file run.
+   * - R2
+     - high
+     - Beats were projected on entry to the queue. At a picture change the next picture's first sets were projected with the old phase (v = +40 with the old p = 16 gives offsets -10 and +30, the new p = 48 needs -30 and +10) while the blend used the new phase.
+     - Beats are stored raw and projected once their own picture's configuration is active.
+     - ``test=config``: a phase change between two pictures with the next picture's beats offered early, bit exact.
+   * - R3
+     - medium
+     - The configuration was taken at the next stripe start, so a commit during stripe 40 made stripes 41 to 63 of the same picture use the new phase.
+     - The configuration is taken at a picture start after the pipeline drains. Status counts pictures. A commit freezes a held copy, and a second commit while one is pending gets ERROR.
+     - ``test=config``: a commit in mid-picture, with the whole picture checked against one configuration, and a second commit while one is pending.
+   * - R4
+     - high
+     - ``out_ready`` was registered at its pin. A beat taken at edge n is still driven in cycle n+1 and is taken twice, or, popping on the registered copy, a beat is lost when ``out_ready`` falls.
+     - ``out_ready`` drives the output register's load enable and the pop through one buffer, about 430 ps after its 380 ps budget.
+     - ``test=handshakes``: random ``out_ready``, also with the output buffer full. Placed STA of the ``out_ready`` paths.
+   * - R5
+     - medium
+     - Gating a port register on accept needs the valid pin in the same cycle, which the pin-register rule forbade. Registering valid first makes the gate a cycle late and loses every other word of a burst.
+     - A valid input drives, through an AND with the registered ready, the enable of its own port register's clock gate beside the pins (about 300 ps left).
+     - ``test=workload`` (back-to-back fill bursts) and ``test=handshakes``. Placed STA of the valid-to-gate paths.
+   * - R6
+     - high
+     - A pixel reset in mid-stripe (stripe 5, row pair 300, word 9) made the block count the next fill word as word 0 of a new stripe, and every later word and set went to the wrong place for good.
+     - Fill bits 255:240 carry start of picture, row pair and word column. After a pixel reset the block drops words and beats until each port shows a start of picture, and holds ``out_valid`` low until then. Positions are checked and mismatches counted.
+     - ``test=pixel_reset``: a pixel reset alone in mid-stripe under traffic, output bit exact from the next picture, and a transfer on every pixel port in the first cycle after the reset ends.
+   * - R7
+     - high
+     - Toggle handshake under one-sided resets. After one commit, request and acknowledge are both 1. A fabric reset returns the request to 0, and the pixel side takes 0 against 1 as a new request and copies reset values. A pixel reset reloads or not depending on whether the commit count was odd or even.
+     - Each side sees the other's synchronized reset state. After a fabric reset the pixel side realigns its acknowledge without copying and keeps its configuration. After a pixel reset it asks for a fresh copy and issues no group until it arrives. The held copy is stable while a request is pending.
+     - ``test=pixel_reset`` and ``test=fabric_reset``, each after an odd and an even number of commits.
+   * - R8
+     - medium
+     - During a fabric reset ``hreadyout`` was high and transfers completed with OKAY and were discarded, and a transfer in the first cycle after the reset met logic still in reset for two more edges. On the pixel side, ready stayed high for three edges after ``pix_rst_n`` fell.
+     - A selected transfer while the synchronized fabric reset is asserted gets the two-cycle ERROR response from flip-flops that need no reset. Pixel-side ready and ``out_valid`` are cleared one edge before the rest of the pixel domain.
+     - ``test=fabric_reset`` and ``test=pixel_reset``: a read and a write during each reset and in the first cycle after it ends.
+   * - R9
+     - high
+     - The plan gated only the caches, lanes, interpolators and port registers. About 5,500 of 11,700 flip-flops (read capture, A1, write words, queue, output buffer) would clock at idle, about 9 mW against 30 to 36 mW at full load, so idle read 25 to 30% against 15% and half load 64% against 60%.
+     - Every register group wider than 16 bits is behind a clock gate, with the enables listed in the specification.
+     - Power at idle, half and full load on the final netlist with testbench activity (``test=idle``, ``test=halfload``, ``test=workload``). Not yet run: it needs the routed design.
+   * - R10
+     - medium
+     - With the trunk branching early, about 240 ps of clock path on each side is not shared, and 5% OCV adds about 24 ps to a 60 ps nominal skew, over the 80 ps cap.
+     - The trunk runs unbranched to the die centre before it splits. CTS aims at 45 ps nominal, gated branches are balanced, and port registers sit within 30 ps of the mean.
+     - Insertion and skew script on the CTS and routed databases, with derates. Not yet run: it needs the clock tree.
+   * - R11
+     - low
+     - The rounded core of 286 by 143 um is shorter than two macro rows plus a 50 um centre band (143.6 um).
+     - The core was recomputed at the first synthesis so that the stack fits.
+     - Floorplan check script (``make check-floorplan``): macros inside the core, no overlap, band height.
+
+Findings during design
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - D1
+     - medium
+     - The plan resets the port ready registers from the first stage of the reset synchronizer. That stage can be metastable, and a synchronizer stage that feeds anything but the next stage fails the crossing rules.
+     - ``mci_reset_sync`` has three stages. Ready and ``out_valid`` are cleared by the second stage and the rest of the domain by the third, so the ports still close one edge before the logic behind them is cleared.
+     - ``test=pixel_reset`` (no transfer accepted in reset) and the crossings check of sign-off.
+   * - D2
+     - medium
+     - The plan leaves the chroma sample positions of the 4:2:2 bilinear open. Taking the nearest two columns of either kind mixes Cb and Cr.
+     - The two chroma samples are the nearest columns of the output pixel's own kind, two columns apart, with an eighth-pel weight (specification, "Bilinear samples"). They stay inside the 7-column region.
+     - Model tests and ``test=edges`` (odd and even integer offsets at the window edges).
+   * - D3
+     - low
+     - After a pixel reset the pixel side waits for a fresh copy. If the fabric side is also in reset when the pixel side leaves reset, a copy offered only at the fabric's reset release is lost and the pixel side waits for ever.
+     - The pixel side's need for a copy is a level that crosses to the fabric side, which offers the held copy whenever it is needed and nothing is pending.
+     - ``test=pixel_reset`` and ``test=fabric_reset``.

@@ -1,0 +1,213 @@
+// Group issue, fill arbitration, window slots, output credits and picture control.
+module mci_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [6:0]  stripes,
+  input  logic [3:0]  groups,
+  input  logic [11:0] rows,
+  input  logic        cfg_have,
+  input  logic        cfg_offer,
+  output logic        cfg_take,
+  input  logic        prev_head_valid,
+  input  logic        prev_head_opens,
+  input  logic        prev_head_closes,
+  input  logic        next_head_valid,
+  input  logic        next_head_opens,
+  input  logic        next_head_closes,
+  output logic        prev_grant,
+  output logic        next_grant,
+  input  logic        address_ready,
+  input  logic        table_written,    // the next group's table entry is being written
+  output logic        change,           // next group's position changes at the coming edge
+  output logic [3:0]  group,
+  output logic        row_odd,
+  output logic [3:0]  first_slot,
+  output logic [1:0]  entry,
+  output logic        release_table,
+  output logic        picture_tag,
+  input  logic        picture_waiting,  // the next picture's first beat is queued
+  output logic [1:0]  candidate,
+  output logic        issue,
+  output logic        read,
+  input  logic [3:0]  out_free,
+  input  logic        out_write,
+  output logic [15:0] pictures
+);
+
+  // PICTURE CONTROL
+  // A picture starts once the previous one has drained and its own first candidate beat is queued, so that
+  // software can commit the configuration for it after a reset. A copy offered after a pixel reset is taken at once.
+  typedef enum logic [1:0] {
+    WAIT  = 2'd0,
+    START = 2'd1,
+    RUN   = 2'd2
+  } picture_state_t;
+
+  picture_state_t state;
+  logic [3:0]     in_flight;
+  logic           drained;
+  logic           last_issue;
+
+  assign drained  = state == WAIT && in_flight == 4'd0 && candidate == 2'd0;
+  assign cfg_take = drained && cfg_offer && (!cfg_have || picture_waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state       <= WAIT;
+      pictures    <= 16'd0;
+      picture_tag <= 1'b0;
+    end else begin
+      case (state)
+        WAIT: begin
+          if (drained && !cfg_offer && cfg_have && picture_waiting) begin
+            state <= START;
+          end
+        end
+        START: begin
+          state       <= RUN;
+          pictures    <= pictures + 16'd1;
+          picture_tag <= ~picture_tag;
+        end
+        default: begin
+          if (issue && last_issue) begin
+            state <= WAIT;
+          end
+        end
+      endcase
+    end
+  end
+
+  // WINDOW ACCOUNT
+  // Complete row pairs held in each window, counted from the first one that the next group needs.
+  logic [4:0] prev_complete;
+  logic [4:0] next_complete;
+  logic [4:0] prev_complete_next;
+  logic [4:0] next_complete_next;
+  logic [4:0] advance;
+  logic       prev_room;
+  logic       next_room;
+  logic       rows_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prev_complete <= 5'd0;
+      next_complete <= 5'd0;
+      prev_room     <= 1'b1;
+      next_room     <= 1'b1;
+      rows_held     <= 1'b0;
+    end else begin
+      prev_complete <= prev_complete_next;
+      next_complete <= next_complete_next;
+      prev_room     <= prev_complete_next < 5'd16;
+      next_room     <= next_complete_next < 5'd16;
+      rows_held     <= prev_complete_next >= 5'd14 && next_complete_next >= 5'd14;
+    end
+  end
+
+  assign prev_complete_next = prev_complete + {4'b0, prev_grant & prev_head_closes} - advance;
+  assign next_complete_next = next_complete + {4'b0, next_grant & next_head_closes} - advance;
+
+  // ISSUE DECISION
+  logic busy;
+  logic credit;
+  logic can_issue;
+  logic prev_writable;
+  logic next_writable;
+  logic grant;
+
+  assign busy          = candidate != 2'd0;
+  assign credit        = out_free > in_flight;
+  assign can_issue     = state == RUN && address_ready && rows_held && credit;
+  assign prev_writable = prev_head_valid && (!prev_head_opens || prev_room);
+  assign next_writable = next_head_valid && (!next_head_opens || next_room);
+  assign grant         = !busy && ((prev_writable && next_writable) || (!can_issue && (prev_writable || next_writable)));
+  assign prev_grant    = grant && prev_writable;
+  assign next_grant    = grant && next_writable;
+  assign issue         = !busy && can_issue && !(prev_writable && next_writable);
+  assign read          = issue || busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= 2'd0;
+      in_flight <= 4'd0;
+    end else begin
+      candidate <= issue ? 2'd1 : candidate + {1'b0, busy};
+      in_flight <= in_flight + {3'b0, issue} - {3'b0, out_write};
+    end
+  end
+
+  // POSITION
+  logic [6:0]  stripe;
+  logic [11:0] row;
+  logic [11:0] column;
+  logic [11:0] stripe_column;
+  logic [11:0] width;
+  logic        last_group;
+  logic        last_row;
+  logic        last_stripe;
+  logic        block_row_last;
+  logic        last_group_after;
+  logic        last_row_after;
+  logic        last_stripe_after;
+
+  assign width          = {6'b0, groups, 2'b0};
+  assign block_row_last = row[4:0] == 5'd31;
+  assign last_issue     = last_group && last_row && last_stripe;
+  assign row_odd        = row[0];
+  assign change         = issue || state == START || table_written;
+  assign release_table  = issue && last_group && (last_row || block_row_last);
+  assign advance        = !(issue && last_group) ? 5'd0 : last_row ? 5'd14 : row[0] ? 5'd0 : 5'd1;
+
+  // End flags after an advance are compared from registered state. The issue only selects them.
+  assign last_group_after  = last_group ? groups == 4'd1 : group == groups - 4'd2;
+  assign last_row_after    = last_row ? rows == 12'd1 : row == rows - 12'd2;
+  assign last_stripe_after = last_stripe ? stripes == 7'd1 : stripe == stripes - 7'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group         <= 4'd0;
+      row           <= 12'd0;
+      stripe        <= 7'd0;
+      column        <= 12'd0;
+      stripe_column <= 12'd0;
+      entry         <= 2'd0;
+      first_slot    <= 4'd0;
+      last_group    <= 1'b0;
+      last_row      <= 1'b0;
+      last_stripe   <= 1'b0;
+    end else if (state == START) begin
+      group         <= 4'd0;
+      row           <= 12'd0;
+      stripe        <= 7'd0;
+      column        <= 12'd0;
+      stripe_column <= 12'd0;
+      entry         <= 2'd0;
+      last_group    <= groups == 4'd1;
+      last_row      <= rows == 12'd1;
+      last_stripe   <= stripes == 7'd1;
+    end else if (issue) begin
+      first_slot <= first_slot + advance[3:0];
+      last_group <= last_group_after;
+      if (!last_group) begin
+        group  <= group + 4'd1;
+        column <= column + 12'd4;
+        entry  <= entry + {1'b0, column[4:2] == 3'd7};
+      end else begin
+        group    <= 4'd0;
+        entry    <= 2'd0;
+        last_row <= last_row_after;
+        if (!last_row) begin
+          row    <= row + 12'd1;
+          column <= stripe_column;
+        end else begin
+          row           <= 12'd0;
+          stripe        <= stripe + 7'd1;
+          column        <= stripe_column + width;
+          stripe_column <= stripe_column + width;
+          last_stripe   <= last_stripe_after;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+include = "signoff/funen_mci.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/funen_mci/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/funen_mci/base/6_final.odb"
+gds = "build/flow/results/asap7/funen_mci/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/funen_mci_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/funen_mci_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and the chains are stitched after global placement"
