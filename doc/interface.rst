@@ -180,7 +180,7 @@ Components are clamped on entry to -64..64 for ``vx`` and -48..48 for ``vy``. A 
 Output port
 -----------
 
-Each beat carries the four pixels of one group, pixel ``i`` (from the west) in bits ``20i + 19 : 20i``. Beats leave in processing order: stripe by stripe, row by row, group by group. ``out_data`` and ``out_valid`` hold while ``out_valid`` is high and ``out_ready`` is low. The block never loses or repeats a beat under back-pressure. It stops starting groups when the output buffer has no room left for the groups already in flight, and starts again when beats are taken.
+Each beat carries the four pixels of one group, pixel ``i`` (from the west) in bits ``20i + 19 : 20i``. Beats leave in processing order: stripe by stripe, row by row, group by group. ``out_data`` and ``out_valid`` hold while ``out_valid`` is high and ``out_ready`` is low. ``out_data`` carries no meaning while ``out_valid`` is low. The block never loses or repeats a beat under back-pressure. It stops starting groups when the output buffer has no room left for the groups already in flight, and starts again when beats are taken.
 
 Latency and throughput
 ----------------------
@@ -243,9 +243,9 @@ The register port is an AHB-Lite slave with a 12-bit byte address. All registers
      - 0
      - [9:0] penalty added to the score of candidate 0 to 3
 
-Unlisted offsets read 0 and ignore writes. Unused bits read 0. Values outside the stated ranges are reserved.
+Unlisted offsets read 0 and ignore writes, and so do COMMIT on a read and the read-only registers on a write, all with an OKAY response. Unused bits read 0. Values outside the stated ranges are reserved. The mismatch counts wrap at 256, and a word or beat with several wrong fields counts once.
 
-GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic, so software commits the configuration of the first picture after the reset before it lets the candidate port start. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 20 ns.
+GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic. A commit reaches the pixel side within 20 ns of the end of its data phase, so software commits the configuration of a picture at least 20 ns before the first candidate beat of that picture is offered, and with no traffic PENDING stays set until that beat arrives. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 20 ns.
 
 Transfers
 ~~~~~~~~~
