@@ -245,7 +245,7 @@ The register port is an AHB-Lite slave with a 12-bit byte address. All registers
 
 Unlisted offsets read 0 and ignore writes, and so do COMMIT on a read and the read-only registers on a write, all with an OKAY response. Unused bits read 0. Values outside the stated ranges are reserved. The mismatch counts wrap at 256, and a word or beat with several wrong fields counts once.
 
-GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic. A commit reaches the pixel side within 20 ns of the end of its data phase, so software commits the configuration of a picture at least 20 ns before the first candidate beat of that picture is offered, and with no traffic PENDING stays set until that beat arrives. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 20 ns.
+GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic. A commit reaches the pixel side within 20 ns of the end of its data phase, so software commits the configuration of a picture at least 20 ns before the first candidate beat of that picture is offered, and with no traffic PENDING stays set until that beat arrives. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 10 ns, and read 0 for about 10 ns after a fabric reset.
 
 Transfers
 ~~~~~~~~~
@@ -279,7 +279,7 @@ An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and bot
 Resets
 ------
 
-Each reset port is asynchronous and is synchronized inside the block, so the registers of a domain are cleared at the fourth edge of its own clock after its reset pin falls, and work again from the fourth edge after the pin rises. Either reset may be asserted alone, at any time. A reset must stay low for at least 32 ns with both clocks running.
+Each reset port is asynchronous and is synchronized inside the block, so the registers of a domain are cleared at the fourth edge of its own clock after its reset pin falls, and work again from the fourth edge after the pin rises. Either reset may be asserted alone, at any time. A reset must stay low for at least 32 ns with both clocks running. After a shorter one, PENDING can stay set for about 20 ns, and a write to COMMIT in that time gets ERROR.
 
 Pixel reset
 ~~~~~~~~~~~
@@ -294,7 +294,7 @@ Fabric reset
 ~~~~~~~~~~~~
 
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``fab_rst_n`` is low and no transfer is selected.
-- The registers return to their reset values, and a commit that was pending is withdrawn. A transfer while the fabric domain is still in reset gets the ERROR response. The first transfer after the domain has left reset is served normally.
+- The registers return to their reset values, and a commit that was pending is withdrawn, unless the pixel side takes it in the few cycles before it sees the reset. Which of the two happens depends on the crossing. A transfer while the fabric domain is still in reset gets the ERROR response. The first transfer after the domain has left reset is served normally.
 - The pixel side keeps its active configuration and goes on with its picture. It is not given the reset values unless it later asks for a copy after a pixel reset.
 
 Where requests meet

@@ -134,6 +134,7 @@ module mci_config_sync (
         held_fab <= shadow;
       end
       if (!pixel_running_fab) begin
+        // Pixel in reset: its acknowledge is 0, so align to it
         request_fab <= 1'b0;
         waiting_fab <= waiting_fab || commit;
       end else if (offer_ready_fab && (commit || waiting_fab || refresh_fab)) begin
@@ -161,6 +162,7 @@ module mci_config_sync (
       have_pix <= 1'b0;
       cfg_pix <= CFG_RESET;
     end else if (!fabric_running_pix) begin
+      // Fabric in reset: follow the request without copying
       acknowledge_pix <= request_sync_pix;
     end else if (cfg_take && cfg_offer) begin
       acknowledge_pix <= request_sync_pix;

@@ -123,7 +123,7 @@ module mci_regs (
   end
 
   // REGISTER FILE
-  // Reads use the next state, so a read right after a write sees its value.
+  // Reads see the next state, which returns a write landing in the same cycle.
   always_comb begin
     stripes_next = stripes;
     groups_next = groups;

@@ -20,7 +20,7 @@ module mci_sram (
     .gated_clk   (macro_clk)
   );
 
-  // Bits 255:240 are unused, so they are written as zero and never read
+  // Bits 255:240 are tied low and left unread
   fakeram7_64x256 u_ram (
     .clk     (macro_clk),
     .ce_in   (ce),
