@@ -24,3 +24,28 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains are stitched after global placement"
+
+# Shift mode keeps the functional port budgets, so that the same SDC structure holds in both modes.
+[[timing.port]]
+name = ["fill_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = ["cand_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]

@@ -1,0 +1,115 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+
+BUILD := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/asap7/funen_mci/base
+LOGS := $(BUILD)/logs/asap7/funen_mci/base
+STAMPS := $(BUILD)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can change it. DFFHQx4 has
+# no scan twin, and SDF* is left free so that the resizer can size the scan flops after the swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all netlist synth floorplan global-place place ci-flow early check-floorplan check-floorplan-fault \
+	report-place layout-image clean-flow FORCE
+
+all: place
+
+# STAGE INPUTS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
+# stage reruns on a change of content and never on a date alone.
+config_section = awk -v name='$(1)' '/^\# [A-Z]/ { on = ($$0 == "\# " name) } on' flow/config.mk
+
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ $(2); $(if $(1),sha256sum $(sort $(1)),true); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+NETLIST_INPUTS := $(wildcard rtl/*.sv)
+CONSTRAINT_INPUTS := $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS := $(addprefix flow/,pins.tcl floorplan_hook.tcl scan_swap.tcl check_constraints.tcl macros.tcl \
+	check_macros.tcl pdn.tcl check_grid.tcl layer_rc.tcl)
+PLACE_INPUTS :=
+
+# Yosys reads only the clock period from the constraints.
+$(STAMPS)/netlist: FORCE
+	$(call write_stamp,$(NETLIST_INPUTS),$(call config_section,DESIGN); $(call config_section,SYNTHESIS); \
+		grep create_clock constraints/funen_mci_func.sdc; echo '$(DONT_USE)')
+
+$(STAMPS)/constraints: FORCE
+	$(call write_stamp,$(CONSTRAINT_INPUTS),true)
+
+$(STAMPS)/floorplan: FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(call config_section,FLOORPLAN))
+
+$(STAMPS)/place: FORCE
+	$(call write_stamp,$(PLACE_INPUTS),$(call config_section,PLACEMENT))
+
+# STAGES
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist
+	@test -n "$(wildcard rtl/funen_mci.sv)" || { echo "rtl/funen_mci.sv is missing"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# The database takes the constraints as they are now, so a change of the SDC alone does not
+# run Yosys again.
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/constraints
+	cp constraints/funen_mci_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+netlist: $(RESULTS)/1_2_yosys.v
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+ci-flow: global-place
+
+# CHECKS
+EARLY_ODB ?= $(firstword $(wildcard $(RESULTS)/3_place.odb) $(RESULTS)/3_3_place_gp.odb)
+
+early: $(EARLY_ODB)
+	signoff run signoff/funen_mci.toml --early $(EARLY_ODB)
+
+CHECK_ODB ?= $(EARLY_ODB)
+
+check-floorplan: $(CHECK_ODB)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(CHECK_ODB) flow/config.mk
+
+# The check must fail on a settings copy with one value wrong.
+check-floorplan-fault: $(CHECK_ODB)
+	@mkdir -p $(BUILD)/fault
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/fault/config.mk
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(CHECK_ODB) \
+		$(BUILD)/fault/config.mk; then \
+		echo "check_floorplan.py passed a wrong setting"; exit 1; \
+	else echo "check_floorplan.py failed on the wrong setting, as it must"; fi
+
+REPORT_STAGE ?= 3_place
+
+report-place: $(RESULTS)/$(REPORT_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) \
+		REPORT_STAGE=$(REPORT_STAGE)
+
+# PICTURES
+IMAGE_ODB ?= $(EARLY_ODB)
+IMAGE ?= $(BUILD)/layout.png
+
+layout-image: $(IMAGE_ODB)
+	DATABASE=$(IMAGE_ODB) DEF=$(BUILD)/image.def $(OPENROAD) -exit -no_splash scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/image.def $(IMAGE)
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,120 @@
+# CLOCKS
+create_clock -name pix_clk -period 10000 [get_ports pix_clk]
+set_clock_uncertainty -setup 25 [get_clocks pix_clk]
+set_clock_uncertainty -hold 10 [get_clocks pix_clk]
+
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 60 [get_clocks fab_clk]
+set_clock_uncertainty -hold 10 [get_clocks fab_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds scan shift on, so every flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode is on, so each reset pin reaches its domain through the bypass of mci_reset_sync.
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The cache macro has a typical view only, so its delays get 10% in place of 5%, and its
+# setup and hold times grow by 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set pixel_edge [at_mean_arrival pix_clk]
+set fabric_edge [at_mean_arrival fab_clk]
+
+# FUNCTIONAL PORTS
+# The ports keep their functional budgets while the chains shift, against the slower clocks.
+
+# FILL PORTS
+set fill_inputs [get_ports {fill_prev_valid fill_prev_data[*] fill_next_valid fill_next_data[*]}]
+set fill_outputs [get_ports {fill_prev_ready fill_next_ready}]
+set_input_delay {*}$pixel_edge -max 460 $fill_inputs
+set_input_delay {*}$pixel_edge -min 0 $fill_inputs
+set_output_delay {*}$pixel_edge -max 460 $fill_outputs
+set_output_delay {*}$pixel_edge -min 0 $fill_outputs
+
+# CANDIDATE PORT
+set cand_inputs [get_ports {cand_valid cand_data[*]}]
+set_input_delay {*}$pixel_edge -max 340 $cand_inputs
+set_input_delay {*}$pixel_edge -min 0 $cand_inputs
+set_output_delay {*}$pixel_edge -max 340 [get_ports cand_ready]
+set_output_delay {*}$pixel_edge -min 0 [get_ports cand_ready]
+
+# OUTPUT PORT
+set out_outputs [get_ports {out_valid out_data[*]}]
+set_input_delay {*}$pixel_edge -max 380 [get_ports out_ready]
+set_input_delay {*}$pixel_edge -min 0 [get_ports out_ready]
+set_output_delay {*}$pixel_edge -max 380 $out_outputs
+set_output_delay {*}$pixel_edge -min 0 $out_outputs
+
+# REGISTER PORT
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric_edge -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
+set_output_delay {*}$fabric_edge -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
+
+# SCAN PORTS
+# Chains 0 to 14 shift on pix_clk and chain 15 on fab_clk. The specification gives the scan
+# ports no budget, so they get half a period.
+set pixel_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set pixel_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$pixel_edge -max 5000 $pixel_scan_in
+set_input_delay {*}$pixel_edge -min 0 $pixel_scan_in
+set_output_delay {*}$pixel_edge -max 5000 $pixel_scan_out
+set_output_delay {*}$pixel_edge -min 0 $pixel_scan_out
+set_input_delay {*}$fabric_edge -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_edge -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
+
+# The enables are held by case analysis above. A delay at time zero keeps them out of the
+# list of unconstrained inputs.
+set_input_delay 0 [get_ports {scan_en scan_mode}]
+
+# RESETS
+set reset_pins [get_ports {pix_rst_n fab_rst_n}]
+set_input_delay 0 -clock pix_clk [get_ports pix_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
+
+# Both reset pins are asynchronous. They reach every register of their domains through the
+# bypass of mci_reset_sync and must hold still while the chains shift, so each path is bounded
+# at one shift period without clock latency.
+set_max_delay 10000 -ignore_clock_latency -from $reset_pins
+
+# A reset pin has no timing relation to either clock, so it has no hold check.
+set_false_path -hold -from $reset_pins
+
+# CROSSINGS
+# The clocks are asynchronous. Every path between them ends in mci_config_sync, at the first
+# stage of a two-flop synchronizer or at a held word that a synchronized handshake qualifies.
+# Each is bounded at one pixel period without clock latency. The bound names the clocks and
+# no instance, so it stays whole when the scan swap replaces the flops.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks pix_clk]
+
+# A crossing has no timing relation between launch and capture, so it has no hold check.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks pix_clk]
+
+# Status and handshakes return to the fabric the same way, within one pixel period.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks fab_clk]
+
+# No hold check on the way back either.
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks fab_clk]

@@ -1,0 +1,290 @@
+Funen-MCI floorplan
+===================
+
+Funen-MCI is built flat as one hard macro. The floorplan follows the data flow: the fill and
+candidate ports enter on the west edge, the two caches sit in rows along the north and south
+edges, the alignment network and the lanes fill the band between the rows, and the
+interpolators and the output buffer sit in the east region beside the output pins. The
+scripts that place the pins, the macros, the keep-outs and the power grid are in ``flow/`` and
+find every object by query, so they follow the netlist without edits.
+
+Cell area and core size
+-----------------------
+
+We size the core from the synthesized cell area after the scan swap, with the macros, at the
+specification's starting utilization of 52%. The aspect ratio is 2:1 with the long side east
+to west. ``scripts/core_size.py`` prints the figures below from ``1_synth.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized standard cells (61,353 cells)
+     - 8,123 um2
+   * - Growth from 10,845 DFFHQN to SDFH flops
+     - 791 um2
+   * - SI tie cells (one for every 16 flops)
+     - 30 um2
+   * - Cells after the scan swap
+     - 8,944 um2
+   * - Eight ``fakeram7_64x256`` macros of 33.25 by 46.8 um
+     - 12,449 um2
+   * - Core at 52%
+     - 41,139 um2
+   * - Core, rounded up to whole rows and sites
+     - 286.416 by 143.64 um (532 rows of 0.27 um, 5,304 sites of 0.054 um)
+   * - Die, with a margin of 2.16 um (eight rows) on each side
+     - 290.736 by 147.96 um
+
+The margin leaves room for the M4 and M5 pin stubs outside the rows. Taps, repair buffers and
+the clock tree come on top of the 52% and are expected to add 7 to 10 points.
+
+Cells by module
+~~~~~~~~~~~~~~~
+
+Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL``), so ``synth_stat.txt`` counts the
+cells of every module. ``scripts/module_cells.py`` sums them over the instances of each
+module. The counts are those of the mapped netlist, before the scan swap and before any
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Cells
+   * - ``mci_align``
+     - 2
+     - 18,894
+   * - ``mci_lane``
+     - 4
+     - 15,816
+   * - ``mci_interp``
+     - 4
+     - 10,688
+   * - ``mci_cand_queue``
+     - 1
+     - 4,809
+   * - ``mci_fill_port``
+     - 2
+     - 4,260
+   * - ``mci_out_fifo``
+     - 1
+     - 1,881
+   * - ``mci_address``
+     - 1
+     - 1,686
+   * - ``mci_config_sync``
+     - 1
+     - 1,170
+   * - ``mci_regs``
+     - 1
+     - 972
+   * - ``mci_sequencer``
+     - 1
+     - 556
+   * - ``mci_cache``
+     - 2
+     - 372
+   * - ``mci_clock_gate``
+     - 82
+     - 82
+   * - ``mci_gating``
+     - 1
+     - 74
+   * - ``mci_sync``
+     - 8
+     - 48
+   * - ``mci_reset_sync``
+     - 2
+     - 20
+   * - ``mci_sram``
+     - 8
+     - 16
+   * - ``funen_mci``
+     - 1
+     - 17
+   * - total, the eight macros included
+     -
+     - 61,361
+
+SLVT cells are 26.1% of the synthesized cells, against the limit of 35%.
+
+Macro rows
+----------
+
+The previous frame's four banks (``cache_prev``) stand along the north edge of the core and
+the next frame's four (``cache_next``) along the south edge, flush with the core so that no
+short rows are left beyond them. Each row holds two pairs. The two macros of a pair face each
+other across a pin channel, because every pin of the macro is on one vertical edge on M4 (the
+west edge in R0, with ``rd_out`` at the bottom and ``addr_in``, ``we_in``, ``ce_in`` and
+``clk`` at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro of a pair
+     - East macro of a pair
+     - Clock and address pins
+   * - North, ``cache_prev``
+     - R180 (pins on its east edge)
+     - MX (pins on its west edge)
+     - south end of the channel
+   * - South, ``cache_next``
+     - MY (pins on its east edge)
+     - R0 (pins on its west edge)
+     - north end of the channel
+
+So every clock and address pin faces the centre band, where the clock trunk and the address
+registers are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Value
+     - Reason
+   * - West strip
+     - 30 um from the core edge to the first pair
+     - fill ports, candidate queue, sequencer and address generation, and the clock entry at its south end
+   * - Pin channel
+     - 25 um
+     - about 1,000 nets a channel, on about 1,600 vertical tracks of M3, M5 and M7
+   * - Gap between the pairs
+     - 15 um
+     - north-south wiring of the lanes between the rows
+   * - East region
+     - 58.4 um
+     - interpolators and the output buffer
+   * - Centre band
+     - 50.0 um (143.64 less two macro heights)
+     - read capture, alignment network and lanes
+
+``place_macro`` puts the macro pins on M4 tracks, which moves a north macro 48 nm below the
+core edge. The rows keep a halo of 1.08 um (four sites, four rows) around every macro.
+
+Keep-outs
+---------
+
+- Each pin channel carries a soft placement blockage with a maximum density of 50%. Global
+  placement can put the write-data and read-capture registers near the pins, but leaves half
+  the channel for the router.
+- The mouth of each channel, 5 um deep into the centre band, has a soft blockage at full
+  density. Global placement keeps it free for the nets that fan out of the channel.
+- Both kinds are soft because legalization must not push cells out of them, and the hold
+  buffers of the macro inputs (about five an input) belong next to the pins.
+
+Pins
+----
+
+Pins are on M4 on the west and east edges and on M5 on the south and north edges, each on its
+own track. ``flow/pins.tcl`` spreads each group evenly over its stretch of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Stretch
+     - Pitch
+   * - West
+     - ``fill_next_*`` (south half)
+     - 258
+     - 7.4 to 60.7 um
+     - 0.21 um
+   * - West
+     - ``cand_*`` (middle)
+     - 130
+     - 63.6 to 84.3 um
+     - 0.16 um
+   * - West
+     - ``fill_prev_*`` (north half)
+     - 258
+     - 87.3 to 140.6 um
+     - 0.21 um
+   * - East
+     - ``out_*`` (middle)
+     - 82
+     - 51.8 to 96.2 um
+     - 0.54 um
+   * - South
+     - ``pix_clk``, ``pix_rst_n`` (southwest corner)
+     - 2
+     - 1.5 to 5.8 um
+     - 2.2 um
+   * - South
+     - ``fab_clk``, ``fab_rst_n``
+     - 2
+     - 6.4 to 10.2 um
+     - 1.9 um
+   * - South
+     - ``ahb_*``
+     - 86
+     - 11.6 to 29.1 um
+     - 0.20 um
+   * - North
+     - ``scan_*`` (west end)
+     - 34
+     - 2.9 to 26.2 um
+     - 0.68 um
+
+That is 852 signal pins: 646 on the west edge, 82 on the east, 90 on the south and 34 on the
+north.
+
+Routing layers and power grid
+-----------------------------
+
+Signals route on M2 to M7, and M1 carries only the cell pins and the rails. The supplies use
+M8 and M9, and the VDD and VSS pins of the block are its M9 straps. Each layer below M8 adds
+only the direction that the layer above it lacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of a net pair
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps over the rails
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps
+     - 0.288 um
+     - 10.8 um
+   * - M7
+     - straps
+     - 0.544 um
+     - 21.6 um
+   * - M8
+     - straps
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - straps and block pins
+     - 1.6 um
+     - 21.6 um
+   * - M5 over each macro
+     - ties the macro's horizontal M4 supply stripes to M6
+     - 0.12 um
+     - 2.7 um
+
+The vias from M6 up are placed at a cut pitch of 0.078 um (0.114 um between M8 and M9),
+because pdngen's own arrays there break the cut spacing. The platform gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a square for its grid check and reports.
+
+What is checked
+---------------
+
+``scripts/check_floorplan.py`` holds the placed database and the flow settings to this plan:
+utilization at the floorplan, macro rows, orientations and channel widths, overlap, the
+keep-outs, pin edges, routing and supply layers, and that every flop is a scan flop with SE
+on ``scan_en``. The chains are not stitched yet, so it does not trace them.

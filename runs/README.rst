@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something has its own record beside this table. Timing is before the
+clock tree, with ideal clocks: setup at SS and hold at FF, 5% OCV and the uncertainties in.
+Area is the standard-cell area at the stage named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth_first``
+     - synthesis, stopped at Yosys's check
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+   * - ``floorplan_exceptions``
+     - global placement (RTL copy outside the repository)
+     - -383 ps
+     - -21.3 ns
+     - -12.0 ps
+     - not recorded
+     - not run
+     - 9,734 um2
+   * - ``place_diverged``
+     - global placement, diverged; detailed placement stopped
+     - -13.7 ps
+     - -63.8 ps
+     - -12.0 ps
+     - 0.193
+     - not run
+     - 9,946 um2
+   * - ``place_first``
+     - detailed placement
+     - -407.5 ps
+     - -116.1 ns
+     - -22.6 ps
+     - 0.0997
+     - not run
+     - 9,523 um2

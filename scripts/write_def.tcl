@@ -1,0 +1,2 @@
+read_db $::env(DATABASE)
+write_def $::env(DEF)
