@@ -32,6 +32,7 @@ module mci_address (
   // Index k = 2c + f runs over candidates c and frames f (0 previous, 1 next).
 
   // STAGE VALIDS
+  logic stage0_valid;
   logic stage1_valid;
   logic stage2_valid;
   logic stage2_load;
@@ -44,12 +45,31 @@ module mci_address (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= ~change & offsets_valid;
+      stage0_valid <= ~change & offsets_valid;
+      stage1_valid <= ~change & stage0_valid;
       stage2_valid <= ~change & (stage2_load | stage2_valid);
     end
+  end
+
+  // STAGE 0: TABLE READ
+  // The candidate table read is registered before the region start is added. The stage fits in the
+  // cycles in which the issued group still reads its later candidates from stage 2.
+  logic [89:0] stage0_offsets;
+  logic        stage0_clk;
+
+  mci_clock_gate stage0_gate (
+    .clk         (clk),
+    .enable      (~stage0_valid & offsets_valid),
+    .test_enable (test_enable),
+    .gated_clk   (stage0_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
+    stage0_offsets <= offsets;
   end
 
   // STAGE 1: REGION START AND ROW PAIR
@@ -66,15 +86,15 @@ module mci_address (
         offset_x[k] = 8'd0;
         offset_y[k] = 7'd0;
       end else begin
-        offset_x[k] = offsets[30*(k/2 - 1) + 15*(k%2) +: 8];
-        offset_y[k] = offsets[30*(k/2 - 1) + 15*(k%2) + 8 +: 7];
+        offset_x[k] = stage0_offsets[30*(k/2 - 1) + 15*(k%2) +: 8];
+        offset_y[k] = stage0_offsets[30*(k/2 - 1) + 15*(k%2) + 8 +: 7];
       end
     end
   end
 
   mci_clock_gate stage1_gate (
     .clk         (clk),
-    .enable      (~stage1_valid & offsets_valid),
+    .enable      (~stage1_valid & stage0_valid),
     .test_enable (test_enable),
     .gated_clk   (stage1_clk)
   );

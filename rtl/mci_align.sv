@@ -38,9 +38,6 @@ module mci_align (
   end
 
   logic       control_clk;
-  logic       capture_row_odd;
-  logic       capture_col_odd;
-  logic       capture_half;
   logic [2:0] capture_shift;
   logic [1:0] capture_fx;
   logic [1:0] capture_fy;
@@ -54,35 +51,59 @@ module mci_align (
   );
 
   always_ff @(posedge control_clk) begin
-    capture_row_odd <= r_row_odd;
-    capture_col_odd <= r_col_odd;
-    capture_half    <= r_half;
-    capture_shift   <= r_shift;
-    capture_fx      <= r_fx;
-    capture_fy      <= r_fy;
-    capture_odd     <= r_odd;
+    capture_shift <= r_shift;
+    capture_fx    <= r_fx;
+    capture_fy    <= r_fy;
+    capture_odd   <= r_odd;
+  end
+
+  // A1 SELECT COPIES
+  // The bank order and row selects are captured in copies that each steer one 60-bit slice, because a
+  // single flip-flop cannot drive the several hundred multiplexers of the network within the cycle.
+  // Each copy has its own keep process so that synthesis does not merge them.
+
+  logic [1:0][1:0][3:0] column_select;   // pair parity, side, slice
+  logic [1:0][1:0][3:0] pair_select;     // upper or lower pair, side, slice
+  logic [2:0][3:0]      half_select;     // region row, column group
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair_copy
+    for (genvar w = 0; w < 2; w++) begin : g_side_copy
+      for (genvar q = 0; q < 4; q++) begin : g_slice_copy
+        (* keep *) always_ff @(posedge control_clk) begin
+          column_select[p][w][q] <= r_col_odd;
+        end
+
+        (* keep *) always_ff @(posedge control_clk) begin
+          pair_select[p][w][q] <= r_row_odd;
+        end
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_row_copy
+    for (genvar g = 0; g < 4; g++) begin : g_group_copy
+      (* keep *) always_ff @(posedge control_clk) begin
+        half_select[r][g] <= r_half;
+      end
+    end
   end
 
   // A1 BANK ORDERING
+  // Slice q holds pixels 3q to 3q + 2 of the top row for q < 2 and of the bottom row otherwise.
 
-  logic [239:0] even_west;
-  logic [239:0] even_east;
-  logic [239:0] odd_west;
-  logic [239:0] odd_east;
-  logic [239:0] upper_west;
-  logic [239:0] upper_east;
-  logic [239:0] lower_west;
-  logic [239:0] lower_east;
+  logic [1:0][1:0][239:0] ordered;       // even or odd pair, west or east word
+  logic [1:0][1:0][239:0] placed;        // upper or lower pair, west or east word
 
-  assign even_west  = capture_col_odd ? bank_word[1] : bank_word[0];
-  assign even_east  = capture_col_odd ? bank_word[0] : bank_word[1];
-  assign odd_west   = capture_col_odd ? bank_word[3] : bank_word[2];
-  assign odd_east   = capture_col_odd ? bank_word[2] : bank_word[3];
-
-  assign upper_west = capture_row_odd ? odd_west  : even_west;
-  assign upper_east = capture_row_odd ? odd_east  : even_east;
-  assign lower_west = capture_row_odd ? even_west : odd_west;
-  assign lower_east = capture_row_odd ? even_east : odd_east;
+  for (genvar p = 0; p < 2; p++) begin : g_order
+    for (genvar w = 0; w < 2; w++) begin : g_side
+      for (genvar q = 0; q < 4; q++) begin : g_slice
+        assign ordered[p][w][60*q +: 60] = column_select[p][w][q] ? bank_word[2*p + 1 - w][60*q +: 60]
+                                                                  : bank_word[2*p + w][60*q +: 60];
+        assign placed[p][w][60*q +: 60]  = pair_select[p][w][q] ? ordered[1 - p][w][60*q +: 60]
+                                                                : ordered[p][w][60*q +: 60];
+      end
+    end
+  end
 
   // A1 ROW SELECTION
 
@@ -91,14 +112,16 @@ module mci_align (
   logic [2:0][109:0] region_luma;
   logic [1:0][119:0] region_chroma;
 
-  assign stack[0] = {upper_east[119:0],   upper_west[119:0]};
-  assign stack[1] = {upper_east[239:120], upper_west[239:120]};
-  assign stack[2] = {lower_east[119:0],   lower_west[119:0]};
-  assign stack[3] = {lower_east[239:120], lower_west[239:120]};
+  assign stack[0] = {placed[0][1][119:0],   placed[0][0][119:0]};
+  assign stack[1] = {placed[0][1][239:120], placed[0][0][239:120]};
+  assign stack[2] = {placed[1][1][119:0],   placed[1][0][119:0]};
+  assign stack[3] = {placed[1][1][239:120], placed[1][0][239:120]};
 
-  assign region_row[0] = capture_half ? stack[1] : stack[0];
-  assign region_row[1] = capture_half ? stack[2] : stack[1];
-  assign region_row[2] = capture_half ? stack[3] : stack[2];
+  for (genvar r = 0; r < 3; r++) begin : g_region
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign region_row[r][60*g +: 60] = half_select[r][g] ? stack[r + 1][60*g +: 60] : stack[r][60*g +: 60];
+    end
+  end
 
   // Chroma of row 0 and luma of column 11 never reach a lane and are not kept.
   for (genvar c = 0; c < 12; c++) begin : g_split
@@ -117,7 +140,6 @@ module mci_align (
   logic              a1_clk;
   logic [2:0][109:0] a1_luma;
   logic [1:0][119:0] a1_chroma;
-  logic [2:0]        a1_shift;
   logic [1:0]        a1_fx;
   logic [1:0]        a1_fy;
   logic              a1_odd;
@@ -132,31 +154,58 @@ module mci_align (
   always_ff @(posedge a1_clk) begin
     a1_luma   <= region_luma;
     a1_chroma <= region_chroma;
-    a1_shift  <= capture_shift;
     a1_fx     <= capture_fx;
     a1_fy     <= capture_fy;
     a1_odd    <= capture_odd;
   end
 
-  // A2 COLUMN SHIFT
+  // A2 SHIFT COPIES
+  // One copy of the column shift for each half of each row, kept apart for the same fan-out reason as
+  // the A1 selects.
 
-  logic [2:0][109:0] luma_by1;
-  logic [2:0][109:0] luma_by2;
-  logic [2:0][109:0] luma_by4;
-  logic [1:0][119:0] chroma_by1;
-  logic [1:0][119:0] chroma_by2;
-  logic [1:0][119:0] chroma_by4;
+  logic [2:0][1:0][2:0] luma_shift;      // row, half
+  logic [1:0][1:0][2:0] chroma_shift;
+
+  for (genvar r = 0; r < 3; r++) begin : g_luma_copy
+    for (genvar h = 0; h < 2; h++) begin : g_half_copy
+      (* keep *) always_ff @(posedge a1_clk) begin
+        luma_shift[r][h] <= capture_shift;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_chroma_copy
+    for (genvar h = 0; h < 2; h++) begin : g_half_copy
+      (* keep *) always_ff @(posedge a1_clk) begin
+        chroma_shift[r][h] <= capture_shift;
+      end
+    end
+  end
+
+  // A2 COLUMN SHIFT
+  // The widest step comes first, which keeps the fan-out of each shift bit within one half row.
+
+  function automatic logic [119:0] shift_columns(input logic [119:0] row, input logic [2:0] shift);
+    logic [119:0] value;
+    value = shift[2] ? row >> 40 : row;
+    value = shift[1] ? value >> 20 : value;
+    value = shift[0] ? value >> 10 : value;
+    return value;
+  endfunction
+
+  logic [2:0][119:0] luma_west;
+  logic [2:0][119:0] luma_east;
+  logic [1:0][119:0] chroma_west;
+  logic [1:0][119:0] chroma_east;
 
   for (genvar r = 0; r < 3; r++) begin : g_luma_shift
-    assign luma_by1[r] = a1_shift[0] ? a1_luma[r] >> 10  : a1_luma[r];
-    assign luma_by2[r] = a1_shift[1] ? luma_by1[r] >> 20 : luma_by1[r];
-    assign luma_by4[r] = a1_shift[2] ? luma_by2[r] >> 40 : luma_by2[r];
+    assign luma_west[r] = shift_columns({10'b0, a1_luma[r]}, luma_shift[r][0]);
+    assign luma_east[r] = shift_columns({10'b0, a1_luma[r]}, luma_shift[r][1]);
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_chroma_shift
-    assign chroma_by1[r] = a1_shift[0] ? a1_chroma[r] >> 10  : a1_chroma[r];
-    assign chroma_by2[r] = a1_shift[1] ? chroma_by1[r] >> 20 : chroma_by1[r];
-    assign chroma_by4[r] = a1_shift[2] ? chroma_by2[r] >> 40 : chroma_by2[r];
+    assign chroma_west[r] = shift_columns(a1_chroma[r], chroma_shift[r][0]);
+    assign chroma_east[r] = shift_columns(a1_chroma[r], chroma_shift[r][1]);
   end
 
   // A2 REGISTERS
@@ -173,11 +222,15 @@ module mci_align (
   );
 
   always_ff @(posedge a2_clk) begin
-    a2_luma   <= {luma_by4[2][59:0], luma_by4[1][59:0], luma_by4[0][59:0]};
-    a2_chroma <= {chroma_by4[1][69:0], chroma_by4[0][69:0]};
-    d_fx      <= a1_fx;
-    d_fy      <= a1_fy;
-    d_odd     <= a1_odd;
+    for (int r = 0; r < 3; r++) begin
+      a2_luma[r] <= {luma_east[r][59:30], luma_west[r][29:0]};
+    end
+    for (int r = 0; r < 2; r++) begin
+      a2_chroma[r] <= {chroma_east[r][69:40], chroma_west[r][39:0]};
+    end
+    d_fx <= a1_fx;
+    d_fy <= a1_fy;
+    d_odd <= a1_odd;
   end
 
   // LANE PATCHES

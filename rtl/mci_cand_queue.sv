@@ -215,12 +215,40 @@ module mci_cand_queue (
   end
 
   // PROJECTION
-  function automatic logic [7:0] amount(input logic [5:0] p, input logic [7:0] v);
-    logic signed [13:0] product;
-    product = $signed({8'b0, p}) * $signed({{6{v[7]}}, v}) + 14'sd32;
-    return 8'(product >>> 6);
+  // p * v + 32 is the sum of v shifted by each set phase bit and the rounding constant. The seven terms
+  // are reduced in carry-save form, which leaves one carry-propagate add.
+  function automatic logic [27:0] compress(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum;
+    logic [13:0] carry;
+    sum   = a ^ b ^ c;
+    carry = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
+    return {carry, sum};
   endfunction
 
+  function automatic logic [7:0] amount(input logic [5:0] p, input logic [7:0] v);
+    logic [6:0][13:0] term;
+    logic [1:0][13:0] first;
+    logic [1:0][13:0] second;
+    logic [1:0][13:0] third;
+    logic [1:0][13:0] fourth;
+    logic [1:0][13:0] last;
+    for (int k = 0; k < 6; k++) begin
+      term[k] = p[k] ? 14'({{6{v[7]}}, v} << k) : 14'd0;
+    end
+    term[6] = 14'd32;
+    first   = compress(term[0], term[1], term[2]);
+    second  = compress(term[3], term[4], term[5]);
+    third   = compress(first[0], first[1], term[6]);
+    fourth  = compress(second[0], second[1], third[0]);
+    last    = compress(fourth[0], fourth[1], third[1]);
+    return 8'((last[0] + last[1]) >> 6);
+  endfunction
+
+  logic        raw_valid;
+  logic        raw_table;
+  logic [1:0]  raw_entry;
+  logic        raw_clk;
+  logic [44:0] raw_vectors;       // candidates 1 to 3 as popped, before the projection
   logic        project_valid;
   logic        project_table;
   logic [1:0]  project_entry;
@@ -229,34 +257,52 @@ module mci_cand_queue (
   logic [47:0] project_vector;
   logic [89:0] offsets;
 
-  mci_clock_gate project_gate (
+  // The popped beat is registered before the multiply, which keeps the queue read off the projection path.
+  mci_clock_gate raw_gate (
     .clk         (clk),
     .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_vectors <= head[44:0];
+  end
+
+  mci_clock_gate project_gate (
+    .clk         (clk),
+    .enable      (raw_valid),
     .test_enable (test_enable),
     .gated_clk   (project_clk)
   );
 
   always_ff @(posedge project_clk) begin
     for (int c = 0; c < 3; c++) begin
-      project_amount[16*c +: 8]     <= amount(phase, head[15*c +: 8]);
-      project_amount[16*c + 8 +: 8] <= amount(phase, {head[15*c + 14], head[15*c + 8 +: 7]});
-      project_vector[16*c +: 8]     <= head[15*c +: 8];
-      project_vector[16*c + 8 +: 8] <= {head[15*c + 14], head[15*c + 8 +: 7]};
+      project_amount[16*c +: 8]     <= amount(phase, raw_vectors[15*c +: 8]);
+      project_amount[16*c + 8 +: 8] <= amount(phase, {raw_vectors[15*c + 14], raw_vectors[15*c + 8 +: 7]});
+      project_vector[16*c +: 8]     <= raw_vectors[15*c +: 8];
+      project_vector[16*c + 8 +: 8] <= {raw_vectors[15*c + 14], raw_vectors[15*c + 8 +: 7]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      raw_valid     <= 1'b0;
       project_valid <= 1'b0;
     end else begin
-      project_valid <= pop;
+      raw_valid     <= pop;
+      project_valid <= raw_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      project_table <= walk_table;
-      project_entry <= walk_entry;
+      raw_table <= walk_table;
+      raw_entry <= walk_entry;
+    end
+    if (raw_valid) begin
+      project_table <= raw_table;
+      project_entry <= raw_entry;
     end
   end
 

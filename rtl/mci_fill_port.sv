@@ -117,9 +117,15 @@ module mci_fill_port (
   logic        stripe_last;
   logic        picture_first;
   logic        mismatch;
+  logic        advance;
+  logic        pair_last_after;
+  logic        stripe_last_after;
+  logic        pair_last_now;
+  logic        stripe_last_now;
+  (* keep *) logic [10:0] pair_after;
+  (* keep *) logic [6:0]  stripe_after;
+  logic        mismatch_written;
 
-  assign pair_last     = pair == row_pairs + 11'd13;
-  assign stripe_last   = stripe == stripes - 7'd1;
   assign picture_first = stripe == 7'd0 && pair == 11'd0 && column == 4'd0;
   assign mismatch      = head_word[255] != picture_first || head_word[254:244] != pair || head_word[243:240] != column;
 
@@ -128,26 +134,41 @@ module mci_fill_port (
   assign write_bank    = {slot[0], column[0]};
   assign write_address = {slot[3:1], column[3:1]};
 
+  // The write grant arrives late, so it only selects finished values. The end flags are registered for
+  // both outcomes and follow the geometry one cycle late, the advanced counts are kept nets that
+  // synthesis cannot merge the grant into, and a mismatch is counted one cycle after its write.
+  assign advance           = write_grant & head_closes;
+  assign pair_after        = pair_last ? 11'd0 : pair + 11'd1;
+  assign stripe_after      = !pair_last ? stripe : stripe_last ? 7'd0 : stripe + 7'd1;
+  assign pair_last_now     = pair == row_pairs + 11'd13;
+  assign stripe_last_now   = stripe == stripes - 7'd1;
+  assign pair_last_after   = !pair_last && pair == row_pairs + 11'd12;
+  assign stripe_last_after = !pair_last ? stripe_last_now : stripe_last ? stripes == 7'd1 : stripe == stripes - 7'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stripe     <= 7'd0;
-      pair       <= 11'd0;
-      column     <= 4'd0;
-      slot       <= 4'd0;
-      mismatches <= 8'd0;
-    end else if (write_grant) begin
-      column <= column + 4'd1;
-      if (head_closes) begin
-        slot <= slot + 4'd1;
-        if (pair_last) begin
-          pair   <= 11'd0;
-          stripe <= stripe_last ? 7'd0 : stripe + 7'd1;
-        end else begin
-          pair <= pair + 11'd1;
-        end
-      end
-      if (mismatch) begin
+      stripe           <= 7'd0;
+      pair             <= 11'd0;
+      column           <= 4'd0;
+      slot             <= 4'd0;
+      mismatches       <= 8'd0;
+      mismatch_written <= 1'b0;
+      pair_last        <= 1'b0;
+      stripe_last      <= stripes == 7'd1;
+    end else begin
+      pair_last        <= advance ? pair_last_after : pair_last_now;
+      stripe_last      <= advance ? stripe_last_after : stripe_last_now;
+      mismatch_written <= write_grant & mismatch;
+      if (mismatch_written) begin
         mismatches <= mismatches + 8'd1;
+      end
+      if (write_grant) begin
+        column <= column + 4'd1;
+      end
+      if (advance) begin
+        slot   <= slot + 4'd1;
+        pair   <= pair_after;
+        stripe <= stripe_after;
       end
     end
   end

@@ -33,22 +33,19 @@ module mci_lane (
   endfunction
 
   // Samples of one frame: luma [39:0] and chroma [79:40] as (Z, X), (Z, X+1), (Z+1, X), (Z+1, X+1),
-  // then fx [81:80], fy [83:82], odd [84]. Chroma comes from patch columns 1 and 3 for an even integer
-  // offset and from columns 0 and 2 for an odd one.
-  function automatic logic [84:0] sample_set(
+  // then fy [81:80]. Chroma comes from patch columns 1 and 3 for an even integer offset and from
+  // columns 0 and 2 for an odd one.
+  function automatic logic [81:0] sample_set(
     input logic [239:0] patch,
-    input logic [1:0]   fx,
     input logic [1:0]   fy,
     input logic         odd
   );
-    logic [84:0] set;
+    logic [81:0] set;
     for (int s = 0; s < 4; s++) begin
       set[10*s +: 10]      = patch[20*(4*(1 + s/2) + 1 + s%2) +: 10];
       set[40 + 10*s +: 10] = patch[20*(4*(1 + s/2) + 2*(s%2) + (odd ? 0 : 1)) + 10 +: 10];
     end
-    set[81:80] = fx;
-    set[83:82] = fy;
-    set[84]    = odd;
+    set[81:80] = fy;
     return set;
   endfunction
 
@@ -77,13 +74,13 @@ module mci_lane (
   endfunction
 
   // Horizontal step of one frame: luma rows [11:0] and [23:12] (weight 4), chroma rows [36:24] and
-  // [49:37] (weight 8), fy [51:50].
-  function automatic logic [51:0] horizontal(input logic [84:0] set);
-    return {set[83:82],
-            chroma_row(set[69:60], set[79:70], {set[84], set[81:80]}),
-            chroma_row(set[49:40], set[59:50], {set[84], set[81:80]}),
-            luma_row(set[29:20], set[39:30], set[81:80]),
-            luma_row(set[9:0], set[19:10], set[81:80])};
+  // [49:37] (weight 8), fy [51:50]. Each row takes {odd, fx} from its own copy.
+  function automatic logic [51:0] horizontal(input logic [81:0] set, input logic [3:0][2:0] step);
+    return {set[81:80],
+            chroma_row(set[69:60], set[79:70], step[3]),
+            chroma_row(set[49:40], set[59:50], step[2]),
+            luma_row(set[29:20], set[39:30], step[1][1:0]),
+            luma_row(set[9:0], set[19:10], step[0][1:0])};
   endfunction
 
   // D ABSOLUTE DIFFERENCES
@@ -119,8 +116,14 @@ module mci_lane (
 
   logic             d_clk;
   logic [3:0][11:0] partial_d;
-  logic [84:0]      prev_d;
-  logic [84:0]      next_d;
+  logic [81:0]      prev_d;
+  logic [81:0]      next_d;
+  logic [9:0]       penalty_d;
+  logic [1:0]       cand_d;
+
+  // The candidate in D follows the one in S, or is candidate 0 when S is empty. Its penalty is selected
+  // here, so that the S adder tree starts from a register.
+  assign cand_d = en_s ? cand_s + 2'd1 : 2'd0;
 
   mci_clock_gate u_d_gate (
     .clk         (clk),
@@ -131,8 +134,26 @@ module mci_lane (
 
   always_ff @(posedge d_clk) begin
     partial_d <= {level2[3][11:0], level2[2][11:0], level2[1][11:0], level2[0][11:0]};
-    prev_d    <= sample_set(d_patch_prev, d_fx_prev, d_fy_prev, d_odd_prev);
-    next_d    <= sample_set(d_patch_next, d_fx_next, d_fy_next, d_odd_next);
+    prev_d    <= sample_set(d_patch_prev, d_fy_prev, d_odd_prev);
+    next_d    <= sample_set(d_patch_next, d_fy_next, d_odd_next);
+    penalty_d <= penalty[10*cand_d +: 10];
+  end
+
+  // D STEP COPIES
+  // Each row of the horizontal step gets its own copy of {odd, fx}, because one flip-flop cannot drive
+  // the selects of all four rows in time. The keep processes stop synthesis from merging the copies.
+
+  logic [3:0][2:0] prev_step;
+  logic [3:0][2:0] next_step;
+
+  for (genvar r = 0; r < 4; r++) begin : g_step_copy
+    (* keep *) always_ff @(posedge d_clk) begin
+      prev_step[r] <= {d_odd_prev, d_fx_prev};
+    end
+
+    (* keep *) always_ff @(posedge d_clk) begin
+      next_step[r] <= {d_odd_next, d_fx_next};
+    end
   end
 
   // S SCORE
@@ -141,7 +162,7 @@ module mci_lane (
   logic [5:0][13:0] level3;
   logic [13:0]      score;
 
-  assign penalty_s = {4'b0, penalty[10*cand_s +: 10]};
+  assign penalty_s = {4'b0, penalty_d};
 
   assign {level3[1], level3[0]} = compress({2'b0, partial_d[0]}, {2'b0, partial_d[1]}, {2'b0, partial_d[2]});
   assign {level3[3], level3[2]} = compress(level3[0], level3[1], {2'b0, partial_d[3]});
@@ -166,8 +187,8 @@ module mci_lane (
 
   always_ff @(posedge s_clk) begin
     score_s <= score;
-    prev_s  <= horizontal(prev_d);
-    next_s  <= horizontal(next_d);
+    prev_s  <= horizontal(prev_d, prev_step);
+    next_s  <= horizontal(next_d, next_step);
   end
 
   // C COMPARE-SELECT

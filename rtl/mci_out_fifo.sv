@@ -52,7 +52,15 @@ module mci_out_fifo (
     end
   end
 
-  assign free = 4'd8 - 4'(count) - 4'(out_valid);
+  // Free entries are counted in a register, so that the issue credit starts from a flip-flop.
+  // A write takes an entry and a beat taken at the output returns one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 4'd8;
+    end else begin
+      free <= free - 4'(write) + 4'(out_valid & out_ready);
+    end
+  end
 
   // STORAGE
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry

@@ -116,7 +116,6 @@ module mci_sequencer (
   logic grant;
 
   assign busy          = candidate != 2'd0;
-  assign credit        = out_free > in_flight;
   assign can_issue     = state == RUN && address_ready && rows_held && credit;
   assign prev_writable = prev_head_valid && (!prev_head_opens || prev_room);
   assign next_writable = next_head_valid && (!next_head_opens || next_room);
@@ -126,13 +125,17 @@ module mci_sequencer (
   assign issue         = !busy && can_issue && !(prev_writable && next_writable);
   assign read          = issue || busy;
 
+  // The output credit is registered. It counts the issue of this cycle but not a beat taken at the
+  // output in this cycle, which returns its entry one cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate <= 2'd0;
       in_flight <= 4'd0;
+      credit    <= 1'b0;
     end else begin
       candidate <= issue ? 2'd1 : candidate + {1'b0, busy};
       in_flight <= in_flight + {3'b0, issue} - {3'b0, out_write};
+      credit    <= issue ? out_free > in_flight + 4'd1 : out_free > in_flight;
     end
   end
 
