@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Candidate sets were popped after one stripe row. In stripe 0, row 0 uses block 0 for 8 groups and block 1 for 7, then row 1 needs block 0 again, which is gone, so rows 1 to 31 use the wrong vectors.
      - The upstream sends the two or three blocks that a stripe crosses once per block row. The block keeps them in a table for 32 rows and fills a second table for the next block row. Slot 0 carries a start-of-picture flag and the block column.
-     - ``test=blockrows``: several block rows and stripes with a different set for every block, bit exact against the model. Also ``test=workload`` and the case-file run.
+     - ``test=geometry``: three stripes of three block rows with a different set for every block, bit exact. Also ``test=workload`` and both case-file runs.
    * - R2
      - high
      - Beats were projected on entry to the queue. At a picture change the next picture's first sets were projected with the old phase (v = +40 with the old p = 16 gives offsets -10 and +30, the new p = 48 needs -30 and +10) while the blend used the new phase.
@@ -31,12 +31,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - ``out_ready`` was registered at its pin. A beat taken at edge n is still driven in cycle n+1 and is taken twice, or, popping on the registered copy, a beat is lost when ``out_ready`` falls.
      - ``out_ready`` drives the output register's load enable and the pop through one buffer, about 430 ps after its 380 ps budget.
-     - ``test=handshakes``: random ``out_ready``, also with the output buffer full. Placed STA of the ``out_ready`` paths.
+     - ``test=handshake``: random ``out_ready``, with pauses that fill the output buffer. Placed STA of the ``out_ready`` paths.
    * - R5
      - medium
      - Gating a port register on accept needs the valid pin in the same cycle, which the pin-register rule forbade. Registering valid first makes the gate a cycle late and loses every other word of a burst.
      - A valid input drives, through an AND with the registered ready, the enable of its own port register's clock gate beside the pins (about 300 ps left).
-     - ``test=workload`` (back-to-back fill bursts) and ``test=handshakes``. Placed STA of the valid-to-gate paths.
+     - ``test=workload`` (back-to-back fill bursts) and ``test=handshake``. Placed STA of the valid-to-gate paths.
    * - R6
      - high
      - A pixel reset in mid-stripe (stripe 5, row pair 300, word 9) made the block count the next fill word as word 0 of a new stripe, and every later word and set went to the wrong place for good.
@@ -89,9 +89,9 @@ Findings during design
      - medium
      - The plan leaves the chroma sample positions of the 4:2:2 bilinear open. Taking the nearest two columns of either kind mixes Cb and Cr.
      - The two chroma samples are the nearest columns of the output pixel's own kind, two columns apart, with an eighth-pel weight (specification, "Bilinear samples"). They stay inside the 7-column region.
-     - Model tests and ``test=edges`` (odd and even integer offsets at the window edges).
+     - Model tests, ``test=corners`` and the case file of extreme vectors (odd and even integer offsets at the window edges).
    * - D3
      - low
      - After a pixel reset the pixel side waits for a fresh copy. If the fabric side is also in reset when the pixel side leaves reset, a copy offered only at the fabric's reset release is lost and the pixel side waits for ever.
      - The pixel side's need for a copy is a level that crosses to the fabric side, which offers the held copy whenever it is needed and nothing is pending.
-     - ``test=pixel_reset`` and ``test=fabric_reset``.
+     - Not covered by the testbench, whose runs assert one reset at a time. The unit simulation of the crossing that showed the fix is not kept in the repository.
