@@ -274,7 +274,7 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and `
      - ERROR
      - None
 
-An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and both with ``ahb_hresp`` high, as AHB-Lite requires. ``ahb_hrdata`` changes only at the end of a read's wait state and holds its value otherwise, through writes and ERROR responses too.
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and both with ``ahb_hresp`` high, as AHB-Lite requires. ``ahb_hrdata`` changes only at the end of a read's wait state and holds its value otherwise, through writes and ERROR responses too. A fabric reset clears it to 0.
 
 Resets
 ------

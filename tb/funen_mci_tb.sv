@@ -102,6 +102,7 @@ module funen_mci_tb;
 
   mci_tb_ahb ahb (
     .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
     .htrans    (ahb_htrans),
@@ -1016,6 +1017,7 @@ module funen_mci_tb;
     configure(d);
     commit();
     check_status("with d pending", 1, 0, -1);
+    ahb.expect_error(1, COMMIT, 3'd2, 32'd1, 0);
     fork
       fabric_reset_pulse(20);
       begin

@@ -2,6 +2,7 @@
 
 module mci_tb_ahb (
   input  logic        clk,
+  input  logic        rst_n,
   output logic        hsel,
   output logic [11:0] haddr,
   output logic [1:0]  htrans,
@@ -105,6 +106,30 @@ module mci_tb_ahb (
   task automatic check_idle_bus();
     if (!hreadyout || hresp) fail($sformatf("idle bus shows hreadyout %0b hresp %0b", hreadyout, hresp));
   endtask
+
+  // READ DATA HOLD
+  // Each edge is judged one edge later, from the values sampled before both edges. The
+  // check stops while rst_n is low and resumes at the fourth edge after it rises, when
+  // the fabric domain works again, because the reset itself clears hrdata.
+  int reset_edges = 0;
+  bit hold_checked = 0;
+  bit read_data_phase = 0;
+  bit read_wait_ends = 0;
+  logic [31:0] hrdata_before;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_edges = 0;
+    else if (reset_edges < 4) reset_edges++;
+
+    if (hold_checked && reset_edges == 4 && hrdata !== hrdata_before && !read_wait_ends)
+      fail($sformatf("hrdata changed from 0x%08h to 0x%08h at an edge that ends no read wait state",
+                     hrdata_before, hrdata));
+
+    hold_checked = reset_edges == 4;
+    read_wait_ends = read_data_phase && !hreadyout && !hresp;
+    if (hready) read_data_phase = hsel && htrans[1] && !hwrite;
+    hrdata_before = hrdata;
+  end
 
   // SERVER
 
