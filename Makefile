@@ -113,3 +113,31 @@ layout-image: $(IMAGE_ODB)
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# OWN CHECKS
+CTS_ODB ?= $(RESULTS)/4_cts.odb
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+
+.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-netlist:
+	scripts/xcheck.sh $(FINAL_NETLIST)
+
+clock-check:
+	DATABASE=$(CTS_ODB) $(OPENROAD) -exit -no_splash -threads 4 scripts/clock_tree.tcl
+	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) -exit -no_splash -threads 4 scripts/clock_tree.tcl
+
+power:
+	scripts/power.sh --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF)
+
+scan-shift:
+	scripts/scan_shift.sh --design $(FINAL_ODB) --chains $(SCAN_CHAINS)
+
+utilization:
+	DATABASE=$(FINAL_ODB) $(OPENROAD) -exit -no_splash -threads 4 scripts/utilization.tcl
