@@ -48,3 +48,11 @@ Area is the standard-cell area at the stage named.
      - 0.0997
      - not run
      - 9,523 um2
+   * - ``place_second``
+     - detailed placement, then setup repair
+     - 0 (-55.7 ps before repair)
+     - 0 (-0.44 ns before repair)
+     - -2.6 ps
+     - 0.0999
+     - not run
+     - 9,479 um2
