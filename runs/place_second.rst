@@ -60,7 +60,7 @@ The hold buffers sit at the port registers, whose inputs have a minimum delay of
      - -2.6 ps (a cache macro's ``wd_in``)
    * - Standard-cell area
      - 9,523 um2
-     - 9,420 um2
+     - 9,419 um2
      - 9,479 um2
    * - Utilization (cells, taps and macros over the core)
      - 53%
@@ -68,7 +68,7 @@ The hold buffers sit at the port registers, whose inputs have a minimum delay of
      - 53.7%
    * - SLVT share of cells
      - 26.1% (synthesis)
-     - 26.7% (floorplan)
+     - 23.2%
      - 23.0%
 
 The picture (``place_second/layout.png``) shows the caches in their rows, the pin channels
