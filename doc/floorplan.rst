@@ -37,6 +37,10 @@ to west. ``scripts/core_size.py`` prints the figures below from ``1_synth.odb``.
    * - Die, with a margin of 2.16 um (eight rows) on each side
      - 290.736 by 147.96 um
 
+The outline was derived from the first synthesis. The second synthesis (commit 04374ee)
+gives 60,273 cells and 7,884 um2, so the same outline starts at 52.3% after the scan swap
+(``scripts/utilization.tcl`` on ``2_floorplan.odb``), within the check's tolerance of two points.
+
 The margin leaves room for the M4 and M5 pin stubs outside the rows. Taps, repair buffers and
 the clock tree come on top of the 52% and are expected to add 7 to 10 points.
 
@@ -45,8 +49,9 @@ Cells by module
 
 Synthesis keeps the hierarchy (``SYNTH_HIERARCHICAL``), so ``synth_stat.txt`` counts the
 cells of every module. ``scripts/module_cells.py`` sums them over the instances of each
-module. The counts are those of the mapped netlist, before the scan swap and before any
-repair.
+module. The counts are those of the mapped netlist of commit 04374ee, after the RTL timing fixes,
+before the scan swap and before any repair. The first synthesis, before those fixes, gave
+61,361 cells.
 
 .. list-table::
    :header-rows: 1
@@ -56,25 +61,25 @@ repair.
      - Cells
    * - ``mci_align``
      - 2
-     - 18,894
+     - 17,598
    * - ``mci_lane``
      - 4
-     - 15,816
+     - 15,610
    * - ``mci_interp``
      - 4
-     - 10,688
+     - 10,592
    * - ``mci_cand_queue``
      - 1
-     - 4,809
+     - 4,856
    * - ``mci_fill_port``
      - 2
-     - 4,260
+     - 4,558
    * - ``mci_out_fifo``
      - 1
-     - 1,881
+     - 1,909
    * - ``mci_address``
      - 1
-     - 1,686
+     - 1,799
    * - ``mci_config_sync``
      - 1
      - 1,170
@@ -83,13 +88,13 @@ repair.
      - 972
    * - ``mci_sequencer``
      - 1
-     - 556
+     - 578
    * - ``mci_cache``
      - 2
      - 372
    * - ``mci_clock_gate``
-     - 82
-     - 82
+     - 84
+     - 84
    * - ``mci_gating``
      - 1
      - 74
@@ -99,17 +104,18 @@ repair.
    * - ``mci_reset_sync``
      - 2
      - 20
-   * - ``mci_sram``
-     - 8
-     - 16
    * - ``funen_mci``
      - 1
      - 17
-   * - total, the eight macros included
+   * - ``mci_sram``
+     - 8
+     - 16
+   * - total
      -
-     - 61,361
+     - 60,273
 
-SLVT cells are 26.1% of the synthesized cells, against the limit of 35%.
+SLVT cells were 26.1% of the cells of the first synthesis and are 26.7% at the floorplan of
+commit 04374ee, against the limit of 35%.
 
 Macro rows
 ----------
