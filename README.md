@@ -23,7 +23,7 @@ Figures come from commit e28fb22 unless the row says otherwise. A figure before 
 | Routing layers | M1 to M7, M8 and M9 for power | set in the flow and held by `make check-floorplan` | CI |
 | SLVT share | at most 35% of cells | 23.0% after placement | `scripts/utilization.tcl` |
 | Cells | about 50,000 planned | 60,273 at synthesis, 60,376 placed | `doc/floorplan.rst` |
-| Standard-cell power | idle at most 15%, half load at most 60% of full load | 17.4% and 63.6% on the synthesized netlist without wires or clock tree (commit 646366f) | `scripts/power.sh` |
+| Standard-cell power | idle at most 15%, half load at most 60% of full load | 17.4% and 63.6% on the synthesized netlist without wires or clock tree (4.91, 17.94 and 28.18 mW at idle, half and full load) | `scripts/power.sh` |
 | Static IR drop | at most 3% per rail | not run | |
 | DRC, LVS | no error beyond a stock block's | not run | |
 
