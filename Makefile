@@ -22,7 +22,7 @@ all: place
 # STAGE INPUTS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
 # stage reruns on a change of content and never on a date alone.
-config_section = awk -v name='$(1)' '/^\# [A-Z]/ { on = ($$0 == "\# " name) } on' flow/config.mk
+config_section = awk -v name='$(1)' '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# " name) } on' flow/config.mk
 
 define write_stamp
 	@mkdir -p $(STAMPS)
@@ -119,11 +119,15 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # OWN CHECKS
-CTS_ODB ?= $(RESULTS)/4_cts.odb
-FINAL_ODB ?= $(RESULTS)/6_final.odb
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
-FINAL_SPEF ?= $(RESULTS)/6_final.spef
-SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+# The back end (flow/backend.make) builds the clock tree, routing and ECO in build/flow_back, and
+# the ECO's database is the final one.
+BACK_BASE := $(CURDIR)/build/flow_back/results/asap7/funen_mci/base
+BACK_ECO := $(CURDIR)/build/flow_back/results/asap7/funen_mci/eco
+CTS_ODB ?= $(BACK_BASE)/4_cts.odb
+FINAL_ODB ?= $(BACK_ECO)/6_final.odb
+FINAL_NETLIST ?= $(BACK_ECO)/6_final.v
+FINAL_SPEF ?= $(BACK_ECO)/6_final.spef
+SCAN_CHAINS ?= $(BACK_BASE)/scan_chains.tsv
 
 .PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization
 
@@ -145,3 +149,5 @@ scan-shift:
 
 utilization:
 	DATABASE=$(FINAL_ODB) $(OPENROAD) -exit -no_splash -threads 4 scripts/utilization.tcl
+
+include flow/backend.make

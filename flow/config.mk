@@ -54,9 +54,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # made the placer diverge, and the resize step repairs the netlist anyway.
 export GPL_KEEP_OVERFLOW = 0
 
-# CLOCK TREE AND REPAIR
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# REPAIR
+# The clock tree and routing settings are in backend.mk, which only the back end reads.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -56,3 +56,35 @@ Area is the standard-cell area at the stage named.
      - 0.0999
      - not run
      - 9,479 um2
+   * - ``scan_stitch``
+     - scan chains on the ``place_first`` database, legalized
+     - -413.9 ps
+     - not read
+     - -17.8 ps
+     - not run
+     - not run
+     - not read
+   * - ``cts_first``
+     - clock tree and its repair, on the ``place_first`` database (propagated clocks)
+     - -24.3 ps
+     - -0.13 ns
+     - -67.6 ps
+     - not run
+     - not run
+     - 9,873 um2 before repair
+   * - ``global_route_first``
+     - global route of ``cts_first``, stopped after it
+     - not read
+     - not read
+     - not read
+     - 0 (107 after five passes)
+     - not run
+     - not read
+   * - ``cts_first``, on ``place_second``
+     - clock tree and its repair (propagated clocks); global route started
+     - 0.3 ps
+     - 0
+     - -75.9 ps
+     - not read yet
+     - not run
+     - 10,071 um2 before repair

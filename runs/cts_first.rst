@@ -73,6 +73,23 @@ Diagnosis
 
 Setup repair took 11 min 25 s and hold repair 4 min 45 s. The whole stage took 23 min 47 s.
 
+The same tree on the second placement (``place_second``) gave the same picture, 299 ps of
+setup skew and 544 ps of latency at ``gating/age[11]``. Its repair met setup (WNS +0.3 ps,
+331 endpoints failing before it) and left hold at -75.9 ps (TNS -2.73 ns) after 1,020 more
+hold buffers in the last pass, worst on the scan links of ``out_fifo``. It also showed that hanging the macro
+gates on the free tree clocks the macros late, not early:
+
+::
+
+   Clock pix_clk
+     232.7 source latency cache_prev/gen_bank[2].bank_address[0]$_DFFE_PP_/CLK ^
+    -352.4 target latency cache_prev/gen_bank[2].bank/u_ram/clk ^
+    -156.5 hold skew
+
+The address registers sit behind their own gates, which the builder clocks about 260 ps from
+the root, while the free tree was delayed to match the deepest gated branch. A macro gate must
+join the net that feeds the gates of its address and data registers instead.
+
 What follows
 ------------
 

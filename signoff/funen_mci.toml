@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/funen_mci/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/funen_mci/base/6_final.odb"
-gds = "build/flow/results/asap7/funen_mci/base/6_final.gds"
+odb = "build/flow_back/results/asap7/funen_mci/eco/6_final.odb"
+gds = "build/flow_back/results/asap7/funen_mci/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

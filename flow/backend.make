@@ -1,0 +1,59 @@
+# BACK END
+# The back end works in its own ORFS work area, from a copy of the placed database.
+BACK := $(CURDIR)/build/flow_back
+BACK_RESULTS := $(BACK)/results/asap7/funen_mci/base
+ECO_RESULTS := $(BACK)/results/asap7/funen_mci/eco
+BACK_CONFIG ?= $(CURDIR)/flow/backend_config.mk
+SIGNOFF_OUT ?= build/signoff/full
+
+BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BACK_CONFIG) \
+	WORK_HOME=$(BACK) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: scan cts global-route route final eco signoff
+
+# SCAN
+$(BACK_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/scan_stage.tcl
+	@mkdir -p $(BACK_RESULTS)
+	cp $(RESULTS)/3_place.odb $(BACK_RESULTS)/3_5_place_scan_input.odb
+	cp $(RESULTS)/3_place.sdc $(BACK_RESULTS)/3_place.sdc
+	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stage.tcl RUN_LOG_NAME_STEM=3_6_scan
+
+# CLOCK TREE
+$(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/backend.mk
+	$(BACK_ORFS) do-4_1_cts do-4_cts
+
+# ROUTING
+$(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb flow/route_pre.tcl
+	$(BACK_ORFS) do-5_1_grt
+
+$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb
+	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE AND GDS
+$(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/5_route.odb flow/final_corners.tcl
+	$(BACK_ORFS) do-finish do-gds
+
+# ECO
+# The ECO reads the final database and, when a sign-off run has left them, its parasitics. Its
+# result is the final database of the variant eco.
+ECO_PARASITICS_DIR ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
+
+$(ECO_RESULTS)/6_final.gds: $(BACK_RESULTS)/6_final.gds scripts/eco.tcl
+	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_PARASITICS_DIR=$(ECO_PARASITICS_DIR)
+	$(BACK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+scan: $(BACK_RESULTS)/3_place.odb
+cts: $(BACK_RESULTS)/4_cts.odb
+global-route: $(BACK_RESULTS)/5_1_grt.odb
+route: $(BACK_RESULTS)/5_route.odb
+final: $(BACK_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: eco
+	status=0; \
+	signoff run signoff/funen_mci.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k xcheck-netlist clock-check power scan-shift utilization || status=1; \
+	exit $$status

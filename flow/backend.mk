@@ -1,0 +1,20 @@
+# SCAN
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.tsv
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export BACKEND_FUNC_SDC = $(PROJECT_DIR)/constraints/funen_mci_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair after the tree works on the worst 10% of the failing endpoints, which bounds its run
+# time on a tree with over 250 ps of skew, and global route repairs nothing again.
+export TNS_END_PERCENT = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl

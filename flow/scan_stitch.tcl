@@ -1,0 +1,210 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set pixel_chains 15
+set fabric_chain 15
+set strip_height [expr {int(3.24 * $dbu)}]
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set repeater_spacing [expr {int(60 * $dbu)}]
+
+# A chain must not end on the first stage of a synchronizer, or the scan output port would be a
+# second load on it. The reset synchronizers count their first two stages.
+set no_tail_patterns {*_sync_*/stage1$* *_reset/stage1$* *_reset/stage2$*}
+
+# CLOCK DOMAINS
+# Walk each clock from its port through clock gates and buffers to the flop clock pins.
+proc domain_flops {block port} {
+    set flops {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match SDFH* $master_name]} {
+                lappend flops $inst
+            } elseif {[regexp {^(ICG|BUF|CKINV|INV|HB)} $master_name]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+set fabric_flops [domain_flops $block fab_clk]
+set pixel_flops [domain_flops $block pix_clk]
+
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flop_count
+    }
+}
+if {[llength $fabric_flops] + [llength $pixel_flops] != $scan_flop_count} {
+    utl::error FLW 921 "[llength $pixel_flops] pix_clk and [llength $fabric_flops] fab_clk flops found, of $scan_flop_count scan flops"
+}
+
+# PLACEMENT ORDER
+# Strips alternate in direction, so consecutive flops are neighbours.
+proc serpentine {flops strip_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set strip [expr {$y / $strip_height}]
+        set along [expr {$strip % 2 ? -$x : $x}]
+        lappend keyed [list $strip $along $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+proc is_excluded_tail {inst patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Move the last allowed flop to the end when the tail is a synchronizer stage.
+proc fix_tail {chain patterns} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        if {![is_excluded_tail [lindex $chain $index] $patterns]} {
+            set inst [lindex $chain $index]
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
+    }
+    utl::error FLW 922 "no flop of a chain may end it"
+}
+
+# CHAIN SPLIT
+set pixel_order [serpentine $pixel_flops $strip_height]
+set pixel_count [llength $pixel_order]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $pixel_chains} {incr chain} {
+    set end [expr {($chain + 1) * $pixel_count / $pixel_chains}]
+    lappend chains [fix_tail [lrange $pixel_order $start [expr {$end - 1}]] $no_tail_patterns]
+    set start $end
+}
+lappend chains [fix_tail [serpentine $fabric_flops $strip_height] $no_tail_patterns]
+
+# TIES AND PORTS
+# The SI ties from the scan swap and the TIELO cells on scan_out are removed.
+foreach inst [$block getInsts] {
+    if {[string match scan_tie_* [$inst getName]]} {
+        set net [[$inst findITerm L] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+proc port_location {block name} {
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc flop_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Buffers at even steps from one place towards another, the first at the start. Detailed
+# placement legalizes them. Returns the net that the last buffer drives.
+proc buffer_line {block master prefix input_net from to spacing} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set net $input_net
+    for {set step 0} {$step < $count} {incr step} {
+        set buffer [odb::dbInst_create $block $master "${prefix}_$step"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${prefix}_net_$step"]
+        [$buffer findITerm Y] connect $net
+        set x [expr {$x0 + ($x1 - $x0) * $step / $count}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / $count}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    return $net
+}
+
+# STITCHING
+# Chains 0 to 14 shift on pix_clk and chain 15 on fab_clk.
+set chains_file [open $::env(SCAN_CHAINS_FILE) w]
+puts $chains_file "chain\tposition\tclock\tinstance"
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set clock [expr {$chain == $fabric_chain ? "fab_clk" : "pix_clk"}]
+
+    # Port buffer and repeaters from scan_in to the head
+    set in_port "scan_in\[$chain\]"
+    set in_net [[$block findBTerm $in_port] getNet]
+    set previous_net [buffer_line $block $buffer_master "scan_in_buffer_$chain" $in_net \
+        [port_location $block $in_port] [flop_location [lindex $flops 0]] $repeater_spacing]
+
+    # SDFH has QN only, so the data inverts at every link.
+    set position 0
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous_net
+        set qn [$inst findITerm QN]
+        set previous_net [$qn getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block "scan_link_[$inst getId]"]
+            $qn connect $previous_net
+        }
+        puts $chains_file "$chain\t$position\t$clock\t[$inst getName]"
+        incr position
+    }
+
+    # Repeaters from the tail and a port buffer to scan_out, in place of the TIELO
+    set out_port "scan_out\[$chain\]"
+    set out_net [[$block findBTerm $out_port] getNet]
+    foreach iterm [$out_net getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIELO* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    set out_location [port_location $block $out_port]
+    set line_net [buffer_line $block $buffer_master "scan_out_repeater_$chain" $previous_net \
+        [flop_location [lindex $flops end]] $out_location $repeater_spacing]
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$out_buffer findITerm A] connect $line_net
+    [$out_buffer findITerm Y] connect $out_net
+    $out_buffer setLocation {*}$out_location
+    $out_buffer setPlacementStatus PLACED
+}
+close $chains_file
+
+set lengths {}
+foreach flops $chains {
+    lappend lengths [llength $flops]
+}
+utl::info FLW 923 "Stitched [llength $chains] scan chains of $lengths flops."
