@@ -4,7 +4,7 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ![Placed layout, run place_second](runs/layout.png)
 
-The design is **not signed off**. It is synthesized and placed at full size and meets setup at SS after placement. The clock tree, routing, GDS and the whole sign-off run are the open work listed below.
+The design is **not signed off**. It is synthesized and placed at full size and meets setup at SS after placement. A first clock tree has been built and repaired, and global routing has started on it. The designed clock trunk, detailed routing, GDS and the whole sign-off run are the open work listed below.
 
 ## Targets and results
 
@@ -18,7 +18,8 @@ Figures come from commit e28fb22 unless the row says otherwise. A figure before 
 | Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | WNS 0 after placement, ideal clocks (-55.7 ps before the placement repair) | `runs/place_second.rst` |
 | Hold at FF, 10 ps | no negative slack | -2.6 ps after placement, before the clock tree | `runs/place_second.rst` |
 | Fabric clock | 2.0 ns, 60 ps | no failing path after placement | `runs/place_second.rst` |
-| Pixel clock insertion and skew | 350 ps, 80 ps | not met on the first trial tree (521 ps source latency, 283 ps setup skew, on the placement of commit c008331) | `runs/cts_first.rst` |
+| Pixel clock insertion and skew | 350 ps, 80 ps | not met by the first tree, from the tree builder: up to 544 ps of latency and 299 ps of setup skew | `runs/cts_first.rst` |
+| Setup and hold after the first tree | no negative slack | SS setup WNS +0.3 ps, FF hold WNS -75.9 ps (TNS -2.73 ns) after repair | `runs/cts_first.rst` |
 | Outline | 2:1, 52% at the start | core 286.416 by 143.64 um, die 290.736 by 147.96 um, 52.3% after the scan swap | `doc/floorplan.rst` |
 | Routing layers | M1 to M7, M8 and M9 for power | set in the flow and held by `make check-floorplan` | CI |
 | SLVT share | at most 35% of cells | 23.0% after placement | `scripts/utilization.tcl` |
