@@ -105,7 +105,7 @@ We keep four matching lanes. A fifth lane would need eight columns from the wind
 Pipeline
 --------
 
-Cycles count from a candidate's cache read. The bank addresses and the clock-gate enables of the macros are registered in cycle -1 and are decided in cycle -2 from registered state.
+Cycles count from a candidate's cache read. The bank addresses and the clock-gate enables of the macros are registered in cycle -1 and are decided in cycle -2 from registered state. The candidate table entry of the next group is read and registered one cycle ahead of that, while the group before it is still reading.
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +130,13 @@ Cycles count from a candidate's cache read. The bank addresses and the clock-gat
      - column shift of 0 to 5 pixels, cutting a 3 by 4 pixel patch a lane and frame
    * - D
      - 3
-     - nine absolute luma differences a lane
+     - nine absolute luma differences a lane, reduced by two carry-save levels to four terms, and the penalty selected
    * - S
      - 4
-     - adder tree and penalty, 14-bit score
+     - the rest of the adder tree and the penalty, 14-bit score, and the horizontal bilinear step of every candidate
    * - C
      - 5
-     - compare-select against the lane's best, capture of the winner's samples
+     - compare-select against the lane's best, capture of the winner's two horizontally interpolated rows and vertical fraction for each frame
    * - I1 to I4
      - 6 to 9 after candidate 3
      - bilinear in x and y, temporal blend, rounding, clipping and fallback
@@ -146,7 +146,7 @@ Cycles count from a candidate's cache read. The bank addresses and the clock-gat
 
 Candidate 3 is read in cycle 3 and its beat leaves in cycle 13, which leaves 5 of the 18 cycles for any stage that timing splits later.
 
-Stage C is the only loop. Candidate 0 always loads the best. A later candidate loads it on a strictly lower score. The same enable captures the winner's 2x2 luma, 2x2 chroma and fractions for each frame. The score and best registers stand beside the comparator, and the enable drives only its own lane's capture registers.
+Stage C is the only loop. Candidate 0 always loads the best. A later candidate loads it on a strictly lower score. The same enable captures the winner's samples for each frame. The horizontal bilinear step is done in stage S for every candidate, so the capture holds two rows of luma and chroma and the vertical fraction (52 bits a frame) instead of 2x2 samples and both fractions. That moves a multiply out of I2, which missed its cycle by 115 ps in a module-level placement. The score and best registers stand beside the comparator, and the enable drives only its own lane's capture registers.
 
 Units
 -----

@@ -55,7 +55,7 @@ Open (each is in `signoff/pending` with its figure):
 | `tests/` | the project's own test inputs (`tests/cases/`) and the benches of its own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks: floorplan, pins, power grid, scan, clock tree |
-| `scripts/` | the project's own checks and flow helpers |
+| `scripts/` | the project's own checks and flow utilities |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 
