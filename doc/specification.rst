@@ -188,7 +188,7 @@ Units
 Size
 ----
 
-The plan estimated about 50,000 cells. The first full synthesis gave 61,361 cells and the second, after the timing fixes of the first placement, 60,273 (7,884 um2 of standard cells), both with the eight macros. The alignment networks (17,598 cells for the two), the lanes (15,610 for four) and the interpolators (10,592 for four) make up three quarters of it, and the floorplan note gives the count of every unit. Our corrected estimate is therefore 60,000 cells at synthesis, and about 75,000 once the clock tree and the hold buffers of the macro inputs and scan links are in. The matching lanes stay at four for the reasons given above, and nothing was added or removed to move the count.
+The plan estimated about 50,000 cells. The first full synthesis gave 61,361 cells and the second, after the timing fixes of the first placement, 60,273 (7,884 um2 of standard cells), both with the eight macros. The alignment networks (17,598 cells for the two), the lanes (15,610 for four) and the interpolators (10,592 for four) make up three quarters of it, and the floorplan note gives the count of every unit. Our corrected estimate is therefore 60,000 cells at synthesis. The first clock tree, whose skew is far over its target, and its hold repair brought the first placement to 75,441 cells, so the count after the tree depends on how far the designed trunk cuts that skew. The matching lanes stay at four for the reasons given above, and nothing was added or removed to move the count.
 
 Clocks, resets and modes
 ------------------------
