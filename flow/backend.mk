@@ -14,6 +14,9 @@ export TNS_END_PERCENT = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+# The ASAP7 technology LEF has no antenna rules and the platform no diode cell, so the repair
+# has nothing to fix. On the first global route it ran for over 40 minutes without output.
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH

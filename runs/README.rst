@@ -88,3 +88,11 @@ Area is the standard-cell area at the stage named.
      - not read yet
      - not run
      - 10,071 um2 before repair
+   * - ``global_route_second``
+     - global route of the first tree on ``place_second``; stopped in antenna repair
+     - not read
+     - not read
+     - not read
+     - 0 (after 11 extra passes)
+     - not run
+     - not read
