@@ -23,7 +23,8 @@ repair at global route. The router needed 11 of its 30 extra passes to clear the
 
 The route itself ran to zero overflow. The stage then entered antenna repair
 (``[WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found``) and had not left it
-when the session's time for runs ended, so no database of this stage was written and timing
+after seven minutes without output, the same stall as on the first route. We stopped it, so
+no database of this stage was written and timing
 with global-route parasitics was not read. The ASAP7 technology LEF has no antenna rules, so
 the repair has nothing to fix. ``flow/backend.mk`` now sets ``SKIP_ANTENNA_REPAIR = 1``.
 
