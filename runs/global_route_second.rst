@@ -23,7 +23,7 @@ repair at global route. The router needed 11 of its 30 extra passes to clear the
 
 The route itself ran to zero overflow. The stage then entered antenna repair
 (``[WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found``). We stopped it there
-after a few minutes, because the same step of an earlier route on this placement had run for
+after a few minutes, because the same step of an earlier route on the first placement had run for
 over 40 minutes without output. So no database of this stage was written and timing
 with global-route parasitics was not read. The ASAP7 technology LEF has no antenna rules, so
 the repair has nothing to fix. ``flow/backend.mk`` now sets ``SKIP_ANTENNA_REPAIR = 1``.
