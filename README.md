@@ -4,7 +4,7 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ![Placed layout, run place_second](runs/layout.png)
 
-The design is **not signed off**. It is synthesized and placed at full size and meets setup at SS after placement. A first clock tree has been built and repaired, and global routing has started on it. The designed clock trunk, detailed routing, GDS and the whole sign-off run are the open work listed below.
+The design is **not signed off**. It is synthesized and placed at full size and meets setup at SS after placement. A first clock tree has been built and repaired, and global routing ran to zero overflow on it (`runs/global_route_second.rst`). The designed clock trunk, detailed routing, GDS and the whole sign-off run are the open work listed below.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ Figures come from commit e28fb22 unless the row says otherwise. A figure before 
 | Pixel clock insertion and skew | 350 ps, 80 ps | not met by the first tree, from the tree builder: up to 544 ps of latency and 299 ps of setup skew | `runs/cts_first.rst` |
 | Setup and hold after the first tree | no negative slack | SS setup WNS +0.3 ps, FF hold WNS -75.9 ps (TNS -2.73 ns) after repair | `runs/cts_first.rst` |
 | Outline | 2:1, 52% at the start | core 286.416 by 143.64 um, die 290.736 by 147.96 um, 52.3% after the scan swap | `doc/floorplan.rst` |
-| Routing layers | M1 to M7, M8 and M9 for power | set in the flow and held by `make check-floorplan` | CI |
+| Routing layers | M1 to M7, M8 and M9 for power | set in the flow and held by `make check-floorplan`; global route on M2 to M7 with no overflow | CI, `runs/global_route_second.rst` |
 | SLVT share | at most 35% of cells | 23.0% after placement | `scripts/utilization.tcl` |
 | Cells | about 50,000 planned | 60,273 at synthesis, 60,376 placed | `doc/floorplan.rst` |
 | Standard-cell power | idle at most 15%, half load at most 60% of full load | 17.4% and 63.6% on the synthesized netlist without wires or clock tree (4.91, 17.94 and 28.18 mW at idle, half and full load) | `scripts/power.sh` |
