@@ -43,6 +43,17 @@ Open (each is in `signoff/pending` with its figure):
 - Idle and half-load power over their limits in the first estimate.
 - The hand-off views (LEF, Liberty, SPEF) and `make signoff`.
 
+## Known weaknesses
+
+- One mutant survives: a lost reset of the fill port's skid entry. Under a pixel reset of the specified minimum length the skid is emptied by the write cycles of the reset state, so no port-visible test can show it.
+- Window columns ``x0 + 76`` and ``x0 + 77`` and row ``y + 13`` reach the output only at phase 0, where the previous frame's pixel is taken whatever the winner, so a fault confined to them cannot be seen at the ports.
+- The testbench asserts one reset at a time. Overlapping pixel and fabric resets were simulated only at unit level, outside the repository.
+- Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
+- The status and configuration registers in ``mci_regs`` and ``mci_config_sync`` have no clock gate, and the first power estimate is over both ratio limits.
+- The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It matters only for a stripe of four rows or fewer that ends in that cycle.
+- CI takes about 45 minutes against the aim of 20, most of it in timing-driven global placement.
+- Setup at SS is met after placement only with the flow's setup repair after detailed placement (22 endpoints behind weak drivers missed by up to 55.7 ps before it).
+
 ## What is here
 
 | Folder | Contents |
