@@ -140,13 +140,15 @@ Each fill port carries one source frame: ``fill_prev`` the previous one and ``fi
    * - ``120 + 20j + 19 : 120 + 20j``
      - Bottom row, pixel j from the west
    * - 243:240
-     - Word column ``w``
+     - Word column ``w``, or the picture number on the start-of-picture word
    * - 254:244
      - Row pair ``k`` within the stripe
    * - 255
      - Start of picture, set on the first word of stripe 0
 
 The block counts words itself and compares the three position fields with its count. A mismatch increments the port's count in the ERRORS register. The word is still written where the block's own count puts it.
+
+The upstream numbers its pictures modulo 16 and sends the same number on the start-of-picture word of both fill ports and on the first candidate beat of the picture. Outside the restart after a pixel reset, the block expects the number to rise by one from picture to picture, and a start with another number counts as a mismatch.
 
 A word can be accepted well ahead of use. The block holds 16 row pairs of each frame and overwrites a row pair only once no issued or waiting group needs it. ``fill_*_ready`` stays low while the port's buffer is full. The two ports are independent, but a group needs the rows of both frames, and each write cycle writes one word from each port that has one ready. A fill engine that keeps the two frames within a few words of each other gets full throughput.
 
@@ -172,7 +174,9 @@ A candidate beat holds the four candidate vectors of one 32 by 32 block. For eac
      - Block column, checked
    * - 31
      - Start of picture, set on the first beat of a picture, checked
-   * - 30:23, 15
+   * - 26:23
+     - Picture number on a beat with the start-of-picture flag, ignored on the others
+   * - 30:27, 15
      - Reserved, ignored
 
 Components are clamped on entry to -64..64 for ``vx`` and -48..48 for ``vy``. A mismatch of the block column or of the start-of-picture flag against the block's own count increments the candidate count in ERRORS, and the beat is still used in the block's own order. Beats are held raw in a four-entry queue and are projected only once the configuration of their own picture is active.
@@ -286,7 +290,7 @@ Pixel reset
 
 - ``fill_prev_ready``, ``fill_next_ready``, ``cand_ready`` and ``out_valid`` go low at the third ``pix_clk`` edge after ``pix_rst_n`` falls, one edge before the rest of the pixel domain is cleared, so no transfer is accepted by logic in reset. They stay low until the pixel domain has left reset.
 - All pixel-side state is cleared: the windows, the queue, the pipeline, the output buffer, the active configuration, the picture count and the mismatch counts. Beats in flight are lost.
-- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag, which is then taken as the first of a new picture.
+- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. The block holds that word or beat until all three ports have one, and compares their picture numbers. A port whose number is 1 to 7 behind another port's (modulo 16) drops that picture as well and waits for its next start. Once the three numbers are equal, the held words and beat are taken as the first of a new picture. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
 - The pixel side asks the fabric side for a fresh copy of the held configuration and starts no group until it has it. ``out_valid`` stays low until the first beat of the new picture.
 - The fabric side keeps its registers. STATUS shows PIXEL_RESET while the pixel domain is in reset, and PENDING from the reset until the fresh copy has been taken. A write to COMMIT in that time gets ERROR.
 
