@@ -11,7 +11,10 @@ REGISTER_PENALTY = (0x020, 0x024, 0x028, 0x02C)
 
 # CANDIDATE BEAT FIELDS
 SLOT0_IGNORED_MASK = 0x7F80FFFF      # bits 30:23, 15 and 14:0
+START_IGNORED_MASK = 0x7800FFFF      # bits 30:27, 15 and 14:0, on a start beat
 SLOT_IGNORED_MASK = 0xFFFF8000       # bits 31:15 of slots 1 to 3
+
+PICTURE_NUMBERS = 16                 # pictures are numbered modulo 16
 
 
 def to_signed(value, width):
@@ -24,23 +27,34 @@ def check_pixels(pixels):
         raise ValueError("a fill word row holds six 20-bit pixels")
 
 
+def check_picture(picture):
+    if not 0 <= picture < PICTURE_NUMBERS:
+        raise ValueError(f"picture number {picture} does not fit 4 bits")
+
+
 # FILL WORD
+# Bits 243:240 hold the word column, or the picture number on a start word, whose word column is 0.
 @dataclass(frozen=True)
 class FillWord:
     start: bool
     row_pair: int
     word_column: int
+    picture: int            # None unless start
     top: tuple
     bottom: tuple
 
 
-def encode_fill_word(top, bottom, row_pair, word_column, start=False):
+def encode_fill_word(top, bottom, row_pair, word_column, start=False, picture=0):
     check_pixels(top)
     check_pixels(bottom)
+    check_picture(picture)
     if not (0 <= row_pair < 2048 and 0 <= word_column < 16):
         raise ValueError(f"row pair {row_pair} or word column {word_column} does not fit its field")
+    if start and word_column != 0:
+        raise ValueError(f"a start word is at word column 0, not {word_column}")
 
-    word = int(start) << 255 | row_pair << 244 | word_column << 240
+    field = picture if start else word_column
+    word = int(start) << 255 | row_pair << 244 | field << 240
     for j in range(6):
         word |= top[j] << (20 * j)
         word |= bottom[j] << (120 + 20 * j)
@@ -50,7 +64,9 @@ def encode_fill_word(top, bottom, row_pair, word_column, start=False):
 def decode_fill_word(word):
     top = tuple((word >> (20 * j)) & PIXEL_MASK for j in range(6))
     bottom = tuple((word >> (120 + 20 * j)) & PIXEL_MASK for j in range(6))
-    return FillWord(bool(word >> 255 & 1), word >> 244 & 0x7FF, word >> 240 & 0xF, top, bottom)
+    start = bool(word >> 255 & 1)
+    field = word >> 240 & 0xF
+    return FillWord(start, word >> 244 & 0x7FF, 0 if start else field, field if start else None, top, bottom)
 
 
 # CANDIDATE BEAT
@@ -59,16 +75,21 @@ class CandidateBeat:
     start: bool
     block_column: int
     vectors: tuple
+    picture: int            # None unless start
 
 
-def encode_candidate_beat(vectors, block_column, start=False, ignored=0):
+def encode_candidate_beat(vectors, block_column, start=False, ignored=0, picture=0):
     """Pack the raw vectors of candidates 1 to 3. ignored is ORed into the ignored and reserved bits."""
     if len(vectors) != 3:
         raise ValueError("a beat carries the vectors of candidates 1 to 3")
     if not 0 <= block_column < 128:
         raise ValueError(f"block column {block_column} does not fit 7 bits")
+    check_picture(picture)
 
-    beat = (ignored & SLOT0_IGNORED_MASK) | int(start) << 31 | block_column << 16
+    if start:
+        beat = (ignored & START_IGNORED_MASK) | 1 << 31 | picture << 23 | block_column << 16
+    else:
+        beat = (ignored & SLOT0_IGNORED_MASK) | block_column << 16
     for slot, (vx, vy) in enumerate(vectors, start=1):
         if not (-128 <= vx <= 127 and -64 <= vy <= 63):
             raise ValueError(f"vector ({vx}, {vy}) does not fit the 8-bit and 7-bit fields")
@@ -79,7 +100,8 @@ def encode_candidate_beat(vectors, block_column, start=False, ignored=0):
 def decode_candidate_beat(beat):
     vectors = tuple((to_signed(beat >> (32 * slot), 8), to_signed(beat >> (32 * slot + 8), 7))
                     for slot in (1, 2, 3))
-    return CandidateBeat(bool(beat >> 31 & 1), beat >> 16 & 0x7F, vectors)
+    start = bool(beat >> 31 & 1)
+    return CandidateBeat(start, beat >> 16 & 0x7F, vectors, beat >> 23 & 0xF if start else None)
 
 
 # OUTPUT BEAT
@@ -127,21 +149,23 @@ def word_origin(config, stripe, row_pair, word_column):
     return 2 * row_pair, config.stripe_origin(stripe) + 6 * word_column
 
 
-def fill_stream(config, pixels):
+def fill_stream(config, pixels, picture=0):
     words = []
     for stripe, row_pair, word_column in fill_positions(config):
         row, column = word_origin(config, stripe, row_pair, word_column)
         top = [int(pixels[row][column + j]) for j in range(6)]
         bottom = [int(pixels[row + 1][column + j]) for j in range(6)]
         start = stripe == 0 and row_pair == 0 and word_column == 0
-        words.append(encode_fill_word(top, bottom, row_pair, word_column, start))
+        words.append(encode_fill_word(top, bottom, row_pair, word_column, start, picture))
     return words
 
 
-def frame_from_fill_stream(config, words):
+def frame_from_fill_stream(config, words, picture=0):
     expected = config.stripes * config.row_pairs * WORD_COLUMNS
     if len(words) != expected:
         raise ValueError(f"{len(words)} fill words, the configuration needs {expected}")
+    if decode_fill_word(words[0]).picture != picture:
+        raise ValueError(f"start word carries picture {decode_fill_word(words[0]).picture}, expected {picture}")
 
     pixels = [[None] * config.frame_width for _ in range(config.frame_height)]
     for word, (stripe, row_pair, word_column) in zip(words, fill_positions(config)):
@@ -164,20 +188,23 @@ def frame_from_fill_stream(config, words):
 
 
 # CANDIDATE STREAM
-def candidate_stream(config, candidates, ignored=None):
+def candidate_stream(config, candidates, ignored=None, picture=0):
     """ignored, when given, maps a beat's index to the value ORed into its ignored bits."""
     beats = []
     for key in config.candidate_keys():
         index = len(beats)
         extra = ignored(index) if ignored else 0
-        beats.append(encode_candidate_beat(candidates[key], key[2], start=index == 0, ignored=extra))
+        beats.append(encode_candidate_beat(candidates[key], key[2], start=index == 0, ignored=extra,
+                                           picture=picture))
     return beats
 
 
-def candidates_from_stream(config, beats):
+def candidates_from_stream(config, beats, picture=0):
     keys = config.candidate_keys()
     if len(beats) != len(keys):
         raise ValueError(f"{len(beats)} candidate beats, the configuration needs {len(keys)}")
+    if decode_candidate_beat(beats[0]).picture != picture:
+        raise ValueError(f"start beat carries picture {decode_candidate_beat(beats[0]).picture}, expected {picture}")
 
     candidates = {}
     for index, (beat, key) in enumerate(zip(beats, keys)):

@@ -7,7 +7,7 @@ from pathlib import Path
 
 from funen_model import (BLOCK_SIZE, CHROMA_MAX, CHROMA_MIN, LUMA_MAX, LUMA_MIN, Config, Frame, bilinear_chroma,
                          bilinear_luma, blend_chroma, blend_luma, clip, interpolate_picture, pack_pixel, project_set)
-from funen_ports import case_lines, candidate_stream, fill_stream, output_stream
+from funen_ports import PICTURE_NUMBERS, case_lines, candidate_stream, fill_stream, output_stream
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASE_DIRECTORY = REPOSITORY / "tests" / "cases"
@@ -211,8 +211,10 @@ def make_case(seed, settings):
         config = replace(config, threshold=scores[int(len(scores) * (1 - FALLBACK_SHARE))])
         groups = interpolate_picture(config, prev, next, candidates)
 
-        streams = {"prev": fill_stream(config, prev_pixels), "next": fill_stream(config, next_pixels),
-                   "cand": candidate_stream(config, candidates, lambda beat: ignored[beat]),
+        picture = index % PICTURE_NUMBERS
+        streams = {"prev": fill_stream(config, prev_pixels, picture),
+                   "next": fill_stream(config, next_pixels, picture),
+                   "cand": candidate_stream(config, candidates, lambda beat: ignored[beat], picture),
                    "out": output_stream(groups)}
 
         lines.append(f"# Picture {index}: STRIPES {config.stripes}, GROUPS {config.groups}, ROWS {config.rows}, "

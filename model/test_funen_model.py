@@ -10,8 +10,8 @@ import pytest
 from funen_model import (WINDOW_NORTH, WINDOW_WEST, Config, Frame, Offset, bilinear_chroma, bilinear_luma, blend_chroma, blend_luma,
                          clamp_vector, fade_chroma, fade_luma, interpolate_picture, pack_pixel, project,
                          sad, split_offset, unpack_pixel)
-from funen_ports import (candidate_beat_starts, candidate_stream, candidates_from_stream, case_configs,
-                         decode_candidate_beat, decode_fill_word, decode_output_beat, encode_candidate_beat,
+from funen_ports import (PICTURE_NUMBERS, candidate_beat_starts, candidate_stream, candidates_from_stream,
+                         case_configs, decode_candidate_beat, decode_fill_word, decode_output_beat, encode_candidate_beat,
                          encode_fill_word, encode_output_beat, fill_stream, fill_word_starts,
                          frame_from_fill_stream, output_stream, read_case, register_writes, split_pictures)
 
@@ -150,10 +150,12 @@ def test_pixel_format():
 def test_fill_word(case):
     word = int(case["hex"], 16)
     top, bottom = hex_list(case["top"]), hex_list(case["bottom"])
-    assert encode_fill_word(top, bottom, case["row pair"], case["word column"], case["start"]) == word
+    assert encode_fill_word(top, bottom, case["row pair"], case["word column"], case["start"],
+                            case["picture"] or 0) == word
 
     fields = decode_fill_word(word)
-    assert (fields.start, fields.row_pair, fields.word_column) == (case["start"], case["row pair"], case["word column"])
+    assert (fields.start, fields.row_pair, fields.word_column, fields.picture) == \
+        (case["start"], case["row pair"], case["word column"], case["picture"])
     assert (list(fields.top), list(fields.bottom)) == (top, bottom)
 
 
@@ -162,10 +164,11 @@ def test_candidate_beat(case):
     beat = int(case["hex"], 16)
     vectors = [tuple(vector) for vector in case["vectors"]]
     if not case.get("ignored bits set"):
-        assert encode_candidate_beat(vectors, case["block column"], case["start"]) == beat
+        assert encode_candidate_beat(vectors, case["block column"], case["start"], picture=case["picture"] or 0) == beat
 
     fields = decode_candidate_beat(beat)
-    assert (fields.start, fields.block_column, list(fields.vectors)) == (case["start"], case["block column"], vectors)
+    assert (fields.start, fields.block_column, list(fields.vectors), fields.picture) == \
+        (case["start"], case["block column"], vectors, case["picture"])
     if "clamped" in case:
         assert [list(clamp_vector(*vector)) for vector in fields.vectors] == case["clamped"]
 
@@ -190,16 +193,19 @@ def test_random_round_trips():
     for _ in range(200):
         top = [rng.getrandbits(20) for _ in range(6)]
         bottom = [rng.getrandbits(20) for _ in range(6)]
-        row_pair, word_column, start = rng.getrandbits(11), rng.getrandbits(4), bool(rng.getrandbits(1))
-        fields = decode_fill_word(encode_fill_word(top, bottom, row_pair, word_column, start))
+        start, picture = bool(rng.getrandbits(1)), rng.getrandbits(4)
+        row_pair, word_column = rng.getrandbits(11), 0 if start else rng.getrandbits(4)
+        fields = decode_fill_word(encode_fill_word(top, bottom, row_pair, word_column, start, picture))
         assert (fields.start, fields.row_pair, fields.word_column, fields.top, fields.bottom) == \
             (start, row_pair, word_column, tuple(top), tuple(bottom))
+        assert fields.picture == (picture if start else None)
 
         vectors = tuple((rng.randint(-128, 127), rng.randint(-64, 63)) for _ in range(3))
         block_column = rng.getrandbits(7)
-        beat = encode_candidate_beat(vectors, block_column, start, ignored=rng.getrandbits(128))
+        beat = encode_candidate_beat(vectors, block_column, start, ignored=rng.getrandbits(128), picture=picture)
         fields = decode_candidate_beat(beat)
         assert (fields.start, fields.block_column, fields.vectors) == (start, block_column, vectors)
+        assert fields.picture == (picture if start else None)
 
         pixels = [rng.getrandbits(20) for _ in range(4)]
         assert list(decode_output_beat(encode_output_beat(pixels))) == pixels
@@ -212,6 +218,12 @@ def test_encoders_reject_values_outside_their_fields():
         encode_candidate_beat(((0, 64), (0, 0), (0, 0)), 0)
     with pytest.raises(ValueError):
         encode_fill_word([1 << 20] + [0] * 5, [0] * 6, 0, 0)
+    with pytest.raises(ValueError):
+        encode_fill_word([0] * 6, [0] * 6, 0, 3, start=True)
+    with pytest.raises(ValueError):
+        encode_fill_word([0] * 6, [0] * 6, 0, 0, start=True, picture=PICTURE_NUMBERS)
+    with pytest.raises(ValueError):
+        encode_candidate_beat(((0, 0), (0, 0), (0, 0)), 0, start=True, picture=PICTURE_NUMBERS)
     with pytest.raises(ValueError):
         encode_output_beat([0, 0, 0, 1 << 20])
 
@@ -269,6 +281,27 @@ def test_stream_round_trip():
     assert len(split_pictures(beats * 2, candidate_beat_starts)) == 2
 
 
+def test_start_carries_the_picture_number():
+    rng = random.Random(4)
+    config = Config(stripes=2, groups=15, rows=32, phase=20)
+    pixels = [[rng.getrandbits(20) for _ in range(config.frame_width)] for _ in range(config.frame_height)]
+    words = fill_stream(config, pixels, picture=9)
+    assert words[0] >> 240 & 0xFFFF == 0x8009
+    assert [decode_fill_word(word).picture for word in words[:2]] == [9, None]
+    assert frame_from_fill_stream(config, words, picture=9) == pixels
+    with pytest.raises(ValueError):
+        frame_from_fill_stream(config, words, picture=8)
+
+    # Ignored bits never reach the number of a start beat, and are kept on the other beats.
+    candidates = uniform_candidates(config, [[4, 0], [0, 4], [0, 0]])
+    beats = candidate_stream(config, candidates, lambda index: (1 << 128) - 1, picture=6)
+    assert beats[0] >> 23 & 0x1FF == 0x1F6
+    assert beats[1] >> 23 & 0x1FF == 0x0FF
+    assert candidates_from_stream(config, beats, picture=6) == candidates
+    with pytest.raises(ValueError):
+        candidates_from_stream(config, beats, picture=7)
+
+
 # COMMITTED CASE FILES
 def run_case_file(text):
     case = read_case(text)
@@ -279,10 +312,12 @@ def run_case_file(text):
     assert len(configs) == len(prev_pictures) == len(next_pictures) == len(candidate_pictures)
 
     expected = []
-    for config, prev_words, next_words, beats in zip(configs, prev_pictures, next_pictures, candidate_pictures):
-        prev = frame_from_fill_stream(config, prev_words)
-        next = frame_from_fill_stream(config, next_words)
-        candidates = candidates_from_stream(config, beats)
+    for index, (config, prev_words, next_words, beats) in enumerate(zip(configs, prev_pictures, next_pictures,
+                                                                        candidate_pictures)):
+        picture = index % PICTURE_NUMBERS
+        prev = frame_from_fill_stream(config, prev_words, picture)
+        next = frame_from_fill_stream(config, next_words, picture)
+        candidates = candidates_from_stream(config, beats, picture)
         expected += output_stream(interpolate_picture(config, prev, next, candidates))
     return case["O"], expected
 
