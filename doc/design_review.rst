@@ -95,3 +95,8 @@ Findings during design
      - After a pixel reset the pixel side waits for a fresh copy. If the fabric side is also in reset when the pixel side leaves reset, a copy offered only at the fabric's reset release is lost and the pixel side waits for ever.
      - The pixel side's need for a copy is a level that crosses to the fabric side, which offers the held copy whenever it is needed and nothing is pending.
      - Not covered by the testbench, whose runs assert one reset at a time. The unit simulation of the crossing that showed the fix is not kept in the repository.
+   * - D4
+     - high
+     - A pixel reset alone in the last block row of picture N, after the first beats of picture N+1 were accepted for the next candidate table. Both fill ports restart on the start of N+1 and the candidate port on the start of N+2, so N+2 vectors are applied to N+1 frames for good and no status shows it. A reset between the start words of ``fill_prev`` and ``fill_next`` pairs the wrong frames in the same way.
+     - The upstream numbers pictures modulo 16 and sends the number on the start word of both fill ports (bits 243:240) and on the first candidate beat (bits 26:23). After a pixel reset each port holds its first start until all three have one. A port 1 to 7 pictures behind another drops that picture, and equal numbers restart the three ports together. Outside the restart a number that does not rise by one counts in ERRORS.
+     - ``test=pixel_reset_boundary``. Model tests of the start fields.

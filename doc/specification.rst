@@ -159,11 +159,11 @@ Units
    * - ``funen_mci``
      - top, with scan ports whose outputs are tied low until the flow stitches the chains
    * - ``mci_fill_port`` (two)
-     - port register, skid buffer, position count and write word register of one frame
+     - port register, skid buffer, restart hold, position and picture number count, and write word register of one frame
    * - ``mci_cand_queue``
-     - four-entry raw candidate queue, projection, the current and next candidate tables
+     - four-entry raw candidate queue, restart hold, picture number, projection, the current and next candidate tables
    * - ``mci_sequencer``
-     - group issue, fill arbitration, window slots, output credits, stripe and picture counters
+     - group issue, fill arbitration, window slots, output credits, stripe and picture counters, and the restart compare
    * - ``mci_address``
      - bank addresses and alignment controls of each frame
    * - ``mci_cache`` (two)
@@ -238,3 +238,14 @@ Clocks, resets and modes
 - Modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift`` (both high, both clocks at 10 ns).
 - Scan is full scan with 16 chains, 15 on ``pix_clk`` and one on ``fab_clk``. The clock gates pass the clock in shift through their SE pin, and ``mci_reset_sync`` passes the reset pin straight through in ``scan_mode``.
 - Every register group wider than 16 bits stands behind an ``mci_clock_gate``. Each cache macro has its own gate, enabled by the bank's access in the next cycle. Read capture, A1, A2, the lanes and the interpolators are gated by the group valid pipe, the write words on a write grant, the port registers and queue entries on accept, and the output buffer entries on write.
+
+Picture restart
+~~~~~~~~~~~~~~~
+
+The interface note gives what the ports see after a pixel reset. We build it from a small state in each input port and one compare in the sequencer.
+
+- After the reset each port drops transfers until a start of picture. A fill port judges each word in its port register and keeps the start word in its skid buffer. The candidate queue takes every beat and judges it at its head, because a picture of one block row and one block column is a single beat, so the beat behind a dropped start can be the next start.
+- A port that holds a start hides it from the sequencer. The fill port shows no head word and the queue reports no waiting picture, so nothing is written or projected. The port takes transfers until its buffer is full, which is one word behind a fill start and up to four beats behind a candidate start, and then holds ready low.
+- Once all three ports hold a start, the sequencer compares the three picture numbers and registers the outcome. Equal numbers end the restart. A port whose number is 1 to 7 behind another discards its start and the transfers behind it that belong to the same picture, and drops again until its next start. Numbers exactly 8 apart are neither equal nor behind, so the ports keep waiting until the next pixel reset. A correct upstream never sends them.
+- The ports run again at the latest from the fourth edge after the last start is accepted. The restart therefore adds four cycles once per reset and nothing in normal operation.
+- Each port then keeps the number of its current picture and adds one when its own count passes the end of a picture. A fill port compares it with bits 243:240 of the word that its count takes as the first of the picture, in place of the word column. The queue compares it with bits 26:23 of the first beat of a picture in its table walk. A difference counts as a mismatch in ERRORS, once for a word or beat, like the other position checks.
