@@ -145,6 +145,13 @@ module funen_mci (
   logic [1:0]   next_write_bank;
   logic [5:0]   next_write_address;
   logic [239:0] next_write_word;
+  logic         prev_held;
+  logic [3:0]   prev_picture;
+  logic         next_held;
+  logic [3:0]   next_picture;
+  logic         restart_take;
+  logic         prev_drop;
+  logic         next_drop;
 
   mci_fill_port fill_prev (
     .clk           (pix_clk),
@@ -163,6 +170,10 @@ module funen_mci (
     .write_bank    (prev_write_bank),
     .write_address (prev_write_address),
     .write_word    (prev_write_word),
+    .held          (prev_held),
+    .picture       (prev_picture),
+    .restart_take  (restart_take),
+    .restart_drop  (prev_drop),
     .mismatches    (prev_mismatches)
   );
 
@@ -183,6 +194,10 @@ module funen_mci (
     .write_bank    (next_write_bank),
     .write_address (next_write_address),
     .write_word    (next_write_word),
+    .held          (next_held),
+    .picture       (next_picture),
+    .restart_take  (restart_take),
+    .restart_drop  (next_drop),
     .mismatches    (next_mismatches)
   );
 
@@ -194,6 +209,9 @@ module funen_mci (
   logic [89:0] offsets;
   logic        offsets_valid;
   logic        table_written;
+  logic        cand_held;
+  logic [3:0]  cand_picture;
+  logic        cand_drop;
 
   mci_cand_queue cand_queue (
     .clk             (pix_clk),
@@ -214,6 +232,10 @@ module funen_mci (
     .read_offsets    (offsets),
     .read_valid      (offsets_valid),
     .current_written (table_written),
+    .held            (cand_held),
+    .picture         (cand_picture),
+    .restart_take    (restart_take),
+    .restart_drop    (cand_drop),
     .mismatches      (cand_mismatches)
   );
 
@@ -261,7 +283,17 @@ module funen_mci (
     .read             (read),
     .out_free         (out_free),
     .out_write        (out_write),
-    .pictures         (pictures)
+    .pictures         (pictures),
+    .prev_held        (prev_held),
+    .prev_picture     (prev_picture),
+    .next_held        (next_held),
+    .next_picture     (next_picture),
+    .cand_held        (cand_held),
+    .cand_picture     (cand_picture),
+    .restart_take     (restart_take),
+    .prev_drop        (prev_drop),
+    .next_drop        (next_drop),
+    .cand_drop        (cand_drop)
   );
 
   // ADDRESSES

@@ -20,11 +20,16 @@ module mci_cand_queue (
   output logic [89:0]  read_offsets,    // candidate c at [30(c-1) +: 30]
   output logic         read_valid,
   output logic         current_written,
+  output logic         held,            // a start beat waits for the restart compare
+  output logic [3:0]   picture,         // picture number of that beat, then of the walked picture
+  input  logic         restart_take,
+  input  logic         restart_drop,
   output logic [7:0]   mismatches
 );
 
-  // Beat fields as held: cand 1 to 3 at [15(c-1) +: 15] as {vy, vx}, block column [51:45], start of picture [52].
-  localparam int BEAT = 53;
+  // Beat fields as held: cand 1 to 3 at [15(c-1) +: 15] as {vy, vx}, block column [51:45], start of picture [52],
+  // picture number [56:53].
+  localparam int BEAT = 57;
 
   // PORT REGISTER
   logic            valid_pin;
@@ -44,7 +49,7 @@ module mci_cand_queue (
   );
 
   always_ff @(posedge port_clk) begin
-    port_beat <= {in_data[31], in_data[22:16], in_data[110:96], in_data[78:64], in_data[46:32]};
+    port_beat <= {in_data[26:23], in_data[31], in_data[22:16], in_data[110:96], in_data[78:64], in_data[46:32]};
   end
 
   always_ff @(posedge clk) begin
@@ -72,14 +77,16 @@ module mci_cand_queue (
 
   logic [BEAT-1:0] clamped;
 
-  assign clamped = {port_beat[52:45], clamp(port_beat[44:30]), clamp(port_beat[29:15]), clamp(port_beat[14:0])};
+  assign clamped = {port_beat[56:45], clamp(port_beat[44:30]), clamp(port_beat[29:15]), clamp(port_beat[14:0])};
 
   // RAW QUEUE
   logic            dropping;
+  logic            running;
   logic            port_valid;
-  logic            port_keep;
   logic            push;
   logic            pop;
+  logic            discard;
+  logic            remove;
   logic [2:0]      count;
   logic [2:0]      count_next;
   logic [1:0]      write_pointer;
@@ -90,10 +97,10 @@ module mci_cand_queue (
   logic [3:0]      occupancy_next;
 
   assign port_valid     = (valid_pin & ready_last) | port_hold;
-  assign port_keep      = port_valid & (~dropping | port_beat[52]);
-  assign push           = port_keep & (count != 3'd4);
-  assign port_hold_next = port_keep & ~push;
-  assign count_next     = count + {2'b0, push} - {2'b0, pop};
+  assign push           = port_valid & (count != 3'd4);
+  assign port_hold_next = port_valid & ~push;
+  assign remove         = pop | discard;
+  assign count_next     = count + {2'b0, push} - {2'b0, remove};
   assign occupancy_next = {1'b0, count_next} + {3'b0, port_hold_next} + {3'b0, in_ready};
   assign head           = entry[read_pointer];
 
@@ -123,7 +130,6 @@ module mci_cand_queue (
     if (!rst_n) begin
       ready_last    <= 1'b0;
       port_hold     <= 1'b0;
-      dropping      <= 1'b1;
       count         <= 3'd0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
@@ -131,14 +137,42 @@ module mci_cand_queue (
       ready_last <= in_ready;
       port_hold  <= port_hold_next;
       count      <= count_next;
-      if (port_valid && port_beat[52]) begin
-        dropping <= 1'b0;
-      end
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (pop) begin
+      if (remove) begin
         read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // RESTART
+  // After a reset the queue discards beats at its head up to a start of picture, then holds that beat
+  // until the sequencer has compared the picture numbers of the three ports. Beats are judged at the
+  // head and not at the port, because a picture of one block column and one block row is a single
+  // beat, so the beat behind a dropped start can be the next start.
+  logic start_seen;
+
+  assign start_seen = dropping && count != 3'd0 && head[52];
+  assign discard    = (dropping && count != 3'd0 && !head[52]) || restart_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b1;
+      held     <= 1'b0;
+      running  <= 1'b0;
+    end else begin
+      if (start_seen) begin
+        dropping <= 1'b0;
+        held     <= 1'b1;
+      end
+      if (restart_take) begin
+        held    <= 1'b0;
+        running <= 1'b1;
+      end
+      if (restart_drop) begin
+        held     <= 1'b0;
+        dropping <= 1'b1;
       end
     end
   end
@@ -167,6 +201,7 @@ module mci_cand_queue (
   logic        walk_first;
   logic [1:0]  allocated;
   logic        target_free;
+  logic        number_wrong;
   logic        mismatch;
 
   assign walk_x_last     = walk_x0 + {6'b0, groups, 2'b0} - 12'd1;
@@ -176,8 +211,9 @@ module mci_cand_queue (
   assign walk_first      = walk_stripe == 7'd0 && walk_row == 8'd0 && walk_entry == 2'd0;
   assign target_free     = walk_entry != 2'd0 || !allocated[walk_table];
   assign pop             = count != 3'd0 && walk_tag == picture_tag && target_free;
-  assign picture_waiting = count != 3'd0 && walk_tag != picture_tag;
-  assign mismatch        = head[52] != walk_first || head[51:45] != walk_column;
+  assign picture_waiting = running && count != 3'd0 && walk_tag != picture_tag;
+  assign number_wrong    = walk_first && head[56:53] != picture;
+  assign mismatch        = head[52] != walk_first || head[51:45] != walk_column || number_wrong;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,6 +224,9 @@ module mci_cand_queue (
       walk_entry  <= 2'd0;
       walk_x0     <= 12'd0;
       mismatches  <= 8'd0;
+      picture     <= 4'd0;
+    end else if (start_seen) begin
+      picture <= head[56:53];
     end else if (pop) begin
       if (mismatch) begin
         mismatches <= mismatches + 8'd1;
@@ -201,6 +240,7 @@ module mci_cand_queue (
             walk_stripe <= 7'd0;
             walk_x0     <= 12'd0;
             walk_tag    <= ~walk_tag;
+            picture     <= picture + 4'd1;
           end else begin
             walk_stripe <= walk_stripe + 7'd1;
             walk_x0     <= walk_x_last + 12'd1;

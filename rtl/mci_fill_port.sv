@@ -16,6 +16,10 @@ module mci_fill_port (
   output logic [1:0]   write_bank,
   output logic [5:0]   write_address,
   output logic [239:0] write_word,
+  output logic         held,            // a start word waits for the restart compare
+  output logic [3:0]   picture,         // picture number of that word, then of the current picture
+  input  logic         restart_take,
+  input  logic         restart_drop,
   output logic [7:0]   mismatches
 );
 
@@ -46,6 +50,7 @@ module mci_fill_port (
 
   // SKID BUFFER
   logic         dropping;
+  logic         running;
   logic         port_valid;
   logic         port_keep;
   logic         skid_valid;
@@ -60,7 +65,7 @@ module mci_fill_port (
   // The valid pin reaches only a plain flip-flop. An accept is seen one cycle later as valid_pin & ready_last.
   assign port_valid = (valid_pin & ready_last) | port_hold;
   assign port_keep  = port_valid & (~dropping | port_word[255]);
-  assign head_valid = skid_valid | port_keep;
+  assign head_valid = running & (skid_valid | port_valid);
   assign head_word  = skid_valid ? skid_word : port_word;
 
   assign skid_load       = port_keep & (skid_valid ? write_grant : ~write_grant);
@@ -81,18 +86,45 @@ module mci_fill_port (
     skid_word <= port_word;
   end
 
+  // A drop discards both buffered words. A fill picture has at least 240 words, so both belong to the
+  // dropped picture.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_last <= 1'b0;
       port_hold  <= 1'b0;
       skid_valid <= 1'b0;
-      dropping   <= 1'b1;
     end else begin
       ready_last <= in_ready;
-      port_hold  <= port_hold_next;
-      skid_valid <= skid_valid_next;
-      if (port_valid && port_word[255]) begin
+      port_hold  <= port_hold_next & ~restart_drop;
+      skid_valid <= skid_valid_next & ~restart_drop;
+    end
+  end
+
+  // RESTART
+  // After a reset the port drops words up to a start of picture, then holds that word until the
+  // sequencer has compared the picture numbers of the three ports.
+  logic start_seen;
+  logic picture_end;
+
+  assign start_seen = dropping && port_valid && port_word[255];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b1;
+      held     <= 1'b0;
+      running  <= 1'b0;
+    end else begin
+      if (start_seen) begin
         dropping <= 1'b0;
+        held     <= 1'b1;
+      end
+      if (restart_take) begin
+        held    <= 1'b0;
+        running <= 1'b1;
+      end
+      if (restart_drop) begin
+        held     <= 1'b0;
+        dropping <= 1'b1;
       end
     end
   end
@@ -116,6 +148,7 @@ module mci_fill_port (
   logic        pair_last;
   logic        stripe_last;
   logic        picture_first;
+  logic [3:0]  field;
   logic        mismatch;
   logic        advance;
   logic        pair_last_after;
@@ -126,8 +159,9 @@ module mci_fill_port (
   (* keep *) logic [6:0]  stripe_after;
   logic        mismatch_written;
 
-  assign picture_first = stripe == 7'd0 && pair == 11'd0 && column == 4'd0;
-  assign mismatch      = head_word[255] != picture_first || head_word[254:244] != pair || head_word[243:240] != column;
+  // The start word carries the picture number where the other words carry the word column.
+  assign field    = picture_first ? picture : column;
+  assign mismatch = head_word[255] != picture_first || head_word[254:244] != pair || head_word[243:240] != field;
 
   assign head_opens    = column == 4'd0;
   assign head_closes   = column == 4'd15;
@@ -138,6 +172,7 @@ module mci_fill_port (
   // both outcomes and follow the geometry one cycle late, the advanced counts are kept nets that
   // synthesis cannot merge the grant into, and a mismatch is counted one cycle after its write.
   assign advance           = write_grant & head_closes;
+  assign picture_end       = advance & pair_last & stripe_last;
   assign pair_after        = pair_last ? 11'd0 : pair + 11'd1;
   assign stripe_after      = !pair_last ? stripe : stripe_last ? 7'd0 : stripe + 7'd1;
   assign pair_last_now     = pair == row_pairs + 11'd13;
@@ -155,6 +190,8 @@ module mci_fill_port (
       mismatch_written <= 1'b0;
       pair_last        <= 1'b0;
       stripe_last      <= stripes == 7'd1;
+      picture_first    <= 1'b1;
+      picture          <= 4'd0;
     end else begin
       pair_last        <= advance ? pair_last_after : pair_last_now;
       stripe_last      <= advance ? stripe_last_after : stripe_last_now;
@@ -163,7 +200,13 @@ module mci_fill_port (
         mismatches <= mismatches + 8'd1;
       end
       if (write_grant) begin
-        column <= column + 4'd1;
+        column        <= column + 4'd1;
+        picture_first <= head_closes & pair_last & stripe_last;
+      end
+      if (start_seen) begin
+        picture <= port_word[243:240];
+      end else if (picture_end) begin
+        picture <= picture + 4'd1;
       end
       if (advance) begin
         slot   <= slot + 4'd1;

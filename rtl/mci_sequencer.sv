@@ -1,4 +1,4 @@
-// Group issue, fill arbitration, window slots, output credits and picture control.
+// Group issue, fill arbitration, window slots, output credits, picture control and the restart compare.
 module mci_sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,8 +31,46 @@ module mci_sequencer (
   output logic        read,
   input  logic [3:0]  out_free,
   input  logic        out_write,
-  output logic [15:0] pictures
+  output logic [15:0] pictures,
+  input  logic        prev_held,
+  input  logic [3:0]  prev_picture,
+  input  logic        next_held,
+  input  logic [3:0]  next_picture,
+  input  logic        cand_held,
+  input  logic [3:0]  cand_picture,
+  output logic        restart_take,
+  output logic        prev_drop,
+  output logic        next_drop,
+  output logic        cand_drop
 );
+
+  // RESTART COMPARE
+  // Once every port holds a start, a port whose number is 1 to 7 behind another one drops its picture,
+  // and equal numbers end the restart. The decision is registered and blocks the next compare, because
+  // the ports leave their held state only at the edge after it.
+  function automatic logic behind(input logic [3:0] own, input logic [3:0] other);
+    logic [3:0] distance;
+    distance = other - own;
+    return distance != 4'd0 && !distance[3];
+  endfunction
+
+  logic compare;
+
+  assign compare = prev_held && next_held && cand_held && !(restart_take || prev_drop || next_drop || cand_drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_take <= 1'b0;
+      prev_drop    <= 1'b0;
+      next_drop    <= 1'b0;
+      cand_drop    <= 1'b0;
+    end else begin
+      restart_take <= compare && prev_picture == next_picture && next_picture == cand_picture;
+      prev_drop    <= compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture));
+      next_drop    <= compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture));
+      cand_drop    <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
+    end
+  end
 
   // PICTURE CONTROL
   // A picture starts once the previous one has drained and its own first candidate beat is queued, so that

@@ -69,8 +69,7 @@ reason = "candidate 0 is always the zero vector, so bits 14:0 are ignored, and b
 
 [[allow]]
 what = "unread_input"
-names = ["cand_data[23]", "cand_data[24]", "cand_data[25]", "cand_data[26]", "cand_data[27]",
-    "cand_data[28]", "cand_data[29]", "cand_data[30]"]
+names = ["cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]"]
 reason = "reserved bits of the first word of a candidate beat"
 
 [[allow]]
