@@ -178,6 +178,7 @@ module funen_mci_xcheck_tb;
     logic [127:0] beat;
     for (int i = 0; i < 4; i++) beat[32 * i +: 32] = $urandom;
     beat[22:16] = 7'd0;
+    beat[26:23] = 4'd0;
     beat[31] = 1'b1;
     return beat;
   endfunction
