@@ -263,6 +263,7 @@ module funen_mci_tb;
     int number;
     int stripe_words;
     number = pictures.size();
+    p.number = number % 16;
     pictures.push_back(p);
     picture_fill_start.push_back(fill_stream[PREV].size());
     picture_cand_start.push_back(cand_stream.size());
@@ -311,6 +312,7 @@ module funen_mci_tb;
     p.seed = seed;
     p.delta = 0;
     p.noise = 1;
+    p.number = 0;
     return p;
   endfunction
 
@@ -1108,9 +1110,13 @@ module funen_mci_tb;
     ahb.check(ID, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
-  // Case written by the Python model: DUT and this bench's model against its outputs.
-  // Each picture has its own group of register writes, ending in a commit.
+  // Cases written by the Python model: DUT and this bench's model against their outputs.
+  // Each picture has its own group of register writes, ending in a commit. +case takes a
+  // list of files separated by commas, read one after the other as one stream of pictures.
   task automatic test_case_file();
+    string names;
+    string paths [$];
+    string sources [$];
     string path;
     int file;
     string line;
@@ -1124,67 +1130,82 @@ module funen_mci_tb;
     int fill_count;
     int cand_count;
     int out_count;
+    int first;
 
-    if (!$value$plusargs("case=%s", path)) path = "tests/cases/picture_small.txt";
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      fail($sformatf("cannot open %s", path));
-      return;
+    if (!$value$plusargs("case=%s", names)) names = "picture_small.txt";
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        bit folder_given;
+        path = names.substr(first, i - 1);
+        first = i + 1;
+        folder_given = 0;
+        for (int k = 0; k < path.len(); k++) folder_given |= path[k] == "/";
+        paths.push_back(folder_given ? path : {"tests/cases/", path});
+      end
     end
     for (int port = 0; port < 3; port++) port_hold_at[port] = 0;
     p = make_picture(64, 15, 2160, 32, 16383, CONTENT_FILE, 0, 0);
     in_group = 0;
-    while ($fgets(line, file) > 0) begin
-      logic [255:0] word;
-      logic [31:0] address;
-      logic [31:0] data;
-      if (line.len() < 2 || line[0] == "#") continue;
-      if (line[0] != "R" && in_group) begin
-        in_group = 0;
-        pictures.push_back(p);
+    foreach (paths[f]) begin
+      file = $fopen(paths[f], "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s", paths[f]));
+        return;
       end
-      case (line[0])
-        "R": begin
-          in_group = 1;
-          void'($sscanf(line.substr(2, line.len() - 1), "%h %h", address, data));
-          write_address.push_back(address[11:0]);
-          write_data.push_back(data);
-          write_group.push_back(pictures.size());
-          case (address[11:0])
-            GEOMETRY: begin
-              p.stripes = int'(data[6:0]);
-              p.groups = int'(data[11:8]);
-              p.rows = int'(data[27:16]);
-            end
-            PHASE: p.phase = int'(data[5:0]);
-            THRESHOLD: p.threshold = int'(data[13:0]);
-            PENALTY0: p.penalty0 = int'(data[9:0]);
-            PENALTY0 + 4: p.penalty1 = int'(data[9:0]);
-            PENALTY0 + 8: p.penalty2 = int'(data[9:0]);
-            PENALTY0 + 12: p.penalty3 = int'(data[9:0]);
-            default: ;
-          endcase
+      while ($fgets(line, file) > 0) begin
+        logic [255:0] word;
+        logic [31:0] address;
+        logic [31:0] data;
+        if (line.len() < 2 || line[0] == "#") continue;
+        if (line[0] != "R" && in_group) begin
+          in_group = 0;
+          pictures.push_back(p);
+          sources.push_back(paths[f]);
         end
-        "P": begin
-          void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
-          fill_stream[PREV].push_back(word);
-        end
-        "N": begin
-          void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
-          fill_stream[NEXT].push_back(word);
-        end
-        "V": begin
-          void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
-          cand_stream.push_back(word[127:0]);
-        end
-        "O": begin
-          void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
-          file_beats.push_back(word[79:0]);
-        end
-        default: fail($sformatf("case file line not understood: %s", line));
-      endcase
+        case (line[0])
+          "R": begin
+            in_group = 1;
+            void'($sscanf(line.substr(2, line.len() - 1), "%h %h", address, data));
+            write_address.push_back(address[11:0]);
+            write_data.push_back(data);
+            write_group.push_back(pictures.size());
+            case (address[11:0])
+              GEOMETRY: begin
+                p.stripes = int'(data[6:0]);
+                p.groups = int'(data[11:8]);
+                p.rows = int'(data[27:16]);
+              end
+              PHASE: p.phase = int'(data[5:0]);
+              THRESHOLD: p.threshold = int'(data[13:0]);
+              PENALTY0: p.penalty0 = int'(data[9:0]);
+              PENALTY0 + 4: p.penalty1 = int'(data[9:0]);
+              PENALTY0 + 8: p.penalty2 = int'(data[9:0]);
+              PENALTY0 + 12: p.penalty3 = int'(data[9:0]);
+              default: ;
+            endcase
+          end
+          "P": begin
+            void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
+            fill_stream[PREV].push_back(word);
+          end
+          "N": begin
+            void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
+            fill_stream[NEXT].push_back(word);
+          end
+          "V": begin
+            void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
+            cand_stream.push_back(word[127:0]);
+          end
+          "O": begin
+            void'($sscanf(line.substr(2, line.len() - 1), "%h", word));
+            file_beats.push_back(word[79:0]);
+          end
+          default: fail($sformatf("case file line not understood: %s", line));
+        endcase
+      end
+      $fclose(file);
     end
-    $fclose(file);
 
     // Picture boundaries follow from each picture's geometry
     fill_count = 0;
@@ -1197,7 +1218,7 @@ module funen_mci_tb;
       fill_count += pictures[n].stripes * words_per_stripe(pictures[n]);
       cand_count += beats_per_picture(pictures[n]);
       out_count += pictures[n].stripes * pictures[n].rows * pictures[n].groups;
-      $display("case %s picture %0d: %0d stripes, %0d groups, %0d rows, phase %0d, threshold %0d", path, n,
+      $display("case %s picture %0d: %0d stripes, %0d groups, %0d rows, phase %0d, threshold %0d", sources[n], n,
                pictures[n].stripes, pictures[n].groups, pictures[n].rows, pictures[n].phase, pictures[n].threshold);
     end
     if (pictures.size() == 0 || fill_stream[PREV].size() != fill_count || fill_stream[NEXT].size() != fill_count
@@ -1207,7 +1228,15 @@ module funen_mci_tb;
       return;
     end
 
-    // This bench's model against the file
+    // The files number every picture 0, so the upstream puts in its own count
+    foreach (pictures[n]) begin
+      pictures[n].number = n % 16;
+      fill_stream[PREV][picture_fill_start[n]][243:240] = 4'(n % 16);
+      fill_stream[NEXT][picture_fill_start[n]][243:240] = 4'(n % 16);
+      cand_stream[picture_cand_start[n]][26:23] = 4'(n % 16);
+    end
+
+    // This bench's model against the files
     foreach (pictures[n]) model_picture(n);
     disagreements = 0;
     for (int i = 0; i < file_beats.size(); i++) begin

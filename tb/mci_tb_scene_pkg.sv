@@ -31,6 +31,7 @@ package mci_tb_scene_pkg;
     int seed;
     int delta;                           // next-frame luma offset of flat content
     bit noise;                           // random values in ignored and reserved bits
+    int number;                          // picture number on the start word and beat, modulo 16
   } picture_t;
 
   // Source frames and candidate sets of the generated pictures, defined at every
@@ -141,7 +142,7 @@ package mci_tb_scene_pkg;
         word[20 * j +: 20] = source_pixel(p, frame, x + j, 2 * row_pair - 14);
         word[120 + 20 * j +: 20] = source_pixel(p, frame, x + j, 2 * row_pair - 13);
       end
-      word[243:240] = 4'(word_column);
+      word[243:240] = start ? 4'(p.number) : 4'(word_column);
       word[254:244] = 11'(row_pair);
       word[255] = start;
       return word;
@@ -157,6 +158,7 @@ package mci_tb_scene_pkg;
       beat[31:0] = p.noise ? h : 32'd0;
       beat[22:16] = 7'(bx);
       beat[31] = start;
+      if (start) beat[26:23] = 4'(p.number);
       return beat;
     endfunction
 
