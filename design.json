@@ -67,10 +67,10 @@
       "+test=corners",
       "+test=config",
       "+test=pixel_reset +seed=5",
+      "+test=pixel_reset_boundary",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=case +case=tests/cases/picture_small.txt",
-      "+test=case +case=tests/cases/picture_edges.txt",
+      "+test=case +case=picture_small.txt,picture_edges.txt",
       "+test=geometry"
     ]
   },

@@ -368,6 +368,14 @@ module funen_mci_tb;
   int pixel_fall_edge = 0;
   int pixel_rise_edge = -1;
 
+  // Beats seen since a test cleared the record
+  bit capture_first_beat = 0;
+  logic [79:0] captured_beat;
+  int captured_index = -1;
+  int window_mismatches = 0;
+  int window_first = -1;
+  logic [79:0] window_first_data;
+
   event step_done;
 
   initial begin
@@ -464,8 +472,18 @@ module funen_mci_tb;
     end
     else begin
       logic [79:0] expected;
+      if (capture_first_beat) begin
+        captured_beat = out_data;
+        captured_index = beat_index;
+        capture_first_beat = 0;
+      end
       expected = expected_stream[beat_index];
       if (out_data !== expected) begin
+        if (window_first < 0) begin
+          window_first = beat_index;
+          window_first_data = out_data;
+        end
+        window_mismatches++;
         fail($sformatf("beat %0d (%s): got 0x%020h, expected 0x%020h", beat_index, describe_beat(beat_index),
                        out_data, expected));
         if (mismatches_shown < 6) begin
@@ -646,6 +664,7 @@ module funen_mci_tb;
 
   task automatic reset_both();
     pix_rst_n = 0;
+    pixel_fall_edge = edge_count;
     fab_rst_n = 0;
     #40;
     @(negedge fab_clk);
@@ -688,6 +707,76 @@ module funen_mci_tb;
       port_index[p] = port_jump_target[p] - port_jump_after[p];
     end
     out_force_ready = 1;
+  endtask
+
+  // Pixel reset with the upstream running on: a word or beat not yet accepted stays
+  // offered. Beats are expected from restart_picture on, none for -1.
+  task automatic pixel_reset_alone(int hold_cycles, int restart_picture);
+    pix_rst_n = 0;
+    pixel_fall_edge = edge_count;
+    if (restart_picture >= 0) sb_jump_target = picture_out_start[restart_picture];
+    pixel_cycles(hold_cycles);
+    pix_rst_n = 1;
+    pixel_rise_edge = edge_count;
+    capture_first_beat = 1;
+  endtask
+
+  function automatic int picture_of(int port, int index);
+    int number;
+    number = 0;
+    foreach (pictures[n]) if ((port == CAND ? picture_cand_start[n] : picture_fill_start[n]) <= index) number = n;
+    return number;
+  endfunction
+
+  // Port position from the last transfer taken
+  function automatic string port_position(int port);
+    string name;
+    int index;
+    int number;
+    name = "cand";
+    if (port == PREV) name = "fill_prev";
+    if (port == NEXT) name = "fill_next";
+    index = port_fire_index[port];
+    number = picture_of(port, index);
+    return $sformatf("%s at picture %0d %s %0d", name, number,
+                     port == CAND ? "beat" : "word", index - (port == CAND ? picture_cand_start[number] :
+                     picture_fill_start[number]));
+  endfunction
+
+  // Pairings of frames and vectors of pictures low to high that give this first beat of a
+  // picture. Every picture in the range has the same geometry and configuration.
+  function automatic string pairings_of_first_beat(logic [79:0] beat, int low, int high);
+    string found;
+    picture_t p;
+    found = "";
+    p = pictures[low];
+    reference.x0 = 0;
+    reference.rows = p.rows;
+    reference.phase = p.phase;
+    reference.threshold = p.threshold;
+    reference.penalty[0] = p.penalty0;
+    reference.penalty[1] = p.penalty1;
+    reference.penalty[2] = p.penalty2;
+    reference.penalty[3] = p.penalty3;
+    for (int a = low; a <= high; a++) begin
+      for (int b = low; b <= high; b++) begin
+        for (int i = 0; i < words_per_stripe(p); i++) begin
+          reference.load_word(PREV, i / 16, i % 16, fill_stream[PREV][picture_fill_start[a] + i]);
+          reference.load_word(NEXT, i / 16, i % 16, fill_stream[NEXT][picture_fill_start[b] + i]);
+        end
+        for (int c = low; c <= high; c++) begin
+          logic [79:0] model;
+          for (int i = 0; i < 4; i++) model[20 * i +: 20] = reference.pixel(i, 0, cand_stream[picture_cand_start[c]]);
+          if (model === beat) found = {found, $sformatf(" [fill_prev %0d, fill_next %0d, cand %0d]", a, b, c)};
+        end
+      end
+    end
+    reference.range_errors = 0;
+    return found == "" ? $sformatf(" none of pictures %0d to %0d", low, high) : found;
+  endfunction
+
+  task automatic wait_beats_within(int count, int cycles);
+    for (int i = 0; i < cycles && beat_index < count; i++) @(step_done);
   endtask
 
   // Fabric reset, released at a falling edge of fab_clk so that the next rising edge is
@@ -1304,6 +1393,120 @@ module funen_mci_tb;
     check_errors({8'd0, 8'd3, 8'd2, 8'd3});
   endtask
 
+  // PIXEL RESET AT A PICTURE BOUNDARY
+
+  // Checks the restart after a pixel reset that came while the ports stood in different
+  // pictures. Output must resume at restart, bit exact with its own frames and vectors.
+  task automatic check_restart(string name, int restart);
+    int end_beat;
+    end_beat = picture_out_start[restart + 1];
+    wait_beats_within(picture_out_start[restart] + 40, 20000);
+    check_status({"after the reset of variant ", name}, 0, 0, 1);
+    wait_beats_within(end_beat, 20000);
+    if (beat_index < end_beat)
+      fail($sformatf("variant %s: %0d of %0d beats of picture %0d came out", name,
+                     beat_index - picture_out_start[restart], end_beat - picture_out_start[restart], restart));
+    $display("variant %s: %0d beats of picture %0d differ", name, window_mismatches, restart);
+    if (window_first >= 0) begin
+      $display("variant %s: first difference at beat %0d (%s): got 0x%020h, expected 0x%020h", name, window_first,
+               describe_beat(window_first), window_first_data, expected_stream[window_first]);
+      if (captured_index >= 0)
+        $display("variant %s: first beat after the reset, 0x%020h, is the first beat of%s", name, captured_beat,
+                 pairings_of_first_beat(captured_beat, restart - 2, restart + 1));
+    end
+  endtask
+
+  task automatic clear_beat_record();
+    window_mismatches = 0;
+    window_first = -1;
+    captured_index = -1;
+    reported = 0;
+  endtask
+
+  // Pixel reset alone while the three ports stand in different pictures, with the upstream
+  // running on. (a) The candidate port has taken the start of picture 2 in the last block
+  // row of picture 1, and the fill ports are still in picture 1, so picture 3 is the first
+  // that all three offer. (b) fill_prev has taken the start of picture 5 and fill_next and
+  // the candidate port have not, so the latter two drop picture 5 and restart with fill_prev
+  // at picture 6. (c) Reset in mid-picture 7, restart at picture 8. After (a) and (b) the
+  // upstream restarts too, at the picture after the restart, so that each variant begins in
+  // step whatever the one before did.
+  task automatic test_pixel_reset_boundary();
+    picture_t p;
+    p = with_penalties(make_picture(2, 6, 48, 24, 3000, CONTENT_MOTION, VECTORS_MOTION, 101), 0, 10, 20, 30);
+    start_up(p);
+    set_valid_percent(95, 90, 95);
+    read_plusargs();
+    for (int i = 0; i < 10; i++) begin
+      p.seed = 101 + i;
+      add_picture(p);
+    end
+
+    // (a) Candidate port one picture ahead of the fill ports
+    port_hold_at[CAND] = picture_cand_start[2];
+    wait_beats(beat_of(1, 1, 32, 0));
+    port_hold_at[CAND] = -1;
+    while (port_fire_index[CAND] < picture_cand_start[2]) @(step_done);
+    pixel_cycles(2);
+    clear_beat_record();
+    fork
+      pixel_reset_alone(48, 3);
+      begin
+        pixel_cycles(4);
+        $display("variant a: reset at edge %0d, %s, %s, %s", pixel_fall_edge, port_position(PREV), port_position(NEXT),
+                 port_position(CAND));
+        if (picture_of(CAND, port_fire_index[CAND]) != 2 || picture_of(PREV, port_fire_index[PREV]) != 1
+            || picture_of(NEXT, port_fire_index[NEXT]) != 1)
+          fail("variant a: the ports did not stand in pictures 1, 1 and 2 at the reset");
+      end
+    join
+    check_restart("a", 3);
+    pixel_reset(48, 0, 4);
+
+    // (b) fill_prev one picture ahead of fill_next and the candidate port
+    port_hold_at[NEXT] = picture_fill_start[5];
+    port_hold_at[CAND] = picture_cand_start[5];
+    while (port_fire_index[PREV] < picture_fill_start[5]) @(step_done);
+    pixel_cycles(2);
+    clear_beat_record();
+    fork
+      pixel_reset_alone(48, 6);
+      begin
+        pixel_cycles(4);
+        $display("variant b: reset at edge %0d, %s, %s, %s", pixel_fall_edge, port_position(PREV), port_position(NEXT),
+                 port_position(CAND));
+        if (picture_of(PREV, port_fire_index[PREV]) != 5 || picture_of(NEXT, port_fire_index[NEXT]) != 4
+            || picture_of(CAND, port_fire_index[CAND]) != 4)
+          fail("variant b: the ports did not stand in pictures 5, 4 and 4 at the reset");
+        port_hold_at[NEXT] = -1;
+        port_hold_at[CAND] = -1;
+      end
+    join
+    check_restart("b", 6);
+    pixel_reset(48, 0, 7);
+
+    // (c) All three ports in mid-picture. The queue and the two tables hold more than this
+    // picture's six beats, so the candidate upstream holds back the next start until the reset.
+    port_hold_at[CAND] = picture_cand_start[8];
+    wait_beats(beat_of(7, 1, 20, 3));
+    clear_beat_record();
+    fork
+      pixel_reset_alone(48, 8);
+      begin
+        pixel_cycles(4);
+        $display("variant c: reset at edge %0d, %s, %s, %s", pixel_fall_edge, port_position(PREV), port_position(NEXT),
+                 port_position(CAND));
+        if (picture_of(PREV, port_fire_index[PREV]) != 7 || picture_of(NEXT, port_fire_index[NEXT]) != 7
+            || picture_of(CAND, port_fire_index[CAND]) != 7)
+          fail("variant c: the ports did not all stand in picture 7 at the reset");
+        port_hold_at[CAND] = -1;
+      end
+    join
+    check_restart("c", 8);
+    wait_all_beats();
+    check_errors(0);
+  endtask
+
   // MAIN
 
   initial begin
@@ -1323,6 +1526,7 @@ module funen_mci_tb;
       "registers": test_registers();
       "case": test_case_file();
       "geometry": test_geometry();
+      "pixel_reset_boundary": test_pixel_reset_boundary();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
