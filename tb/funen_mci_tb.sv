@@ -952,20 +952,28 @@ module funen_mci_tb;
   endtask
 
   // Commits during a picture, a second commit while one is pending, and a phase change
-  // with the next picture's beats taken early.
+  // with the next picture's beats taken early. Then a commit in the middle stripe of a
+  // picture of three, for a picture whose first beats are taken before the commit.
   task automatic test_config();
     picture_t a;
     picture_t b;
     picture_t c;
+    picture_t d;
+    picture_t e;
     int beats;
+    int early;
     a = with_penalties(make_picture(2, 4, 32, 16, 3000, CONTENT_MOTION, VECTORS_LARGE, 31), 0, 10, 20, 30);
     b = with_penalties(make_picture(2, 4, 32, 48, 2000, CONTENT_MOTION, VECTORS_LARGE, 32), 40, 0, 30, 10);
     c = with_penalties(make_picture(2, 4, 32, 5, 900, CONTENT_MOTION, VECTORS_LARGE, 33), 5, 5, 0, 0);
+    d = with_penalties(make_picture(3, 4, 64, 40, 2500, CONTENT_MOTION, VECTORS_LARGE, 34), 0, 20, 10, 30);
+    e = with_penalties(make_picture(3, 4, 64, 11, 1100, CONTENT_MOTION, VECTORS_LARGE, 35), 25, 0, 15, 5);
     start_up(a);
     read_plusargs();
     add_picture(a);
     add_picture(b);
     add_picture(c);
+    add_picture(d);
+    add_picture(e);
     beats = picture_out_start[1];
 
     wait_beats(beats / 3);
@@ -987,6 +995,24 @@ module funen_mci_tb;
     commit();
     wait_beats(picture_out_start[2] + beats / 3);
     check_status("in picture 2", 0, 0, 3);
+    configure(d);
+    commit();
+
+    // e committed in stripe 1 of d and still pending after the start of stripe 2
+    wait_beats(beat_of(3, 1, 20, 0));
+    check_status("in stripe 1 of picture 3", 0, 0, 4);
+    configure(e);
+    commit();
+    early = port_index[CAND] - picture_cand_start[4];
+    check_status("after a commit in stripe 1 of picture 3", 1, 0, 4);
+    wait_beats(beat_of(3, 2, 4, 0));
+    check_status("in stripe 2 of picture 3", 1, 0, 4);
+    wait_beats(picture_out_start[4] - 1);
+    $display("picture 4: %0d beats taken before its commit, %0d before the end of picture 3", early,
+             port_index[CAND] - picture_cand_start[4]);
+    if (port_index[CAND] <= picture_cand_start[4]) fail("no beat of picture 4 was taken before the end of picture 3");
+    wait_beats(picture_out_start[4] + 40);
+    check_status("in picture 4", 0, 0, 5);
     wait_all_beats();
     check_errors(0);
   endtask
