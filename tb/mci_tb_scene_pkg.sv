@@ -32,6 +32,7 @@ package mci_tb_scene_pkg;
     int delta;                           // next-frame luma offset of flat content
     bit noise;                           // random values in ignored and reserved bits
     int number;                          // picture number on the start word and beat, modulo 16
+    int cut_rows;                        // rows of stripe 0 sent and modelled, 0 for the whole picture
   } picture_t;
 
   // Source frames and candidate sets of the generated pictures, defined at every
