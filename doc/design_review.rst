@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - high
      - Candidate sets were popped after one stripe row. In stripe 0, row 0 uses block 0 for 8 groups and block 1 for 7, then row 1 needs block 0 again, which is gone, so rows 1 to 31 use the wrong vectors.
      - The upstream sends the two or three blocks that a stripe crosses once per block row. The block keeps them in a table for 32 rows and fills a second table for the next block row. Slot 0 carries a start-of-picture flag and the block column.
-     - ``test=geometry``: three stripes of three block rows with a different set for every block, bit exact. Also ``test=workload`` and both case-file runs.
+     - ``test=geometry``: three stripes of three block rows with a different set for every block, bit exact. Also ``test=workload`` and ``test=case`` on both case files.
    * - R2
      - high
      - Beats were projected on entry to the queue. At a picture change the next picture's first sets were projected with the old phase (v = +40 with the old p = 16 gives offsets -10 and +30, the new p = 48 needs -30 and +10) while the blend used the new phase.
@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The configuration was taken at the next stripe start, so a commit during stripe 40 made stripes 41 to 63 of the same picture use the new phase.
      - The configuration is taken at a picture start after the pipeline drains. Status counts pictures. A commit freezes a held copy, and a second commit while one is pending gets ERROR.
-     - ``test=config``: a commit in mid-picture, with the whole picture checked against one configuration, and a second commit while one is pending.
+     - ``test=config``: a commit in mid-picture and one in the middle stripe of a picture of three, with each whole picture checked against one configuration, and a second commit while one is pending.
    * - R4
      - high
      - ``out_ready`` was registered at its pin. A beat taken at edge n is still driven in cycle n+1 and is taken twice, or, popping on the registered copy, a beat is lost when ``out_ready`` falls.
