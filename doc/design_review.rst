@@ -100,3 +100,13 @@ Findings during design
      - A pixel reset alone in the last block row of picture N, after the first beats of picture N+1 were accepted for the next candidate table. Both fill ports restart on the start of N+1 and the candidate port on the start of N+2, so N+2 vectors are applied to N+1 frames for good and no status shows it. A reset between the start words of ``fill_prev`` and ``fill_next`` pairs the wrong frames in the same way.
      - The upstream numbers pictures modulo 16 and sends the number on the start word of both fill ports (bits 243:240) and on the first candidate beat (bits 26:23). After a pixel reset each port holds its first start until all three have one. A port 1 to 7 pictures behind another drops that picture, and equal numbers restart the three ports together. Outside the restart a number that does not rise by one counts in ERRORS.
      - ``test=pixel_reset_boundary``. Model tests of the start fields.
+   * - D5
+     - medium
+     - The plan has the pixel side copy the registers at the next stripe start in one section and at the next picture start in another, and has candidate beats projected on entry in its unit table. A commit during stripe 20 of picture N would change stripes 21 to 63 of N, and the first beats of N+1, accepted while N runs, would be projected with the phase of N.
+     - The copy is taken only at a picture start, once the previous picture has drained (R3), and beats are held raw until their own picture's configuration is active (R2). The specification and the model follow this one rule.
+     - ``test=config``: a commit in the middle stripe of a three-stripe picture, PENDING still set after the next stripe starts, and beats of the next picture taken before its commit, every group bit exact with its own configuration.
+   * - D6
+     - medium
+     - A fabric reset alone while a commit is pending and a picture is about to start. If the held copy cleared on the fabric edge, the pixel side, which sees the reset two or three cycles later, could copy bits that are changing. A pixel reset after the fabric reset and before a new commit then loads the cleared values.
+     - The fabric side withdraws the request and clears the held copy only once its synchronizer shows that the pixel side has seen the reset, so a copy is either the whole commit or none of it. A pixel reset after a fabric reset takes the register reset values, which form a complete configuration, exactly as at power-up. The interface note states both outcomes.
+     - ``test=fabric_reset``: the reset swept over 17 offsets around the picture start, each picture bit exact with either the committed or the previous configuration, then a pixel reset alone with the reset values bit exact.
