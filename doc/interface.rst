@@ -325,6 +325,8 @@ Where requests meet
      - Beats are held in order. Groups stop starting when the output buffer is committed, and no beat is lost or repeated
    * - Candidate beats of the next picture
      - Accepted and held raw while the current picture runs, and projected with the next picture's phase
+   * - A pixel reset while the three input ports stand in different pictures
+     - The ports restart together on the first picture number that all three show after the reset, and the pictures that only some ports had begun are dropped
 
 Integration
 -----------
