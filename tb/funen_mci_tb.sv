@@ -1618,16 +1618,23 @@ module funen_mci_tb;
   // row of picture 1, and the fill ports are still in picture 1, so picture 3 is the first
   // that all three offer. (b) fill_prev has taken the start of picture 5 and fill_next and
   // the candidate port have not, so the latter two drop picture 5 and restart with fill_prev
-  // at picture 6. (c) Reset in mid-picture 7, restart at picture 8. After (a) and (b) the
-  // upstream restarts too, at the picture after the restart, so that each variant begins in
-  // step whatever the one before did.
+  // at picture 6. (c) Reset in mid-picture 7, restart at picture 8. (d) Reset in mid-picture
+  // 10 with the output stopped and both windows full, so that each fill port holds the word
+  // that it took as its ready fell, restart at picture 11. After (a) and (b) the upstream
+  // restarts too, at the picture after the restart, so that each variant begins in step
+  // whatever the one before did.
   task automatic test_pixel_reset_boundary();
     picture_t p;
+    int fill_percent [2];
+    int ready_percent;
+    int ready_fall [2];
+    bit ready_before [2];
+    int stalled;
     p = with_penalties(make_picture(2, 6, 48, 24, 3000, CONTENT_MOTION, VECTORS_MOTION, 101), 0, 10, 20, 30);
     start_up(p);
     set_valid_percent(95, 90, 95);
     read_plusargs();
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 13; i++) begin
       p.seed = 101 + i;
       add_picture(p);
     end
@@ -1693,6 +1700,54 @@ module funen_mci_tb;
       end
     join
     check_restart("c", 8);
+    port_hold_at[CAND] = picture_cand_start[11];
+    wait_beats(picture_out_start[10]);
+    check_errors(0);
+
+    // (d) Fill words offered in every cycle and the output stopped in mid-picture 10. Once the
+    // windows are full, a port whose last word came at the edge where its ready fell, with
+    // ready low since, still holds that word.
+    fill_percent[PREV] = port_valid_percent[PREV];
+    fill_percent[NEXT] = port_valid_percent[NEXT];
+    ready_percent = out_ready_percent;
+    port_valid_percent[PREV] = 100;
+    port_valid_percent[NEXT] = 100;
+    wait_beats(beat_of(10, 0, 16, 0));
+    out_ready_percent = 0;
+    for (int f = 0; f < 2; f++) begin
+      ready_fall[f] = -1;
+      ready_before[f] = port_ready(f);
+    end
+    stalled = 0;
+    for (int i = 0; i < 3000 && stalled < 32; i++) begin
+      @(step_done);
+      for (int f = 0; f < 2; f++) begin
+        if (ready_before[f] && !port_ready(f)) ready_fall[f] = edge_count;
+        ready_before[f] = port_ready(f);
+      end
+      stalled = fill_prev_ready || fill_next_ready ? 0 : stalled + 1;
+    end
+    clear_beat_record();
+    out_ready_percent = ready_percent;
+    fork
+      pixel_reset_alone(48, 11);
+      begin
+        pixel_cycles(4);
+        $display("variant d: reset at edge %0d, ready fell at edges %0d and %0d, %s, %s, %s", pixel_fall_edge,
+                 ready_fall[PREV], ready_fall[NEXT], port_position(PREV), port_position(NEXT), port_position(CAND));
+        if (stalled < 32) fail("variant d: the fill ports did not stall with the output stopped");
+        if (ready_fall[PREV] < 0 || port_fire_edge[PREV] != ready_fall[PREV] || ready_fall[NEXT] < 0
+            || port_fire_edge[NEXT] != ready_fall[NEXT])
+          fail("variant d: a fill port took no word at the edge where its ready fell");
+        if (picture_of(PREV, port_fire_index[PREV]) != 10 || picture_of(NEXT, port_fire_index[NEXT]) != 10
+            || picture_of(CAND, port_fire_index[CAND]) != 10)
+          fail("variant d: the ports did not all stand in picture 10 at the reset");
+        port_hold_at[CAND] = -1;
+        port_valid_percent[PREV] = fill_percent[PREV];
+        port_valid_percent[NEXT] = fill_percent[NEXT];
+      end
+    join
+    check_restart("d", 11);
     wait_all_beats();
     check_errors(0);
   endtask
