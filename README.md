@@ -49,7 +49,6 @@ Open (each is in `signoff/pending` with its figure):
 
 ## Known weaknesses
 
-- One mutant survives the bench's runs: a lost reset of the fill port's skid entry. A restarting fill port shows no word to the sequencer, so a pixel reset no longer empties the skid. The fault therefore shows at the ports when a reset finds a word in the skid, which the restart then writes ahead of the start word, but no run of the bench resets at such a moment yet.
 - Window columns ``x0 + 76`` and ``x0 + 77`` and row ``y + 13`` reach the output only at phase 0, where the previous frame's pixel is taken whatever the winner, so a fault confined to them cannot be seen at the ports.
 - The testbench asserts one reset at a time. Overlapping pixel and fabric resets were simulated only at unit level, outside the repository.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
