@@ -26,11 +26,14 @@ $(STAMPS)/cts: FORCE
 $(STAMPS)/route: FORCE
 	$(call write_stamp,flow/route_pre.tcl,$(call backend_section,GLOBAL ROUTE))
 
+$(STAMPS)/detail: FORCE
+	$(call write_stamp,,$(call backend_section,DETAILED ROUTE); echo $(ROUTE_CORES))
+
 $(STAMPS)/final: FORCE
 	$(call write_stamp,flow/final_corners.tcl,$(call backend_section,FINISH))
 
 $(STAMPS)/eco: FORCE
-	$(call write_stamp,scripts/eco.tcl,true)
+	$(call write_stamp,scripts/eco.tcl,$(call backend_section,DETAILED ROUTE); echo $(ROUTE_CORES))
 
 # SCAN
 $(BACK_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(STAMPS)/scan
@@ -47,8 +50,12 @@ $(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(STAMPS)/cts $(STAMPS)/c
 $(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb $(STAMPS)/route
 	$(BACK_ORFS) do-5_1_grt
 
-$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb
-	$(BACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing runs alone, so it gets more threads than the other stages.
+ROUTE_CORES ?= 12
+
+$(BACK_RESULTS)/5_route.odb: $(BACK_RESULTS)/5_1_grt.odb $(STAMPS)/detail
+	$(BACK_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(BACK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 $(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/5_route.odb $(STAMPS)/final
@@ -60,7 +67,7 @@ $(BACK_RESULTS)/6_final.gds: $(BACK_RESULTS)/5_route.odb $(STAMPS)/final
 ECO_PARASITICS_DIR ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
 
 $(ECO_RESULTS)/6_final.gds: $(BACK_RESULTS)/6_final.gds $(STAMPS)/eco
-	$(BACK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(BACK_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_PARASITICS_DIR=$(ECO_PARASITICS_DIR)
 	$(BACK_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -19,5 +19,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# DETAILED ROUTE
+# The first pass needed over 40 minutes an iteration and still had 3,036 violations after the
+# third, so the router stops after a fixed number of iterations and leaves what remains to the
+# sign-off's DRC and routing checks.
+export DETAILED_ROUTE_END_ITERATION = 10
+
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl

@@ -109,7 +109,8 @@ if {$setup + $hold + $slew + $capacitance == 0} {
     utl::info FLW 954 "Rerouting $touched nets."
 
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     filler_placement $::env(FILL_CELLS)
     global_connect
 }
