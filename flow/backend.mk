@@ -17,7 +17,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # The ASAP7 technology LEF has no antenna rules and the platform no diode cell, so the repair
 # has nothing to fix. On the first global route it ran for over 40 minutes without output.
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_INCREMENTAL_REPAIR = 1
+# Setup and hold are repaired again on global-route parasitics, on which the clock branches
+# along the macro pin edges run up to 90 ps slower than their placement estimate.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
 # The first pass needed over 40 minutes an iteration and still had 3,036 violations after the
