@@ -47,6 +47,9 @@ proc net_signature {net} {
     return [lsort $pins]
 }
 
+# The timing graph is built here, before the violation counts read it.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_state "Start"
 lassign [violations] setup hold slew capacitance
 
