@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(BUILD) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: all netlist synth floorplan global-place place ci-flow early check-floorplan check-floorplan-fault \
-	report-place layout-image clean-flow FORCE
+	report-place layout-image gds-image clean-flow FORCE
 
 all: place
 
@@ -114,6 +114,12 @@ IMAGE ?= $(BUILD)/layout.png
 layout-image: $(IMAGE_ODB)
 	DATABASE=$(IMAGE_ODB) DEF=$(BUILD)/image.def $(OPENROAD) -exit -no_splash scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/image.def $(IMAGE)
+
+# The routed layout as KLayout draws the GDS, in its default layer colours.
+GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/base/6_final.gds
+
+gds-image: $(GDS_IMAGE_SOURCE)
+	$(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_SOURCE) $(IMAGE)
 
 clean-flow:
 	rm -rf $(BUILD)
