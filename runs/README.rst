@@ -130,3 +130,37 @@ Area is the standard-cell area at the stage named.
      - not run
      - not run
      - 60,265 cells either way
+   * - ``route_second``, placement
+     - synthesis to setup repair after detailed placement, from an empty build folder (RTL of
+       b8200a8)
+     - -2.65 ps
+     - -2.65 ps
+     - not read (554 hold buffers at the port registers)
+     - not read
+     - not run
+     - 22,102 um2 with the macros, 54% of the core
+   * - ``route_second``, clock tree
+     - scan, the designed trunk and H-tree, gates tapped twice, repair at both corners
+     - +0.3 ps
+     - 0
+     - +14.4 ps
+     - not run
+     - not run
+     - 22,538 um2 with the macros
+   * - ``route_second``, layer trial
+     - global route of the clock tree's database without repair, at the platform's adjustment
+       and at 0.5, 0.35 and 0.2 on M2, M3 and above
+     - -186.0 ps, -209.5 ps
+     - -15.3 ns, -8.26 ns
+     - -61.2 ps, -50.0 ps
+     - 0, 0
+     - not run
+     - not read
+   * - ``route_second``
+     - global route with repair, detailed route (four iterations), fill, GDS, the whole sign-off
+     - -46.7 ps after routing (+0.20 ps at global route)
+     - -0.81 ns, 46 endpoints
+     - +0.4 ps at FF
+     - 0
+     - 212 router violations; sign-off DRC 31 (M4.S.1, M5.AUX.3, M5.W.3), 8 LVS shorts
+     - 23,450 um2 with the macros at global route, 57% of the core
