@@ -23,8 +23,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
 # The first pass needed over 40 minutes an iteration and still had 3,036 violations after the
-# third. The router stops after three iterations, so that GDS and the sign-off run fit in a
-# working day, and leaves what remains to the sign-off's DRC and routing checks.
+# third. The router stops after its fourth iteration (the bound counts from 0), so that GDS and
+# the sign-off run fit in a working day, and leaves what remains to the sign-off's DRC and
+# routing checks.
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINISH
