@@ -190,7 +190,7 @@ Size
 
 The plan estimated about 50,000 cells. The first full synthesis gave 61,361 cells and the second, after the timing fixes of the first placement, 60,273 (7,884 um2 of standard cells), both with the eight macros. The alignment networks (17,598 cells for the two), the lanes (15,610 for four) and the interpolators (10,592 for four) make up three quarters of it, and the floorplan note gives the count of every unit. Our corrected estimate is therefore 60,000 cells at synthesis. The first clock tree, whose skew is far over its target, and its hold repair brought the first placement to 75,441 cells, so the count after the tree depends on how far the designed trunk cuts that skew. The matching lanes stay at four for the reasons given above, and nothing was added or removed to move the count.
 
-At 52% starting utilization after the scan swap, the first synthesis sets a core of 286.416 by 143.64 um (532 rows) and a die of 290.736 by 147.96 um, with a margin of 2.16 um. The second synthesis starts at 52.3% in the same outline (run ``place_second``). The floorplan note derives both. This is the outline to be locked as a goal at RTL freeze:
+At 52% starting utilization after the scan swap, the first synthesis sets a core of 286.416 by 143.64 um (532 rows) and a die of 290.736 by 147.96 um, with a margin of 2.16 um. The second synthesis starts at 52.3% in the same outline (run ``place_second``). The RTL with the picture restart gives 61,084 cells at synthesis and starts at 52.4%, so the outline holds (CI run of the flow through global placement on commit 84d16c3). The floorplan note derives both. This is the outline to be locked as a goal at RTL freeze:
 
 .. list-table::
    :header-rows: 1
