@@ -247,3 +247,23 @@ Own checks
 The M5 shapes of the clock trunk show that its double-width rule breaks the kit's M5 rules
 wherever the router turns it. The clock itself needs the work named above: the read capture
 branches held out of the macro pin channels, and shallower gated branches.
+
+ECO stage
+---------
+
+The first ECO run crashed (signal 11 in ``sta::endpoint_violation_count``) because the
+script counted violations before any timing update had built the graph. With the graph built
+first, the second run read the routed database with the flow's own extraction and repaired:
+
+::
+
+   [INFO FLW-0951] Start: setup WNS -46.7 ps (49 endpoints), hold WNS 0.4 ps (0), slew 633, capacitance 0
+   [INFO RSZ-0038] Inserted 67 buffers in 112 nets.
+       final |       0 |      28 |        0 |      0 |     4 |    +0.0% |    1.504 |   -67345.2 |        0.0 |      0 | align_next/a1_chroma\[230\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 533 hold buffers.
+   [INFO FLW-0954] Rerouting 2721 nets.
+
+Its detailed route was still in its first iteration when the session ended, so the ECO has
+no routed result, no GDS and no sign-off yet, and the hand-off views were not written. Note
+that repair_design fixed 112 of the 633 slew violations that the final report counts. The
+rest were not diagnosed in this run.
