@@ -55,6 +55,7 @@ Open (each is in `signoff/pending` with its figure):
 - Window columns ``x0 + 76`` and ``x0 + 77`` and row ``y + 13`` reach the output only at phase 0, where the previous frame's pixel is taken whatever the winner, so a fault confined to them cannot be seen at the ports.
 - The testbench asserts one reset at a time. Overlapping pixel and fabric resets were simulated only at unit level, outside the repository.
 - Picture numbers exactly 8 apart after a pixel reset leave the ports waiting for the next reset. The interface note requires the upstream to keep its ports within seven pictures.
+- The restart state after a pixel reset (dropping, held, running) is written out twice, in ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
 - STATUS keeps the old PICTURES count while the pixel domain is in reset. The interface note does not say what it reads then, and no test checks it.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
 - The status and configuration registers in ``mci_regs`` and ``mci_config_sync`` have no clock gate. Together they take about 0.8 mW at idle.
