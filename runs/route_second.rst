@@ -263,7 +263,11 @@ first, the second run read the routed database with the flow's own extraction an
    [INFO RSZ-0032] Inserted 533 hold buffers.
    [INFO FLW-0954] Rerouting 2721 nets.
 
-Its detailed route was still in its first iteration when the session ended, so the ECO has
-no routed result, no GDS and no sign-off yet, and the hand-off views were not written. Note
+Its detailed route then counted 1,116,128 violations halfway through its first iteration,
+against 212 on the database that it read. So the ECO does not hand the router a consistent
+database: legalisation without locked cells may move cells whose wires are kept, or the
+incremental global route may leave nets without guides. This was not diagnosed before the
+session ended, and the run was stopped with it. The ECO has no routed result, no GDS and no
+sign-off yet, and the hand-off views were not written. Note
 that repair_design fixed 112 of the 633 slew violations that the final report counts. The
 rest were not diagnosed in this run.

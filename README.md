@@ -44,7 +44,7 @@ Closed:
 
 Open (each is in `signoff/pending` with its figure):
 - Detailed routing leaves 212 violations, with 31 DRC errors and 8 LVS shorts in the GDS, because the router stops after four iterations.
-- Setup at SS misses by 46.7 ps on 46 endpoints after routing, and 570 pins break the slew limit. The ECO stage repaired setup and 112 of the slew violations on the flow's extraction, but its run had not finished rerouting when the session ended, and no sign-off has judged its result.
+- Setup at SS misses by 46.7 ps on 46 endpoints after routing, and 570 pins break the slew limit. The ECO stage repaired setup and 112 of the slew violations on the flow's extraction, but its detailed route then counted over a million violations, so its hand-over to the router is broken. Its run had not finished when the session ended, and no sign-off has judged its result.
 - Clock insertion and skew over their caps, and port register skew over sign-off's limit. The read capture branches in the macro pin channels and the depth of the gated branches are the causes (`runs/route_second.rst`).
 - The scan ports lack `[[timing.port]]` entries, and the four-state check flags `scan_out` on the routed netlist.
 - `make signoff` has not run as one command on a clean checkout: the pass ran its stages one by one from an empty build folder, with the sign-off on the routed database before the ECO, and the hand-off views were not written from it.
