@@ -70,3 +70,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.88
+
+[[goal]]
+figure = "die_area_um2"
+max = 43020
