@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each finding below was shown with a failing case, and the plan was changed before the RTL was written. The last column names the testbench run (``test=NAME`` in ``design.json``) or the flow run that covers the finding. Severity is high (breaks function or a target), medium or low.
+The findings below came from reading the plan against the requirements before the RTL was written. Each names a case that the plan as first written would fail, and the plan was changed before the RTL was written. The last column names the testbench run (``test=NAME`` in ``design.json``) or the flow run that covers the finding. Severity is high (breaks function or a target), medium or low.
 
 .. list-table::
    :header-rows: 1
