@@ -115,11 +115,38 @@ layout-image: $(IMAGE_ODB)
 	DATABASE=$(IMAGE_ODB) DEF=$(BUILD)/image.def $(OPENROAD) -exit -no_splash scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/image.def $(IMAGE)
 
-# The routed layout as KLayout draws the GDS, in its default layer colours.
-GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/base/6_final.gds
+.PHONY: placement-image
+
+# Cells coloured by unit, the macros, and the pixel clock trunk and H stages as lines from each
+# driver to its loads.
+placement-image: $(IMAGE_ODB)
+	@mkdir -p $(BUILD)
+	$(OPENROAD) -python -exit scripts/placement_data.py $(IMAGE_ODB) $(BUILD)/placement.json
+	$(PYTHON_EXE) scripts/placement_image.py $(BUILD)/placement.json $(IMAGE)
+
+# The routed layout from the GDS, without the power grid on M8 and M9.
+GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/eco/6_final.gds
 
 gds-image: $(GDS_IMAGE_SOURCE)
-	$(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_SOURCE) $(IMAGE)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_SOURCE) $(IMAGE)
+
+# PATH REPORTS
+# The ten worst setup paths at the slow corner and hold paths at the fast corner, each corner
+# in a session of its own.
+.PHONY: paths
+
+PATHS_DIR := build/paths
+PATHS_RUN = FLOW_HOME=$(FLOW_HOME) DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) $(OPENROAD) -exit -no_splash -threads 2 \
+	scripts/worst_paths.tcl
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	@rm -f $(PATHS_DIR)/setup_ss.rpt $(PATHS_DIR)/hold_ff.rpt
+	PATHS_CORNER=slow PATHS_REPORT=$(PATHS_DIR)/setup_ss.rpt $(PATHS_RUN) > $(PATHS_DIR)/setup_ss.log 2>&1 || \
+		{ tail -3 $(PATHS_DIR)/setup_ss.log; exit 1; }
+	PATHS_CORNER=fast PATHS_REPORT=$(PATHS_DIR)/hold_ff.rpt $(PATHS_RUN) > $(PATHS_DIR)/hold_ff.log 2>&1 || \
+		{ tail -3 $(PATHS_DIR)/hold_ff.log; exit 1; }
+	@cat $(PATHS_DIR)/setup_ss.rpt $(PATHS_DIR)/hold_ff.rpt
 
 clean-flow:
 	rm -rf $(BUILD)
