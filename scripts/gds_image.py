@@ -23,11 +23,13 @@ tech_lef = open(os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")).read()
 minimum_width = {name: float(re.search(rf"^LAYER {name}\s*$.*?^\s*WIDTH ([\d.]+) ;", tech_lef, re.S | re.M).group(1))
                  for name in signal_layers}
 
+cell_lef = open(os.path.join(kit, "lef", "asap7sc7p5t_28_R_1x_220121a.lef")).read()
+row_height = float(re.search(r"^SITE \S+.*?SIZE [\d.]+ BY ([\d.]+) ;", cell_lef, re.S | re.M).group(1))
+
 layout = db.Layout()
 layout.read(gds)
 top = layout.top_cell()
 dbu = layout.dbu
-rail_length = round(20.0 / dbu)
 
 # OVERLAYS
 # Cells are drawn as their outlines, fillers, decaps and taps left out. A macro's GDS cell is
@@ -54,8 +56,22 @@ if not macro_sizes:
     sys.exit(f"{gds} places no macro")
 
 # The pixel clock trunk is the only signal net drawn wider than the minimum on M6 and M7, at up
-# to three times it. The power straps on M5 to M7 are five times the minimum and more, and the
-# rails on M2 are the only long wires there. Power shapes are moved to a layer of their own.
+# to three times it. The power straps on M5 to M7 are five times the minimum and more. The rails
+# on M2 have the signal width, so they are told by their length and by their place on the row
+# boundaries, whose offset is that of most long M2 wires. Power shapes are moved to a layer of
+# their own.
+rail_length = round(20.0 / dbu)
+rail_pitch = round(row_height / dbu)
+long_wires = [shape.bbox().center().y for shape in top.shapes(layout.find_layer(*kit_layers["M2"])).each()
+              if shape.bbox().width() >= rail_length]
+offsets = [y % rail_pitch for y in long_wires]
+rail_offset = max(set(offsets), key=offsets.count) if offsets else None
+
+
+def is_rail(box):
+    return box.width() >= rail_length and box.center().y % rail_pitch == rail_offset
+
+
 power_layer = layout.layer(1005, 0)
 trunk_shapes = 0
 power_shapes = 0
@@ -71,7 +87,7 @@ for name in signal_layers:
         if name in ("M6", "M7") and minimum < shape_width <= 4 * minimum:
             top.shapes(trunk_layer).insert(shape.polygon)
             trunk_shapes += 1
-        elif shape_width >= 5 * minimum or (name == "M2" and box.width() >= rail_length):
+        elif shape_width >= 5 * minimum or (name == "M2" and is_rail(box)):
             moved.append(shape)
     for shape in moved:
         top.shapes(power_layer).insert(shape.polygon)

@@ -170,7 +170,8 @@ proc stage_name {pin} {
 }
 
 # The full report of each path gives what the path end does not: the edges, the uncertainty,
-# the reconvergence credit and an input delay, whose reference pin is not on the path.
+# the reconvergence credit and an input delay, whose reference pin is not on the path. Its
+# clock network delays check the launch and capture arrivals.
 proc report_lines {from to path_delay} {
     # Pins are passed as objects, because a name with brackets is a pattern.
     sta::redirect_string_begin
@@ -191,6 +192,11 @@ proc report_lines {from to path_delay} {
         lappend edges $time
     }
     dict set lines edges $edges
+    set networks {}
+    foreach {line time} [regexp -all -inline -line {^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock network delay} $text] {
+        lappend networks $time
+    }
+    dict set lines networks $networks
     if {[regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> slack]} {
         dict set lines slack $slack
     }
@@ -272,6 +278,12 @@ foreach path $paths {
         if {abs($sum - [dict get $path slack]) > 0.05} {
             puts [dict get $lines text]
             fail "the columns of the path to [dict get $path end] add up to [format %.2f $sum], not its slack"
+        }
+        lassign [dict get $lines networks] launch_network capture_network
+        if {[llength [dict get $lines networks]] != 2 || abs($launch_network - $launch_edge - $launch) > 0.05 ||
+                abs($capture_network - $capture_edge - $capture) > 0.05} {
+            puts [dict get $lines text]
+            fail "the clock arrivals of the path to [dict get $path end] differ from its report"
         }
     }
 
