@@ -1,0 +1,235 @@
+Funen-MCI integration
+=====================
+
+The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
+
+The hand-off views (GDS, LEF, Liberty at SS and at FF, netlist, SPEF and SDC) are built by ``make views``. Unless another run is named, the figures below come from the fourth full pass (run ``route_fourth``), which was routed with the previous pixel clock tree. Its clock figures are marked as that pass's, because the flow now builds a new tree whose routed figures will replace them.
+
+Instances
+---------
+
+- Each instance takes its ``pix_clk`` from a pixel clock generator beside the instance's southwest corner.
+- Each instance has its own ``ahb_hsel``. The register port decodes a 12-bit byte address, so the chip gives each instance a 4 KB window. ID reads 0x4D434901 in all four, and software tells them apart by address only.
+- Each instance has its own 16 scan chains, 64 in all.
+
+Pins
+----
+
+Pins are on M4 on the west and east edges and on M5 on the south and north edges, one pin a track. The floorplan note gives each group's stretch and pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Reason
+   * - West
+     - ``fill_next_*`` (south half), ``cand_*`` (middle), ``fill_prev_*`` (north half)
+     - 646
+     - The fill skid registers, the candidate queue and the sequencer stand in the west strip. Each fill port faces the half nearest its cache row, the previous frame's in the north and the next frame's in the south.
+   * - East
+     - ``out_*`` (middle)
+     - 82
+     - The interpolators and the output buffer stand in the east region.
+   * - South
+     - ``pix_clk``, ``pix_rst_n`` at the southwest corner, then ``fab_clk``, ``fab_rst_n`` and ``ahb_*``
+     - 90
+     - The pixel clock enters next to the chip's generator and its trunk starts there. The reset synchronizers and the fabric domain sit at the south end of the west strip.
+   * - North
+     - ``scan_*`` (west end)
+     - 34
+     - Away from the data pins, on no functional path.
+
+In the fourth pass's LEF (run ``route_fourth``), ``pix_clk`` is the M5 pin at x = 2.556 um on the south edge, and ``pix_rst_n`` is at x = 4.716 um. The LEF obstructs M1 to M9 over the whole outline, so the chip routes nothing over the block and reaches every pin from outside the edge.
+
+Pixel clock
+-----------
+
+The block's port budgets count from the mean clock arrival at its own registers, so the chip's tree must clock the registers that face an instance's ports at that arrival. In other words, the tree reaches each instance's ``pix_clk`` pin earlier than those registers by the block's insertion delay below.
+
+.. list-table:: Insertion delay, fourth pass only (run ``route_fourth``, routed, extracted parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``pix_clk`` mean arrival at the registers
+     - 359.2 ps
+     - 276.8 ps
+     - 230.5 ps
+     - sign-off's clocks check
+   * - ``fab_clk`` mean arrival at the registers
+     - 117.1 ps
+     - 86.2 ps
+     - 68.9 ps
+     - sign-off's clocks check
+   * - ``pix_clk`` latest register, late derate
+     - 469.1 ps
+     -
+     -
+     - ``make clock-check``
+   * - ``pix_clk`` skew inside the block
+     - 179.6 ps
+     -
+     -
+     - ``make clock-check``
+
+These are the previous tree's figures, which miss the specification's caps of 350 ps insertion and 80 ps skew, and they are to be replaced by the routed figures of the new tree. The latest register and the skew were measured at SS only.
+
+Port budgets
+------------
+
+Every functional output comes from a flip-flop, and every input goes to a register beside its pin. Each valid input also enables its port register's clock gate, and ``out_ready`` drives the output register's load enable and the buffer pop through one buffer. Budgets hold for a ``BUFx4f_ASAP7_75t_L`` driving each input and 10 fF on each output, and count from the mean arrival above. The minimum delay is 0 on every port.
+
+.. list-table:: Port budgets (ns, input and output delay)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``fill_*``
+     - pix_clk
+     - 0.460
+     - 0.460
+   * - ``cand_*``
+     - pix_clk
+     - 0.340
+     - 0.340
+   * - ``out_*``
+     - pix_clk
+     - 0.380
+     - 0.380
+   * - ``ahb_*``
+     - fab_clk
+     - 1.0
+     - 1.0
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - pix_clk
+     - 0.420
+     - 5.0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - fab_clk
+     - 1.0
+     - 5.0
+
+``pix_rst_n``, ``fab_rst_n``, ``scan_en`` and ``scan_mode`` have no budget of their own. Each reset reaches only the first stage of its synchronizer in func mode, within one pixel period.
+
+Supplies and IR drop
+--------------------
+
+In the same LEF, VDD and VSS are 13 M9 straps each, 1.6 um wide, running north to south from y = 2.151 um to y = 145.809 um. The straps alternate at 21.6 um a pair, with the first VSS strap at x = 7.36 um and the first VDD strap at x = 10.56 um. The chip's M9 must land on every strap.
+
+Sign-off's static drop on the routed block is 2.35% on VDD (14.8 mV) and 1.98% on VSS (12.5 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fourth``). It assumes:
+
+- 4 mW added to each cache macro's own figure, an estimate, because the macro's view is typical only
+- ideal supplies on all 13 pin shapes of each net, so every strap is a source
+
+The chip's drop up to the straps adds to these. If the chip holds 3% at the cells as well, its own drop up to an instance's straps must stay within 0.65% on VDD and 1.02% on VSS, with every strap fed.
+
+Orientation and halo
+--------------------
+
+The block was timed and checked in R0, and the pin sides above are those of R0. MX, MY and R180 leave every path and the M9 straps' direction unchanged and are allowed, with the pin sides and the clock corner mirrored, so the generator must then sit at the mirrored corner. In R0 the pins sit on the kit's M4 and M5 tracks when the origin is a multiple of 48 nm in both axes. Under MY and R180 the south and north pins move half a track, so the x origin must then be an odd multiple of 24 nm. Rotations by 90 degrees are not allowed, because the rows, the pin layers and the straps would lie across the kit's preferred directions. The LEF names no SYMMETRY, so a flipped instance needs its orientation given explicitly.
+
+The block keeps 2.16 um (eight rows) between its edge and its rows, which holds its pin stubs. We ask for a halo of the same 2.16 um on every side, clear of the chip's cells, so that the chip's wires can reach the 646 west pins at their pitch of 0.16 to 0.21 um.
+
+Resets
+------
+
+The two resets are independent. Each is asynchronous and enters its own domain through a three-stage synchronizer, and the interface note gives what each does (section "Resets").
+
+- Either reset may be asserted alone at any time, and the two may overlap and be released in any order.
+- A reset must stay low for at least 32 ns with both clocks running.
+- After ``pix_rst_n`` falls, the ready outputs and ``out_valid`` go low at the third ``pix_clk`` edge and the pixel domain is cleared at the fourth. The domain works again from the fourth edge after the pin rises.
+- At power-up, hold both resets low with both clocks running, release them, program the registers and write COMMIT at least 20 ns before the first candidate beat of the first picture is offered. If the pixel side leaves reset first, it takes the register reset values, which form a complete configuration.
+
+The testbench asserts one reset at a time. Overlapping resets are handled by design (Design review, case D3) and are not covered by a test in the repository.
+
+Scan
+----
+
+The block is full scan. In func mode ``scan_en`` and ``scan_mode`` are tied low, and every ``scan_out`` is held low by an AND with ``scan_mode``. In shift mode both are high and both clocks run at 100 MHz, rising together, with both resets held high. In ``scan_mode`` each reset synchronizer passes its reset pin straight through. The clock gates pass the clock in shift through their SE pin on ``scan_en``. Capture (``scan_en`` low, ``scan_mode`` high) is not a mode of the sign-off.
+
+.. list-table:: Chains (run ``route_fourth``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0, 5, 10
+     - pix_clk
+     - 730
+     - no
+   * - 1 to 4, 6 to 9, 11 to 14
+     - pix_clk
+     - 731
+     - yes
+   * - 15
+     - fab_clk
+     - 308
+     - no
+
+Every scan flop (SDFH) has a QN output only, so each link inverts and a chain of odd length returns its input inverted. Each chain has a port buffer at ``scan_in``, repeaters, and the ``scan_mode`` gate before ``scan_out``. ``make scan-shift`` shifted 2,048 bits through every chain of the routed database with none wrong (run ``route_fourth``).
+
+The stitch writes the chain order to ``scan_chains.tsv`` beside the scanned database, with one line for each flop (chain, position, clock, instance) and position 0 nearest ``scan_in``. The order changes with every layout pass, so the file is taken from the same pass as the netlist.
+
+Every register of the design is on a chain. The flow swaps every flip-flop for its scan twin at the floorplan and stops on any sequential cell that has none, the stitch stops unless every scan flop is in one clock domain's chains, and the floorplan check finds no other flop. The exceptions are not registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Reason
+   * - Eight ``fakeram7_64x256`` macros
+     - memory arrays, outside scan
+   * - The clock gates' latches (84 gates in run ``route_fourth``)
+     - clock cells, held open in shift by ``scan_en`` on SE
+   * - ``address.start[0]`` and ``address.control[3]``
+     - always 1, so synthesis folds both registers to constants
+   * - The ``scan_out`` gates, port buffers and scan enable buffers
+     - added by the stitch, on the scan path itself, so sign-off compares the layout with the RTL with ``scan_en`` and ``scan_mode`` low
+   * - Input bits that the interface note reserves or ignores (``cand_data`` bits 15:0, 30:27 and the reserved bits of candidates 1 to 3, ``ahb_hwdata[15:14]``, ``ahb_hwdata[31:28]``, ``ahb_htrans[0]``)
+     - never read, so they have no register
+
+The first two stages of each reset synchronizer and the first stage of each ``mci_sync`` are on chains but never end one, so that no ``scan_out`` loads a synchronizer's first stage.
+
+Power
+-----
+
+Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted parasitics, from the testbench's activity (``make power``, run ``route_fourth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Testbench run
+     - Standard cells
+     - Share of full load
+     - Macros, estimate
+   * - Full
+     - ``test=workload``
+     - 34.2 mW
+     - 100%
+     - 24.4 mW
+   * - Half (4K59.94)
+     - ``test=halfload``
+     - 19.9 mW
+     - 58.1% (at most 60%)
+     - 12.1 mW
+   * - Idle, configured, both clocks running
+     - ``test=idle``
+     - 4.3 mW
+     - 12.7% (at most 15%)
+     - 1.0 mW
+
+The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 88.3 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fourth``). Four instances at full load therefore draw about 353 mW.
+
+Registers
+---------
+
+The register map, the transfer responses and the commit protocol are in the interface note (Funen-MCI interface), section "Registers" and its subsection "Transfers".
