@@ -154,3 +154,62 @@ reason = "status snapshot, taken in the cycle in which the acknowledge toggles a
 [[retimed]]
 registers = ["address.start[0]", "address.control[3]"]
 reason = "bit 0 of candidate 0's region start and of its column shift is always 1, because 4g + 17 is odd, so synthesis folds both registers to constants"
+
+# FAULTS
+# Each of the project's own checks is shown to fail on one bad input, planted in the copy.
+# The floorplan check is called as make check-floorplan calls it, because make would first
+# remake the placed database in the copy.
+[[fault]]
+name = "macro_turned"
+build = "openroad -exit -no_splash -threads 2 tests/faults/macro_turn.tcl"
+command = "openroad -python -exit scripts/check_floorplan.py build/flow/results/asap7/funen_mci/base/2_floorplan.odb build/flow/results/asap7/funen_mci/base/3_place.odb flow/config.mk"
+says = "FAIL next row orientations"
+needs = ["build/flow/results/asap7/funen_mci/base/2_floorplan.odb", "build/flow/results/asap7/funen_mci/base/3_place.odb"]
+
+[[fault]]
+name = "ready_reset_lost"
+build = "sed -i -e 's/if (!rst_early_n) begin/if (1'\\''b0) begin/' -e 's/end else if (!rst_n) begin/end else if (1'\\''b0) begin/' rtl/mci_fill_port.sv"
+command = "make xcheck"
+says = "unknown fill_prev_ready"
+
+[[fault]]
+name = "ready_loop_netlist"
+build = "python3 tests/faults/ready_loop_netlist.py build/flow_back/results/asap7/funen_mci/eco/6_final.v"
+command = "make xcheck-netlist"
+says = "unknown fill_prev_ready"
+needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.v"]
+release = true
+
+# A clean copy fails too while the tree misses its caps, and the fault is then not judged.
+[[fault]]
+name = "clock_bypass"
+build = "openroad -exit -no_splash -threads 2 tests/faults/clock_bypass.tcl"
+command = "make clock-check"
+says = "is over 80.0 ps"
+needs = ["build/flow_back/results/asap7/funen_mci/base/4_cts.odb", "build/flow_back/results/asap7/funen_mci/eco/6_final.odb",
+    "build/flow_back/results/asap7/funen_mci/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "halfload_double_rate"
+patch = "tests/faults/halfload_double_rate.patch"
+command = "make power"
+says = "POWER FAIL"
+needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.v", "build/flow_back/results/asap7/funen_mci/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "rvt_to_slvt"
+build = "openroad -exit -no_splash -threads 2 tests/faults/slvt_swap.tcl"
+command = "make utilization"
+says = "UTIL FAIL"
+needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "scan_link_skipped"
+build = "openroad -exit -no_splash -threads 2 tests/faults/scan_link.tcl"
+command = "make scan-shift"
+says = "ERROR: chain 7,"
+needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/base/scan_chains.tsv"]
+release = true
