@@ -77,18 +77,37 @@ final: $(BACK_RESULTS)/6_final.gds
 eco: $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Liberty is written in a session of its own for each corner.
+# Liberty is written in a session of its own for each corner. The kit's extraction rules have
+# one process corner, so the final report's SPEF serves every corner.
 VIEWS := build/views
+VIEW_CORNERS := slow typical fast
 
 views: eco
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
 		VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
 		$(OPENROAD) -exit -no_splash -threads 4 scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
+	VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/funen_mci_func.sdc INTEGRATION_SDC=$(VIEWS)/funen_mci.sdc \
+		$(OPENROAD) -exit -no_splash -no_init scripts/integration_sdc.tcl > $(VIEWS)/integration_sdc.log 2>&1
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/funen_mci.gds
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/funen_mci.spef
+
+# VIEW TEST
+# A top with a register at every port of the block, timed at SS and FF through the Liberty
+# views and flat through the netlist and SPEF. It fails when a class of port paths is missing.
+STA ?= sta
+VIEW_TEST := build/views_test
+
+views-test:
+	mkdir -p $(VIEW_TEST)
+	for method in view flat; do for corner in slow fast; do \
+		HARNESS_METHOD=$$method HARNESS_CORNER=$$corner VIEW_DIR=$(VIEWS) HARNESS_DIR=$(VIEW_TEST) \
+		$(STA) -no_splash -threads 2 -exit scripts/view_harness.tcl > $(VIEW_TEST)/$${method}_$$corner.log 2>&1 \
+		|| exit 1; \
+	done; done
+	HARNESS_DIR=$(VIEW_TEST) $(OPENROAD) -exit -no_splash -no_init scripts/view_compare.tcl
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The
