@@ -3,12 +3,14 @@ set views $::env(VIEW_DIR)
 set target $::env(INTEGRATION_SDC)
 
 # MEASURED LATENCY
-# Mean register arrival from each corner's view session, and the early and late insertion that
-# the Liberty view gives its clock pin.
+# From each corner's view session: the mean register arrival, and the register near the mean
+# that the port budgets count from. The Liberty view gives the earliest and latest insertion.
 foreach corner {slow fast} {
     set file [open $views/clock_latency_$corner.txt]
-    foreach {clock time} [read $file] {
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line clock time reference
         set mean($clock,$corner) $time
+        set register($clock,$corner) $reference
     }
     close $file
 
@@ -28,16 +30,16 @@ foreach corner {slow fast} {
 }
 
 # TRANSLATION
-# The block's SDC counts port budgets from a register near the mean clock arrival, found by
-# the sign-off's procedures. Here each clock gets a virtual copy, clock_io, whose source latency
-# is that mean, so the budgets stay the specification's numbers and need no procedure.
+# The block's SDC finds the register near the mean clock arrival through the sign-off's
+# procedures. Here each budget names the register that SS found, so every number stays the
+# specification's and the file needs no procedure.
 set file [open $source_sdc]
 set lines [split [read $file] \n]
 close $file
 
 set output {}
 set skip_block 0
-set pending_comment {}
+set clocks {}
 array set collection {}
 foreach line $lines {
     # Blocks that depend on the flow's variables
@@ -48,8 +50,7 @@ foreach line $lines {
     }
     if {[regexp {^if \{.*timing_view} $line]} {
         set output [lrange $output 0 end-1]
-        lappend output "# Sign-off drives the data inputs with this buffer. The clock pins get a sharp edge, as in"
-        lappend output "# the Liberty views, so the latencies above count from the pin."
+        lappend output "# Sign-off drives every input with this buffer. The Liberty views are written without it."
         set skip_block 2
         continue
     }
@@ -57,8 +58,7 @@ foreach line $lines {
         if {$line eq "\}"} {
             set skip_block 0
         } elseif {$skip_block == 2} {
-            regsub {\[all_inputs\]} [string trim $line] {[all_inputs -no_clocks]} line
-            lappend output $line
+            lappend output [string trim $line]
         }
         continue
     }
@@ -66,7 +66,10 @@ foreach line $lines {
     # Procedures and variables of the flow
     if {[regexp {^source } $line]} continue
     if {[regexp {^set (\w+_edge) \[at_mean_arrival (\w+)\]} $line -> name clock]} {
-        set edge($name) "-clock ${clock}_io"
+        if {![info exists register($clock,slow)]} {
+            error "no register measured for $clock"
+        }
+        set edge($name) "-clock $clock -reference_pin \[get_pins {$register($clock,slow)}\]"
         continue
     }
     if {[regexp {^set (\w+) (\[get_ports .*\])$} $line -> name ports]} {
@@ -80,62 +83,45 @@ foreach line $lines {
     foreach name [array names collection] {
         regsub -all "\\\$$name\\M" $line [string map {& \\& \\ \\\\} $collection($name)] line
     }
-
-    # Exceptions between clocks cover their virtual copies too
-    if {[regexp {^set_(max_delay|false_path|min_delay|multicycle_path) } $line]} {
-        regsub -all {\[get_clocks (\w+)\]} $line {[get_clocks {\1 \1_io}]} line
-    }
-
     lappend output $line
 
-    # Virtual copies follow the real clocks
-    if {[regexp {^create_clock -name (\w+) -period ([0-9.]+) } $line -> clock period]} {
+    if {[regexp {^create_clock -name (\w+) } $line -> clock]} {
         lappend clocks $clock
-        set clock_period($clock) $period
-    }
-    if {[regexp {^set_clock_uncertainty (-setup|-hold) ([0-9.]+) \[get_clocks (\w+)\]} $line -> side value clock]} {
-        set uncertainty($clock,$side) $value
     }
 }
 
-# CLOCKS AT THE REGISTERS
-set virtual {}
-lappend virtual "# CLOCKS AT THE REGISTERS"
-lappend virtual "# Each port budget counts from the mean clock arrival at the block's registers, which is the"
-lappend virtual "# source latency of the clock's virtual copy. It was measured on the routed block with its"
-lappend virtual "# extracted parasitics. Setup takes the SS figure and hold the FF one, so a hold check at SS"
-lappend virtual "# or a setup check at FF is off by their difference."
+# CLOCK LATENCY
+set latency {}
+lappend latency "# CLOCK LATENCY"
+lappend latency "# Each clock's arrival at the registers in ps, measured on the routed block with its extracted"
+lappend latency "# parasitics from a sharp edge at the pin, as in the Liberty views. Port budgets count from"
+lappend latency "# the register named in them, which is near the mean at SS."
 foreach clock $clocks {
     foreach corner {slow fast} {
         if {![info exists mean($clock,$corner)]} {
             error "no $corner latency measured for $clock"
         }
     }
-    lappend virtual ""
-    lappend virtual "# $clock at the registers, from the pin, in ps"
-    lappend virtual "#   SS mean $mean($clock,slow), early $insertion($clock,slow,min), late $insertion($clock,slow,max)"
-    lappend virtual "#   FF mean $mean($clock,fast), early $insertion($clock,fast,min), late $insertion($clock,fast,max)"
-    lappend virtual "create_clock -name ${clock}_io -period $clock_period($clock)"
-    foreach side {-setup -hold} {
-        lappend virtual "set_clock_uncertainty $side $uncertainty($clock,$side) \[get_clocks ${clock}_io\]"
+    lappend latency "#   $clock at SS: mean $mean($clock,slow), earliest register $insertion($clock,slow,min), latest $insertion($clock,slow,max)"
+    set line "#   $clock at FF: mean $mean($clock,fast), earliest register $insertion($clock,fast,min), latest $insertion($clock,fast,max)"
+    if {$register($clock,fast) ne $register($clock,slow)} {
+        append line ", nearest the mean $register($clock,fast)"
     }
-    lappend virtual "set_clock_latency -source -max $mean($clock,slow) \[get_clocks ${clock}_io\]"
-    lappend virtual "set_clock_latency -source -min $mean($clock,fast) \[get_clocks ${clock}_io\]"
+    lappend latency $line
 }
-lappend virtual ""
+lappend latency ""
 
-# Insert them ahead of the first section after the clocks
 set position [lsearch -regexp $output {^# MODE}]
 if {$position < 0} {
-    error "$source_sdc has no MODE section to put the virtual clocks ahead of"
+    error "$source_sdc has no MODE section to put the latencies ahead of"
 }
-set output [linsert $output $position {*}$virtual]
+set output [linsert $output $position {*}$latency]
 
 # CHECK
 # Only plain SDC commands with numbers may remain.
-set commands {create_clock set_clock_uncertainty set_propagated_clock set_clock_latency set_case_analysis
-    set_timing_derate set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_min_delay
-    set_false_path set_multicycle_path}
+set commands {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_timing_derate
+    set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_min_delay set_false_path
+    set_multicycle_path}
 set number 0
 foreach line $output {
     incr number
@@ -143,12 +129,11 @@ foreach line $output {
     if {[lindex [split $line] 0] ni $commands} {
         error "line $number of the integration SDC is no plain SDC command: $line"
     }
-    if {[regexp {\$|\{\*\}|at_mean_arrival|mean_clock_arrival} $line]} {
+    if {[regexp {[\s\}]\$|\{\*\}|at_mean_arrival|mean_clock_arrival} $line]} {
         error "line $number of the integration SDC still holds a variable or procedure: $line"
     }
 }
 
-# Collapse blank runs left by removed lines
 set text [regsub -all {\n{3,}} [join $output \n] "\n\n"]
 set file [open $target w]
 puts -nonewline $file "[string trim $text]\n"

@@ -130,7 +130,10 @@ link_design funen_mci_harness
 # The top's registers are clocked at the block's mean register arrival, as a balanced tree of
 # the top would clock them.
 set file [open $views/clock_latency_$corner.txt]
-set latency [read $file]
+set latency {}
+foreach line [split [string trim [read $file]] \n] {
+    dict set latency [lindex $line 0] [lindex $line 1]
+}
 close $file
 foreach {clock period setup hold} {pix_clk 841.75 25 10 fab_clk 2000 60 10} {
     create_clock -name $clock -period $period [get_ports $clock]
@@ -160,6 +163,84 @@ if {$method eq "flat"} {
     set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
     set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_64x256]
     read_spef -path block $views/funen_mci.spef
+
+    # OpenSTA looks a net's parasitics up on the top's net that it joins, so the block's port
+    # nets (up to 15 fF) would stay unannotated. Their networks are written again on the top's
+    # nets, with the top's register pin in place of the port.
+    set file [open $views/funen_mci.spef]
+    set spef [read $file]
+    close $file
+    set map_start [string first "\n*NAME_MAP\n" $spef]
+    set map_end [string first "\n*PORTS\n" $spef]
+    set names {}
+    foreach {-> index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} [string range $spef $map_start $map_end]] {
+        dict set names $index $name
+    }
+    set top_pins {}
+    foreach entry $registers {
+        lassign $entry bit direction group clock pin
+        dict set top_pins $bit [string map {/ :} $pin]
+    }
+    set port_nets {}
+    dict for {index name} $names {
+        if {[dict exists $top_pins $name] || $name in $clock_ports || $name in $held} {
+            lappend port_nets $index
+        }
+    }
+
+    set fragment [open $out/port_nets.spef w]
+    regsub {\*DESIGN "[^"]*"} [string range $spef 0 $map_start] {*DESIGN "funen_mci_harness"} header
+    puts $fragment $header
+    set position 0
+    foreach index [lsort -integer $port_nets] {
+        set start [string first "\n*D_NET *$index " $spef $position]
+
+        # An unread input has no network.
+        if {$start < 0} continue
+        set end [string first "\n*END" $spef $start]
+        set position $end
+        set net [dict get $names $index]
+        set top_pin [expr {[dict exists $top_pins $net] ? [dict get $top_pins $net] : $net}]
+        set nodes [dict create $net $top_pin]
+        foreach line [split [string range $spef $start+1 $end] \n] {
+            set words [regexp -all -inline {\S+} $line]
+            switch -regexp -- [lindex $words 0] {
+                {^\*D_NET$} {
+                    set line "*D_NET $net [lindex $words 2]"
+                }
+                {^\*P$} {
+                    if {$top_pin ne $net} {
+                        set line "*I $top_pin [expr {[string match *:D $top_pin] ? "I" : "O"}]"
+                    }
+                }
+                {^\*I$} {
+                    regexp {^\*(\d+):(\S+)$} [lindex $words 1] -> instance pin
+
+                    # A slash inside a flat instance name is escaped, as the netlist has it.
+                    regsub -all {(^|[^\\])/} [dict get $names $instance] {\1\\/} instance
+                    dict set nodes [lindex $words 1] "block/$instance:$pin"
+                    set line "*I [dict get $nodes [lindex $words 1]] [lindex $words 2]"
+                }
+                {^\d+$} {
+                    # Coupling to other nets is taken to ground, as OpenSTA does by default.
+                    set kept {}
+                    foreach node [lrange $words 1 end-1] {
+                        if {[dict exists $nodes $node]} {
+                            lappend kept [dict get $nodes $node]
+                        } elseif {[regexp "^\\*$index:(\\d+)\$" $node -> suffix]} {
+                            lappend kept "$net:$suffix"
+                        }
+                    }
+                    set line "[lindex $words 0] [join $kept] [lindex $words end]"
+                }
+            }
+            puts $fragment $line
+        }
+        puts $fragment "*END\n"
+    }
+    close $fragment
+    unset spef
+    read_spef $out/port_nets.spef
     report_parasitic_annotation
 }
 

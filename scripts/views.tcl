@@ -40,13 +40,29 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name funen_mci_$corner -cell_name funen_mci $out/funen_mci_$corner.lib
 
 # CLOCK LATENCY
-# Mean arrival at the registers from a sharp edge at the clock pin, as the port budgets count
-# it, for the integration SDC. It is measured after the model is written, because the model
-# writer reuses arrivals that an earlier update left, derates and all, for its clock to output
-# arcs, while its setup and hold arcs are found without derates.
+# Mean arrival at the registers from a sharp edge at the clock pin, and the register near the
+# mean from which the SDC counts port budgets, for the integration SDC. They are measured after
+# the model is written, because the model writer reuses arrivals that an earlier update left,
+# derates and all, for its clock to output arcs, while its setup and hold arcs are found
+# without derates.
+set constraints [file join $out constraints_$corner.sdc]
+write_sdc -no_timestamp $constraints
+set file [open $constraints]
+set references {}
+foreach line [split [read $file] \n] {
+    if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        dict set references $clock $pin
+    }
+}
+close $file
+file delete $constraints
+
 set latency [open $out/clock_latency_$corner.txt w]
 foreach clock {pix_clk fab_clk} {
-    puts $latency "$clock [format %.1f [mean_clock_arrival $clock]]"
+    if {![dict exists $references $clock]} {
+        utl::error FLW 961 "No input delay on $clock counts from a register."
+    }
+    puts $latency [list $clock [format %.1f [mean_clock_arrival $clock]] [dict get $references $clock]]
 }
 close $latency
 
