@@ -87,7 +87,7 @@ views: eco
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
 		VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
-		$(OPENROAD) -exit -no_splash -threads 4 scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+		$(OPENROAD) -exit -no_splash -threads 2 scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/funen_mci_func.sdc INTEGRATION_SDC=$(VIEWS)/funen_mci.sdc \
 		$(OPENROAD) -exit -no_splash -no_init scripts/integration_sdc.tcl > $(VIEWS)/integration_sdc.log 2>&1
