@@ -130,6 +130,14 @@ GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/eco/6_fina
 gds-image: $(GDS_IMAGE_SOURCE)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_SOURCE) $(IMAGE)
 
+# The pass's two pictures, from its final database and GDS.
+.PHONY: pictures
+
+pictures:
+	mkdir -p build/pictures
+	$(MAKE) --no-print-directory gds-image IMAGE=$(CURDIR)/build/pictures/layout.png
+	$(MAKE) --no-print-directory placement-image IMAGE_ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/build/pictures/placement.png
+
 # PATH REPORTS
 # The ten worst setup paths at the slow corner and hold paths at the fast corner, each corner
 # in a session of its own.

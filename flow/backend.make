@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff/full
 BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BACK_CONFIG) \
 	WORK_HOME=$(BACK) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: scan cts global-route route final eco views signoff
+.PHONY: scan cts global-route route final eco views views-test signoff
 
 # STAGE INPUTS
 # As in the front end, each stage reruns when the content of its scripts or of its section of
@@ -115,7 +115,7 @@ views-test:
 # build/own_checks.log, which is printed at the end.
 signoff: views
 	status=0; \
-	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization > build/own_checks.log 2>&1 ) & \
+	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization paths views-test pictures > build/own_checks.log 2>&1 ) & \
 	own=$$!; \
 	signoff run signoff/funen_mci.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	wait $$own || status=1; \
