@@ -213,3 +213,17 @@ command = "make scan-shift"
 says = "ERROR: chain 7,"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/base/scan_chains.tsv"]
 release = true
+
+# HAND-OFF VIEWS
+# The committed text views must equal the ones that make views writes from the final database.
+[[rebuilt]]
+committed = "views/funen_mci_*.lib"
+built = "build/views/funen_mci_*.lib"
+
+[[rebuilt]]
+committed = "views/funen_mci.lef"
+built = "build/views/funen_mci.lef"
+
+[[rebuilt]]
+committed = "views/funen_mci.sdc"
+built = "build/views/funen_mci.sdc"
