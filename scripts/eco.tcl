@@ -202,6 +202,134 @@ proc swap_rounds {kind} {
 set setup_swaps [swap_rounds setup]
 set hold_swaps [swap_rounds hold]
 
+# LEAKAGE RECOVERY
+# At SS an SLVT cell leaks about eight times as much as its LVT twin, and in the fifth pass
+# SLVT logic took half of the standard cells' leakage, which is most of the idle power that the
+# specification holds to 15% of full load. Every logic cell whose worst setup slack at SS on
+# all its pins is over leakage_guard_ps goes from SLVT to LVT, and a round that leaves a setup
+# path under leakage_setup_floor_ps or a hold path under zero takes its cells on those paths
+# back. Clock tree cells and flops keep their flavour. A further step to RVT, tried on the
+# fifth pass, left setup and hold misses that no cell of the round lay on, since a slower
+# cell's input load slows its driver on another path.
+set leakage_guard_ps 60.0
+set leakage_hold_guard_ps 10.0
+set leakage_setup_floor_ps 10.0
+set leakage_slew_max_ps 180.0
+
+proc pin_slack {inst kind} {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_$kind]
+        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc leakage_rounds {} {
+    global block rounds_max leakage_setup_floor_ps leakage_guard_ps leakage_hold_guard_ps leakage_slew_max_ps
+    global slvt_count
+    set held [dict create]
+    set total 0
+    for {set round 1} {$round <= $rounds_max} {incr round} {
+        set candidates {}
+        foreach sta_inst [sta::network_leaf_instances] {
+            set inst [sta::sta_to_db_inst $sta_inst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $held $inst]} {
+                continue
+            }
+            set target [expr {[string match *_SL [$master getName]] ? [swap_target [$master getName] hold] : ""}]
+            # A flop of another flavour has another clock pin load, which moves the clock
+            # arrival of its neighbours, so flops and gates keep theirs.
+            if {$target eq "" || [regexp {^(ICG|SDF|DFF)} [$master getName]]} {
+                continue
+            }
+            # A slower cell also drives a slower edge, so a cell near the slew limit stays.
+            set keep 0
+            foreach pin [get_pins -of_objects $sta_inst -filter "direction==output"] {
+                if {[get_property $pin is_clock] || [get_property $pin slew_max_rise] > $leakage_slew_max_ps || \
+                        [get_property $pin slew_max_fall] > $leakage_slew_max_ps} {
+                    set keep 1
+                }
+            }
+            if {$keep} {
+                continue
+            }
+            set setup [pin_slack $sta_inst max]
+            set hold [pin_slack $sta_inst min]
+            if {$setup eq "" || $setup < $leakage_guard_ps || ($hold ne "" && $hold < $leakage_hold_guard_ps)} {
+                continue
+            }
+            lappend candidates [list $inst [$master getName] $target]
+        }
+        if {[llength $candidates] == 0} {
+            break
+        }
+        set swapped [dict create]
+        foreach candidate $candidates {
+            lassign $candidate inst from to
+            $inst swapMaster [[ord::get_db] findMaster $to]
+            dict set swapped $inst $from
+            if {[string match *_SL $from]} {
+                incr slvt_count -1
+            }
+        }
+
+        # Cells of this round on any path that it broke go back, and stay, until no path is
+        # broken or none of its cells moved in this round.
+        set reverted 0
+        while 1 {
+            # A search frees the paths of the one before, so each set is read at once.
+            # A slower flop can also need more hold, so a hold path's endpoint goes back too.
+            set on_broken [path_instance_set [find_timing_paths -path_delay max -corner slow \
+                -slack_max $leakage_setup_floor_ps -group_path_count 2000 -endpoint_path_count 4]]
+            set hold_ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
+                -endpoint_path_count 4]
+            set on_broken [dict merge $on_broken [path_instance_set $hold_ends]]
+            foreach path_end $hold_ends {
+                set end_inst [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+                if {$end_inst ne ""} {
+                    dict set on_broken [sta::sta_to_db_inst $end_inst] $end_inst
+                }
+            }
+            set back 0
+            dict for {db_inst sta_inst} $on_broken {
+                if {[dict exists $swapped $db_inst]} {
+                    set from [dict get $swapped $db_inst]
+                    $db_inst swapMaster [[ord::get_db] findMaster $from]
+                    dict unset swapped $db_inst
+                    dict set held $db_inst 1
+                    if {[string match *_SL $from]} {
+                        incr slvt_count
+                    }
+                    incr back
+                }
+            }
+            incr reverted $back
+            if {$back == 0} {
+                break
+            }
+        }
+        set kept [dict size $swapped]
+        incr total $kept
+        report_state "Leakage round $round, [llength $candidates] cells slower, $reverted back"
+        if {$kept == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+set leakage_swaps [leakage_rounds]
+utl::info FLW 962 "Swapped $leakage_swaps cells from SLVT to LVT for leakage."
+
+# The swaps also change the input loads of their drivers, so setup and hold are repaired once
+# more.
+incr setup_swaps [swap_rounds setup]
+incr hold_swaps [swap_rounds hold]
+
 utl::info FLW 956 [format "Swapped %d cells to SLVT for setup and %d to a slower flavour for hold; SLVT %d of %d cells (%.1f%%)." \
     $setup_swaps $hold_swaps $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
 report_state "End"
