@@ -3,7 +3,7 @@ Funen-MCI integration
 
 The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
 
-The hand-off views (GDS, LEF, Liberty at SS and at FF, netlist, SPEF and SDC) are built by ``make views``. Unless another run is named, the figures below come from the fourth full pass (run ``route_fourth``), which was routed with the previous pixel clock tree. Its clock figures are marked as that pass's, because the flow now builds a new tree whose routed figures will replace them.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the fifth full pass (run ``route_fifth``). The block is not yet signed off, because its idle and half-load power ratios miss the specification's limits, so a later pass can still change the clock tree and with it the figures below.
 
 Instances
 ---------
@@ -41,14 +41,14 @@ Pins are on M4 on the west and east edges and on M5 on the south and north edges
      - 34
      - Away from the data pins, on no functional path.
 
-In the fourth pass's LEF (run ``route_fourth``), ``pix_clk`` is the M5 pin at x = 2.556 um on the south edge, and ``pix_rst_n`` is at x = 4.716 um. The LEF obstructs M1 to M9 over the whole outline, so the chip routes nothing over the block and reaches every pin from outside the edge.
+In the LEF, ``pix_clk`` is the M5 pin at x = 2.556 um on the south edge, and ``pix_rst_n`` is at x = 4.716 um. The LEF obstructs M1 to M9 over the whole outline, so the chip routes nothing over the block and reaches every pin from outside the edge.
 
 Pixel clock
 -----------
 
 The block's port budgets count from the mean clock arrival at its own registers, so the chip's tree must clock the registers that face an instance's ports at that arrival. In other words, the tree reaches each instance's ``pix_clk`` pin earlier than those registers by the block's insertion delay below.
 
-.. list-table:: Insertion delay, fourth pass only (run ``route_fourth``, routed, extracted parasitics)
+.. list-table:: Insertion delay (run ``route_fifth``, routed, extracted parasitics)
    :header-rows: 1
 
    * - Figure
@@ -57,27 +57,27 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - FF
      - Source
    * - ``pix_clk`` mean arrival at the registers
-     - 359.2 ps
-     - 276.8 ps
-     - 230.5 ps
+     - 243.3 ps
+     - 195.9 ps
+     - 171.8 ps
      - sign-off's clocks check
    * - ``fab_clk`` mean arrival at the registers
-     - 117.1 ps
-     - 86.2 ps
-     - 68.9 ps
+     - 115.8 ps
+     - 85.3 ps
+     - 68.2 ps
      - sign-off's clocks check
    * - ``pix_clk`` latest register, late derate
-     - 469.1 ps
+     - 286.2 ps
      -
      -
      - ``make clock-check``
    * - ``pix_clk`` skew inside the block
-     - 179.6 ps
+     - 76.4 ps
      -
      -
      - ``make clock-check``
 
-These are the previous tree's figures, which miss the specification's caps of 350 ps insertion and 80 ps skew, and they are to be replaced by the routed figures of the new tree. The latest register and the skew were measured at SS only.
+Both are within the specification's caps of 350 ps insertion and 80 ps skew. The latest register and the skew were measured at SS only. The integration SDC in ``views/`` states each clock's earliest, mean and latest register arrival at SS and FF beside its clocks.
 
 Port budgets
 ------------
@@ -118,12 +118,58 @@ Every functional output comes from a flip-flop, and every input goes to a regist
 
 ``pix_rst_n``, ``fab_rst_n``, ``scan_en`` and ``scan_mode`` have no budget of their own. Each reset reaches only the first stage of its synchronizer in func mode, within one pixel period.
 
+Timing views
+------------
+
+The Liberty views are written from the routed block with its extracted parasitics, one corner a session, from an SDC without port drivers. The kit's extraction rules have one process corner, so one SPEF serves every corner. ``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, at SS for setup and FF for hold (run ``route_fifth``):
+
+.. list-table:: Worst port slack, view against flat (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - View
+     - Flat
+     - Worst optimism of one port
+   * - ``fill_*`` inputs
+     - setup, SS
+     - 449.1
+     - 412.2
+     - 38.7
+   * - ``fill_*`` inputs
+     - hold, FF
+     - 77.2
+     - 68.1
+     - 10.6
+   * - ``cand_*`` inputs
+     - setup, SS
+     - 521.0
+     - 492.9
+     - 34.6
+   * - ``out_*`` outputs
+     - setup, SS
+     - 568.6
+     - 568.6
+     - 1.1
+   * - ``out_*`` outputs
+     - hold, FF
+     - 18.9
+     - 8.3
+     - 14.2
+   * - ``ahb_*`` inputs
+     - setup, SS
+     - 1594.7
+     - 1566.4
+     - 35.9
+
+The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 8.3 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
+
 Supplies and IR drop
 --------------------
 
 In the same LEF, VDD and VSS are 13 M9 straps each, 1.6 um wide, running north to south from y = 2.151 um to y = 145.809 um. The straps alternate at 21.6 um a pair, with the first VSS strap at x = 7.36 um and the first VDD strap at x = 10.56 um. The chip's M9 must land on every strap.
 
-Sign-off's static drop on the routed block is 2.35% on VDD (14.8 mV) and 1.98% on VSS (12.5 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fourth``). It assumes:
+Sign-off's static drop on the routed block is 2.06% on VDD (13.0 mV) and 1.82% on VSS (11.5 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fifth``). It assumes:
 
 - 4 mW added to each cache macro's own figure, an estimate, because the macro's view is typical only
 - ideal supplies on all 13 pin shapes of each net, so every strap is a source
@@ -154,7 +200,7 @@ Scan
 
 The block is full scan. In func mode ``scan_en`` and ``scan_mode`` are tied low, and every ``scan_out`` is held low by an AND with ``scan_mode``. In shift mode both are high and both clocks run at 100 MHz, rising together, with both resets held high. In ``scan_mode`` each reset synchronizer passes its reset pin straight through. The clock gates pass the clock in shift through their SE pin on ``scan_en``. Capture (``scan_en`` low, ``scan_mode`` high) is not a mode of the sign-off.
 
-.. list-table:: Chains (run ``route_fourth``)
+.. list-table:: Chains (run ``route_fifth``)
    :header-rows: 1
 
    * - Chains
@@ -174,7 +220,7 @@ The block is full scan. In func mode ``scan_en`` and ``scan_mode`` are tied low,
      - 308
      - no
 
-Every scan flop (SDFH) has a QN output only, so each link inverts and a chain of odd length returns its input inverted. Each chain has a port buffer at ``scan_in``, repeaters, and the ``scan_mode`` gate before ``scan_out``. ``make scan-shift`` shifted 2,048 bits through every chain of the routed database with none wrong (run ``route_fourth``).
+Every scan flop (SDFH) has a QN output only, so each link inverts and a chain of odd length returns its input inverted. Each chain has a port buffer at ``scan_in``, repeaters, and the ``scan_mode`` gate before ``scan_out``. ``make scan-shift`` shifted 2,048 bits through every chain of the routed database with none wrong (run ``route_fifth``).
 
 The stitch writes the chain order to ``scan_chains.tsv`` beside the scanned database, with one line for each flop (chain, position, clock, instance) and position 0 nearest ``scan_in``. The order changes with every layout pass, so the file is taken from the same pass as the netlist.
 
@@ -187,7 +233,7 @@ Every register of the design is on a chain. The flow swaps every flip-flop for i
      - Reason
    * - Eight ``fakeram7_64x256`` macros
      - memory arrays, outside scan
-   * - The clock gates' latches (84 gates in run ``route_fourth``)
+   * - The clock gates' latches (84 gates in the RTL, 952 with their copies in run ``route_fifth``)
      - clock cells, held open in shift by ``scan_en`` on SE
    * - ``address.start[0]`` and ``address.control[3]``
      - always 1, so synthesis folds both registers to constants
@@ -201,7 +247,7 @@ The first two stages of each reset synchronizer and the first stage of each ``mc
 Power
 -----
 
-Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted parasitics, from the testbench's activity (``make power``, run ``route_fourth``):
+Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted parasitics, from the testbench's activity (``make power``, run ``route_fifth``):
 
 .. list-table::
    :header-rows: 1
@@ -213,21 +259,21 @@ Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted pa
      - Macros, estimate
    * - Full
      - ``test=workload``
-     - 34.2 mW
+     - 32.5 mW
      - 100%
      - 24.4 mW
    * - Half (4K59.94)
      - ``test=halfload``
-     - 19.9 mW
-     - 58.1% (at most 60%)
+     - 20.7 mW
+     - 63.6% (at most 60%, missed)
      - 12.1 mW
    * - Idle, configured, both clocks running
      - ``test=idle``
-     - 4.3 mW
-     - 12.7% (at most 15%)
+     - 7.4 mW
+     - 22.8% (at most 15%, missed)
      - 1.0 mW
 
-The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 88.3 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fourth``). Four instances at full load therefore draw about 353 mW.
+The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 86.9 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fifth``). Four instances at full load therefore draw about 347 mW. The idle and half-load ratios miss their limits because every clock gate copy of the tree takes a clock edge at idle, and the figures will change with the tree.
 
 Registers
 ---------

@@ -201,3 +201,22 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 23,732 um2 with the macros at global route, 58% of the core
+   * - ``route_fifth``
+     - ``make signoff`` from scan in a clone of 506e3d1 (front end as in ``route_fourth``):
+       the flow's pixel clock tree routed, the ECO, the views, the whole sign-off and the own
+       checks; sign-off run again at 54cd985
+     - -39.1 ps routed, +18.0 ps after the ECO and in sign-off
+     - -253.1 ps, 15 endpoints, before the ECO
+     - +4.9 ps at FF; +8.5 ps in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 23,389 um2 with the macros at global route, 57% of the core
+   * - ``tree_branch``, on the fifth pass's scanned placement
+     - tree stage only: gates copied per region on the H stage above the leaves, with buffers
+       behind them
+     - +0.1 ps
+     - 0
+     - +12.1 ps (5,452 hold buffers); insertion 360.4 ps and skew 100.8 ps, both over
+     - not run
+     - not run
+     - not recorded
