@@ -217,8 +217,8 @@ a copy of this pass's database with its extraction. A swap needs no new routing.
      - 13,483
      - 2.3%
      - +11.7 ps, +4.1 ps
-     - LEAK_POWER
-     - LEAK_SHARE
+     - 6.06, 18.99, 30.29 mW
+     - 20.0%, 62.7%
 
 The first swap broke hold and slew on paths where none of its reverted cells lay: a slower
 cell's input load slows its driver on another path, and a flop of another flavour changes the
@@ -226,8 +226,11 @@ clock pin load of its leaf, which moves its neighbours' clock. The second keeps 
 clock cells, goes one step only, keeps cells whose output edge is over 180 ps, and ends with
 the ECO's setup and hold rounds again. It is now the ECO's last step (``scripts/eco.tcl``).
 Both swaps leave the ratios over their limits, so the tree has to change as well. Adding the
-savings of the gates on the H stage to those of the first swap gives an estimate of about 13%
-and 59%, which only a pass with both will show.
+savings of the gates on the H stage (1.46 mW at idle, 0.86 mW at half load, on netlists
+without parasitics) to the second swap gives an estimate of 15.2% and 60.0%, at the limits
+and not under them. The measures left are LVT clock gates (their leakage is 0.29 mW at idle)
+and clock gates for the status and configuration registers, which run free and take about
+0.8 mW at idle; the second changes the RTL, which this power report gives the reason for.
 
 Scan links and hold
 -------------------
