@@ -227,10 +227,42 @@ proc pin_slack {inst kind} {
     return $worst
 }
 
+# Cells of the clock trees, found from the clock ports through buffers, inverters and gates.
+# The timing graph's is_clock marks missed the tree's buffers: on the fifth pass the first
+# version of this step moved 127 of the pixel tree's 163 buffers to LVT.
+proc clock_cells {block} {
+    set cells [dict create]
+    set pending {}
+    foreach port {pix_clk fab_clk} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells $inst] ||
+                    ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set cells $inst 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
 proc leakage_rounds {} {
     global block rounds_max leakage_setup_floor_ps leakage_guard_ps leakage_hold_guard_ps leakage_slew_max_ps
     global slvt_count
-    set held [dict create]
+    set held [clock_cells $block]
     set total 0
     for {set round 1} {$round <= $rounds_max} {incr round} {
         set candidates {}
