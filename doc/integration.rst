@@ -57,9 +57,9 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - FF
      - Source
    * - ``pix_clk`` mean arrival at the registers
-     - 243.3 ps
-     - 195.9 ps
-     - 171.8 ps
+     - 250.9 ps
+     - 200.4 ps
+     - 174.3 ps
      - sign-off's clocks check
    * - ``fab_clk`` mean arrival at the registers
      - 115.8 ps
@@ -67,12 +67,12 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - 68.2 ps
      - sign-off's clocks check
    * - ``pix_clk`` latest register, late derate
-     - 286.2 ps
+     - 290.7 ps
      -
      -
      - ``make clock-check``
    * - ``pix_clk`` skew inside the block
-     - 76.4 ps
+     - 75.8 ps
      -
      -
      - ``make clock-check``
@@ -133,43 +133,43 @@ The Liberty views are written from the routed block with its extracted parasitic
      - Worst optimism of one port
    * - ``fill_*`` inputs
      - setup, SS
-     - 449.1
-     - 412.2
-     - 38.7
+     - 452.8
+     - 415.3
+     - 38.6
    * - ``fill_*`` inputs
      - hold, FF
-     - 77.2
-     - 68.1
+     - 75.3
+     - 66.3
      - 10.6
    * - ``cand_*`` inputs
      - setup, SS
-     - 521.0
-     - 492.9
+     - 518.2
+     - 489.9
      - 34.6
    * - ``out_*`` outputs
      - setup, SS
-     - 568.6
-     - 568.6
+     - 561.9
+     - 561.9
      - 1.1
    * - ``out_*`` outputs
      - hold, FF
-     - 18.9
-     - 8.3
-     - 14.2
+     - 20.6
+     - 9.5
+     - 15.5
    * - ``ahb_*`` inputs
      - setup, SS
-     - 1594.7
-     - 1566.4
-     - 35.9
+     - 1578.8
+     - 1550.4
+     - 36.9
 
-The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 8.3 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
+The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 9.5 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
 
 Supplies and IR drop
 --------------------
 
 In the same LEF, VDD and VSS are 13 M9 straps each, 1.6 um wide, running north to south from y = 2.151 um to y = 145.809 um. The straps alternate at 21.6 um a pair, with the first VSS strap at x = 7.36 um and the first VDD strap at x = 10.56 um. The chip's M9 must land on every strap.
 
-Sign-off's static drop on the routed block is 2.06% on VDD (13.0 mV) and 1.82% on VSS (11.5 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fifth``). It assumes:
+Sign-off's static drop on the routed block is 1.99% on VDD (12.5 mV) and 1.80% on VSS (11.4 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fifth``). It assumes:
 
 - 4 mW added to each cache macro's own figure, an estimate, because the macro's view is typical only
 - ideal supplies on all 13 pin shapes of each net, so every strap is a source
@@ -259,21 +259,21 @@ Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted pa
      - Macros, estimate
    * - Full
      - ``test=workload``
-     - 32.5 mW
+     - 30.3 mW
      - 100%
      - 24.4 mW
    * - Half (4K59.94)
      - ``test=halfload``
-     - 20.7 mW
-     - 63.6% (at most 60%, missed)
+     - 19.0 mW
+     - 62.7% (at most 60%, missed)
      - 12.1 mW
    * - Idle, configured, both clocks running
      - ``test=idle``
-     - 7.4 mW
-     - 22.8% (at most 15%, missed)
+     - 6.1 mW
+     - 20.0% (at most 15%, missed)
      - 1.0 mW
 
-The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 86.9 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fifth``). Four instances at full load therefore draw about 347 mW. The idle and half-load ratios miss their limits because every clock gate copy of the tree takes a clock edge at idle, and the figures will change with the tree.
+The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 84.7 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fifth``). Four instances at full load therefore draw about 339 mW. The idle and half-load ratios miss their limits because every clock gate copy of the tree takes a clock edge at idle, and the figures will change with the tree.
 
 Registers
 ---------

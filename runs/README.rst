@@ -220,3 +220,12 @@ Area is the standard-cell area at the stage named.
      - not run
      - not run
      - not recorded
+   * - ``eco_leakage``, on the fifth pass's routed database
+     - the ECO again with its leakage step (75803f4), then ``make signoff`` at 3ba0322: views,
+       sign-off and own checks
+     - +11.7 ps in sign-off
+     - 0
+     - +5.7 ps at FF in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - as ``route_fifth``; SLVT 2.3% of cells

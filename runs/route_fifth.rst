@@ -8,7 +8,10 @@ the same inputs as the fourth pass, so their results were copied from that pass'
 the content stamps let ``make`` start at scan. Everything from scan to the sign-off ran in this
 pass. The views, path reports, view test and pictures were then made again with the scripts
 of commit 89d24a3, and sign-off was run again on the same build at commit 54cd985, with the
-pending list cleared of the rows that nothing failed under.
+pending list cleared of the rows that nothing failed under. Last, the ECO stage was run again
+on the same routed database with the leakage step of commit 75803f4, and ``make signoff`` at
+commit 3ba0322 rebuilt the views and ran the sign-off and the own checks on its result
+(``eco_leakage``, at the end). That database is the final one.
 
 Stages
 ------
@@ -87,7 +90,8 @@ the same build at commit 54cd985 (``runs/signoff.csv`` is recorded from it)::
    SIGNOFF PASS funen_mci: 29 passed; not applicable: lock, frozen, antenna, levels, record
 
 The only row left in ``signoff/pending`` is the project's own power check, below, so the
-block is not signed off.
+block is not signed off. The figures in the table below are those of this run, before the
+leakage ECO; ``runs/signoff.csv`` now holds the final run's.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +226,10 @@ a copy of this pass's database with its extraction. A swap needs no new routing.
 
 The first swap broke hold and slew on paths where none of its reverted cells lay: a slower
 cell's input load slows its driver on another path, and a flop of another flavour changes the
-clock pin load of its leaf, which moves its neighbours' clock. The second keeps flops and
-clock cells, goes one step only, keeps cells whose output edge is over 180 ps, and ends with
-the ECO's setup and hold rounds again. It is now the ECO's last step (``scripts/eco.tcl``).
+clock pin load of its leaf, which moves its neighbours' clock. The second keeps flops,
+goes one step only, keeps cells whose output edge is over 180 ps, and ends with the ECO's
+setup and hold rounds again (its guard on clock cells missed the tree's buffers, see the
+leakage ECO below). It is now the ECO's last step (``scripts/eco.tcl``).
 Both swaps leave the ratios over their limits, so the tree has to change as well. Adding the
 savings of the gates on the H stage (1.46 mW at idle, 0.86 mW at half load, on netlists
 without parasitics) to the second swap gives an estimate of 15.2% and 60.0%, at the limits
@@ -248,7 +253,8 @@ place of a string. Neither is in this pass.
 Worst paths
 -----------
 
-``make paths`` on the ECO's database with its extraction, setup at SS::
+``make paths`` on the ECO's database with its extraction, before the leakage step, setup at
+SS::
 
    rank  slack  launch  capture   data  startpoint -> endpoint
       1   18.0   276.0    214.9  733.6  gen_lane[3].matching/prev_step[4] -> prev_s[23]
@@ -277,9 +283,10 @@ need nothing.
 Pictures
 --------
 
-``runs/layout.png`` is the routed GDS without the M8 and M9 grid (``make gds-image``);
+``runs/layout.png`` is the final routed GDS without the M8 and M9 grid (``make gds-image``);
 ``runs/placement.png`` is the final placement coloured by unit, with the trunk and the three H
-stages (``make placement-image``).
+stages (``make placement-image``). Both come from the final database; the leakage step
+changed no geometry.
 
 Not run
 -------
@@ -289,3 +296,65 @@ Not run
   already fails without it.
 - ``lock`` does not apply in the clone, which has no copy of the locked limits beside it;
   in the working tree it passes.
+
+The leakage ECO (``eco_leakage``)
+---------------------------------
+
+The ECO stage of commit 75803f4 ran on the routed database of this pass, and its final report,
+GDS, views and sign-off followed (``make signoff`` at commit 3ba0322, 41 min for the views,
+sign-off and own checks)::
+
+   Setup round 1, 48 cells swapped: setup WNS 18.0 ps (0 endpoints), hold WNS 4.9 ps (0)
+   Leakage round 1, 13663 cells slower, 246 back: setup WNS 11.7 ps (0 endpoints), hold WNS 4.1 ps (0)
+   Leakage round 2, 75 cells slower, 9 back: setup WNS 11.7 ps (0 endpoints), hold WNS 4.1 ps (0)
+   Swapped 13483 cells from SLVT to LVT for leakage.
+   End: setup WNS 11.7 ps (0 endpoints), hold WNS 4.1 ps (0), slew 0, capacitance 0
+
+   SIGNOFF PASS funen_mci: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the leakage step
+     - After it
+   * - Setup at SS, sign-off
+     - +18.0 ps
+     - +11.7 ps (``gen_lane[1].matching/prev_step[6]`` to ``prev_s[35]``)
+   * - Hold at FF, sign-off
+     - +8.5 ps
+     - +5.7 ps (``fill_next/port_word[78]`` to ``skid_word[78]``)
+   * - Pixel clock insertion and skew, routed (``make clock-check``)
+     - 286.2 ps, 76.4 ps
+     - 290.7 ps, 75.8 ps
+   * - Port register skew, clock pin slew at TT (sign-off)
+     - 19.5 ps, 31.3 ps
+     - 15.5 ps, 31.4 ps
+   * - IR drop, VDD and VSS
+     - 2.06%, 1.82%
+     - 1.99%, 1.80%
+   * - SLVT share
+     - 21.3%
+     - 2.3%
+   * - Standard cells at idle, half and full load
+     - 7.40, 20.66, 32.49 mW
+     - 6.06, 18.99, 30.29 mW
+   * - Idle and half load against full
+     - 22.8%, 63.6%
+     - 20.0%, 62.7% (the power check fails)
+   * - Sign-off's power on the workload, macros included
+     - 86.86 mW
+     - 84.72 mW
+
+The step's guard on clock cells did not work in this run: the timing graph's clock marks,
+which it read, were false on the pixel tree's buffers, and 127 of its 163 trunk, H stage, leaf
+and group buffers went from SLVT to LVT with the logic. That is why insertion rose by 4.5 ps
+and hold fell by 2.8 ps. Every check still passed, but the step did not do what its comment
+said. Commit eb13417 finds the clock cells from the clock ports instead; on a copy of the same
+database it moved 13,264 logic cells and none of the tree (setup +10.4 ps, hold +4.9 ps on the
+flow's extraction). That version has not been through a pass.
+
+The worst paths after the step are the lane's ``prev_step`` and ``align_next`` ``d_patch``
+paths at +11.7 to +16.3 ps at SS, and the ``fill_next`` skid and port registers and two scan
+links at +5.7 to +9.4 ps at FF; the view test gave the same classes and optimism as before
+(up to 38.6 ps on input setup at SS and 15.5 ps on output hold at FF).

@@ -10,11 +10,11 @@ funen_mci,core_area_um2,41140.8
 funen_mci,die_area_um2,43017.3
 funen_mci,excepted_endpoints,1818
 funen_mci,exceptions,16
-funen_mci,hold_slack_ns,0.008503
+funen_mci,hold_slack_ns,0.005669
 funen_mci,max_delays_ns,10.8417
 funen_mci,period_ns,0.84175
-funen_mci,power_mw,86.8635
-funen_mci,setup_slack_ns,0.017961
+funen_mci,power_mw,84.7187
+funen_mci,setup_slack_ns,0.011699
 funen_mci,synth_cells,61076
 funen_mci,timed_endpoints,51207
 funen_mci,wire_length_um,689607

@@ -6,32 +6,32 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ![Placement by unit with the pixel clock trunk and H stages, run route_fifth](runs/placement.png)
 
-The design is **not signed off**: the project's own power check fails. The fifth full pass (`runs/route_fifth.rst`) ran `make signoff` from scan onward in a fresh clone of commit 506e3d1, on the RTL of commit 6e497a1, with the pixel clock tree that the flow builds itself. On its final database every check of the sign-off command passes in `func` and `shift` (setup, hold, port skew, clock slew, slew, capacitance, port buffers, routing, LVS, DRC, IR drop, power), and so do the own checks of the clock caps, the SLVT share, scan shift and the four-state check of the routed netlist. Idle power is 22.8% of full load against 15%, and half load 63.6% against 60%, because each of the tree's 952 clock gate copies takes a clock edge every cycle at idle. That is the one row in `signoff/pending`.
+The design is **not signed off**: the project's own power check fails. The fifth full pass (`runs/route_fifth.rst`) ran `make signoff` from scan onward in a fresh clone of commit 506e3d1, on the RTL of commit 6e497a1, with the pixel clock tree that the flow builds itself, and its ECO was then run again with a leakage step (commit 75803f4). On that final database the sign-off command gives `SIGNOFF PASS` in `func` and `shift` (run at commit 3ba0322), with every check passing: setup, hold, port skew, clock slew, slew, capacitance, port buffers, routing, LVS, DRC, IR drop and power. The own checks of the clock caps, the SLVT share, scan shift and the four-state check of the routed netlist pass too. Idle power is 20.0% of full load against 15%, and half load 62.7% against 60%, because each of the tree's 952 clock gate copies takes a clock edge every cycle at idle. That is the one row in `signoff/pending`.
 
 ## Targets and results
 
-Layout and sign-off figures come from the fifth pass (`runs/route_fifth.rst`), routed from commit 506e3d1 on the RTL of 6e497a1, with its sign-off run again at commit 54cd985 after the pending list was cleared (`runs/signoff.csv`). Timing figures that involve the cache macros rest on their typical-only view with a 10% derate, and the macros' power is an estimate.
+Layout and sign-off figures come from the final database of the fifth pass (`runs/route_fifth.rst`): routed from commit 506e3d1 on the RTL of 6e497a1, the ECO with its leakage step from commit 75803f4, and the views, sign-off and own checks of `make signoff` at commit 3ba0322 (`runs/signoff.csv`). Timing figures that involve the cache macros rest on their typical-only view with a 10% derate, and the macros' power is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput after fill writes | at least 0.88 pixels a cycle | 0.8824 | testbench `test=workload` |
 | Latency, first cache read to output beat | at most 18 cycles | 14 | testbench `test=workload` |
 | Half load (4K59.94) | 0.419 pixels a cycle offered | 0.419 delivered, bit exact | testbench `test=halfload` |
-| Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | +18.0 ps in sign-off, met at every corner in both modes (-39.1 ps on 15 endpoints before the ECO) | `runs/route_fifth.rst` |
-| Hold at FF and every corner, 10 ps | no negative slack | +8.5 ps, met at every corner in both modes | `runs/route_fifth.rst` |
+| Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | +11.7 ps in sign-off, met at every corner in both modes (-39.1 ps on 15 endpoints before the ECO, +18.0 ps before its leakage step) | `runs/route_fifth.rst` |
+| Hold at FF and every corner, 10 ps | no negative slack | +5.7 ps, met at every corner in both modes | `runs/route_fifth.rst` |
 | Shift mode at 100 MHz | setup and hold met | met at every corner | `runs/route_fifth.rst` |
-| Pixel clock insertion and skew | 350 ps, 80 ps | 286.2 ps and 76.4 ps routed with extracted parasitics; 334.8 ps and 72.9 ps on the clock tree's database | `make clock-check`, `runs/route_fifth.rst` |
-| Port register skew (sign-off's clocks check) | 42.1 ps | 19.5 ps at SS, no register over | `runs/route_fifth.rst` |
-| Clock pin slew at TT (sign-off's clocks check) | 60 ps | 31.3 ps | `runs/route_fifth.rst` |
-| Slew limit of the cells | 320 ps | no pin over at any corner, worst 297.1 ps at SS | `runs/route_fifth.rst` |
+| Pixel clock insertion and skew | 350 ps, 80 ps | 290.7 ps and 75.8 ps routed with extracted parasitics; 334.8 ps and 72.9 ps on the clock tree's database | `make clock-check`, `runs/route_fifth.rst` |
+| Port register skew (sign-off's clocks check) | 42.1 ps | 15.5 ps at SS, no register over | `runs/route_fifth.rst` |
+| Clock pin slew at TT (sign-off's clocks check) | 60 ps | 31.4 ps | `runs/route_fifth.rst` |
+| Slew limit of the cells | 320 ps | no pin over at any corner, worst 296.8 ps at SS | `runs/route_fifth.rst` |
 | Port buffers (sign-off's electrical check) | a buffer at every port | every port buffered | `runs/route_fifth.rst` |
 | Outline | 2:1, 52% at the start, die at most 43,020 um2 | die 290.736 by 147.96 um (43,017 um2), core 286.416 by 143.64 um | `doc/specification.rst` |
 | Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, 0.69 m of wire; no violation after eight router iterations | `runs/route_fifth.rst` |
 | DRC, LVS | no error beyond a stock block's | none: sign-off's routing check finds no violation, its LVS no short or open, its DRC nothing in the 90 windows it drew | `runs/route_fifth.rst` |
-| Static IR drop | at most 3% per rail | 2.06% on VDD, 1.82% on VSS | `runs/route_fifth.rst` |
-| SLVT share | at most 35% of cells | 21.3% of 71,085 cells after the ECO | `make utilization` |
+| Static IR drop | at most 3% per rail | 1.99% on VDD, 1.80% on VSS | `runs/route_fifth.rst` |
+| SLVT share | at most 35% of cells | 2.3% of 71,085 cells after the ECO's leakage step (21.3% before it) | `make utilization` |
 | Cells | about 50,000 planned | 61,084 at synthesis; 71,085 after the ECO with the tree, 6,215 hold buffers and the scan enable tree | `runs/route_fifth.rst` |
-| Standard-cell power | idle at most 15%, half load at most 60% of full load | **22.8% and 63.6%** (7.40, 20.66 and 32.49 mW) on the routed netlist with extracted parasitics at SS | `make power`, `runs/route_fifth.rst` |
+| Standard-cell power | idle at most 15%, half load at most 60% of full load | **20.0% and 62.7%** (6.06, 18.99 and 30.29 mW) on the routed netlist with extracted parasitics at SS; 22.8% and 63.6% before the leakage step | `make power`, `runs/route_fifth.rst` |
 | Scan | 16 chains, 15 on pix_clk | 15 chains of 730 or 731 and one of 308 flops, each shifted with none wrong on the routed database | `make scan-shift` |
 
 ## Closed and open
@@ -50,7 +50,7 @@ Closed:
 - CI: model tests, the testbench with coverage and mutants, the four-state check, the flow through global placement, the early sign-off check and the floorplan check.
 
 Open:
-- Power ratios (`signoff/pending`): idle 22.8% and half load 63.6% against 15% and 60%. The tree's clock gate copies and the leaf nets that feed them take 3.1 mW more at idle than the fourth pass's tree did. A tree with the gates one stage higher and buffers behind them cut the gate count to 362 but missed both clock caps on its first trial (`runs/route_fifth.rst`). A threshold swap for leakage on the routed database is the other measure under way.
+- Power ratios (`signoff/pending`): idle 20.0% and half load 62.7% against 15% and 60%. The tree's clock gate copies and the leaf nets that feed them take 3.1 mW more at idle than the fourth pass's tree did. Three measures were tried (`runs/route_fifth.rst`): the gates moved one stage up with buffers behind them, which cut idle power by 1.46 mW on the tree's netlist but missed both clock caps (360.4 ps and 100.8 ps); a trim of that tree by sizing, which made it worse; and a threshold swap for leakage on the routed database, now the ECO's last step, which took 1.34 mW off idle and is in the final database. Together the first and third give an estimate of 15.2% and 60.0%, so LVT clock gates and clock gates on the status and configuration registers (an RTL change) are the next measures.
 - Release 1.0: the analyses on the release database and a clean `make signoff` of the release commit wait for the design to pass.
 
 ## Known weaknesses
@@ -64,7 +64,7 @@ Open:
 - The status and configuration registers in ``mci_regs`` and ``mci_config_sync`` have no clock gate. Together they take about 0.8 mW at idle.
 - The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It matters only for a stripe of four rows or fewer that ends in that cycle.
 - CI takes about 32 minutes (1,920 s at the last landing) against the aim of 20, most of it in timing-driven global placement.
-- The clock tree uses SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). Its skew is 3.6 ps inside the cap on the routed database.
+- The clock tree was built with SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). The final database has 127 of the pixel tree's 163 buffers in LVT, which the leakage step swapped against its own comment (fixed in commit eb13417, not yet through a pass), and its skew is 4.2 ps inside the cap.
 - The scan links keep most of the hold buffers: a flop's clock-to-QN at FF is about 26 ps, and 3,885 links have only 12 to 16 ps of hold slack with ideal clocks against the flow's 15 ps repair margin. Chains ordered by clock arrival inside each cluster and a delay cell for repair would cut them (`runs/route_fifth.rst`).
 - The Liberty views are optimistic against flat timing, by up to 39 ps on input setup at SS and 14 ps on output hold at FF, because their arcs carry no OCV derate. A top that uses the block must be timed flat (`doc/integration.rst`).
 - The committed views come from the fifth pass. A pass with another tree builds other views, and sign-off's `rebuilt` check then fails until they are committed again.
@@ -72,6 +72,7 @@ Open:
 - The ECO changes threshold voltages only. An ECO with new cells would need a full detailed route (`runs/route_fourth.rst`).
 - The cache macros' GDS is the kit's empty stub, so DRC and LVS see them as black boxes.
 - Sign-off's DRC draws 90 of the die's 450 windows; the other windows have not been checked.
+- The planted faults that need the layout run only in a release run, which has not been made. The fault on `make power` cannot show its failure while the power check fails without it.
 - The gate-level netlists, SPEF and GDS are kept out of the repository, and `make views` rebuilds them.
 
 ## What is here
