@@ -21,7 +21,7 @@ $(STAMPS)/scan: FORCE
 
 $(STAMPS)/cts: FORCE
 	$(call write_stamp,$(addprefix flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl \
-		clock_balance_procs.tcl clock_gate_split.tcl clock_clusters.tcl),$(call backend_section,CLOCK TREE))
+		clock_balance_procs.tcl clock_gate_split.tcl clock_clusters.tcl clock_trim.tcl),$(call backend_section,CLOCK TREE))
 
 $(STAMPS)/route: FORCE
 	$(call write_stamp,flow/route_pre.tcl,$(call backend_section,GLOBAL ROUTE))

@@ -74,3 +74,16 @@ proc equal_runs {keyed max_count} {
     }
     return $runs
 }
+
+# The region of the tree's grid (::clock_regions by ::clock_regions over ::clock_region_box)
+# that holds an instance's location, as "row,column".
+proc clock_region {inst} {
+    set box $::clock_region_box
+    set count $::clock_regions
+    lassign [$inst getLocation] x y
+    set column [expr {($x - [$box xMin]) * $count / ([$box xMax] - [$box xMin])}]
+    set row [expr {($y - [$box yMin]) * $count / ([$box yMax] - [$box yMin])}]
+    set column [expr {min(max($column, 0), $count - 1)}]
+    set row [expr {min(max($row, 0), $count - 1)}]
+    return [format "%d,%d" $row $column]
+}

@@ -6,16 +6,19 @@
 #   points;
 # - every clock pin on pix_clk takes the nearest grid point, and a leaf buffer at the centre of
 #   its pins drives them directly (more than leaf_sinks_max pins get a leaf buffer each run);
-# - the pins are clock gates, each driving its registers directly (clock_gate_split.tcl), and
-#   buffers in front of the free registers in clusters of the same size.
-# Every register is then the same number of cells from the pin: trunk (3), H (3), leaf,
-# and a gate or a register buffer. The cache gates stay off the tree and are tapped by
-# clock_balance.tcl.
+# - the pins are clock gates, one for each gate and region of the grid, each driving register
+#   buffers (clock_gate_split.tcl), and group buffers that drive the free registers' register
+#   buffers in the same way.
+# Every register is then the same number of cells from the pin: trunk (3), H (3), leaf, a gate
+# or group buffer, and a register buffer. clock_trim.tcl sizes the last three stages to their
+# loads, and the cache gates stay off the tree and are tapped by clock_balance.tcl.
 #
 # The third pass let the tree builder build below 16 leaves, with a tree behind every gate: its
 # leaves' trees differed by one or two levels and its gated branches by up to 130 ps, and it
 # gave 511.7 ps of insertion and 174.7 ps of skew after the tree (468.4 and 173.2 routed). This
-# tree gave 334.7 ps and 74.1 ps on the same placement (runs/cts_fifth.rst).
+# tree gave 334.7 ps and 74.1 ps on the same placement (runs/cts_fifth.rst), with 944 gates on the
+# leaves; with one gate a region and register buffers behind it, and clock_trim.tcl, it gave
+# 348.5 ps and 69.6 ps with 383 gates on the fifth pass's placement.
 #
 # The clock cells are SLVT: the same tree in LVT gave 390 ps of insertion on the placement's
 # estimate, over the 350 ps cap (runs/cts_fifth.rst). The flip-flops stay LVT.
@@ -36,6 +39,8 @@ set macro_gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 set h_stages 3
 set leaf_sinks_max 24
 set group_sinks_max 16
+set group_buffers_max 6
+set free_group_master [$db findMaster BUFx5_ASAP7_75t_SL]
 set group_span [expr {int(25.0 * $dbu)}]
 
 set pin_net [[$block findBTerm pix_clk] getNet]
@@ -154,8 +159,11 @@ for {set level 1} {$level <= $h_stages} {incr level} {
 }
 
 # FREE REGISTER GROUPS
-# Free registers sit behind a buffer of their own in clusters like the gates', so that every
-# register is one cell below a leaf.
+# Free registers sit behind register buffers in clusters like the gated registers', and the
+# buffers of each region behind a group buffer in runs like a gate copy's
+# (clock_gate_split.tcl), so that every register is a leaf, a gate or group buffer and a
+# register buffer below the H stages. The group buffer is a BUFx5, whose delay into a few
+# buffers is within 2 ps of the gate's (ICGx5) at the slow corner.
 set register_sinks {}
 set leaf_loads {}
 foreach iterm $pin_sinks {
@@ -166,21 +174,42 @@ foreach iterm $pin_sinks {
         lappend leaf_loads $iterm
     }
 }
-set groups 0
-foreach cluster [bisect_clusters $register_sinks $group_sinks_max $group_span] {
-    set buffer [odb::dbInst_create $block $group_master clock_group_$groups]
-    $buffer setLocation {*}[cluster_centre $cluster]
-    $buffer setPlacementStatus PLACED
-    set group_net [odb::dbNet_create $block clock_group_net_$groups]
-    $group_net setSigType CLOCK
-    [$buffer findITerm Y] connect $group_net
-    foreach iterm $cluster {
-        $iterm connect $group_net
-    }
-    lappend leaf_loads [$buffer findITerm A]
-    incr groups
+set regions [dict create]
+foreach iterm $register_sinks {
+    dict lappend regions [clock_region [$iterm getInst]] $iterm
 }
-utl::info FLW 960 "[llength $register_sinks] free registers behind $groups group buffers."
+set groups 0
+set free_buffers 0
+foreach region [lsort [dict keys $regions]] {
+    set inputs {}
+    foreach cluster [bisect_clusters [dict get $regions $region] $group_sinks_max $group_span] {
+        set buffer [odb::dbInst_create $block $group_master clock_free_buffer_$free_buffers]
+        $buffer setLocation {*}[cluster_centre $cluster]
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block clock_free_net_$free_buffers]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm Y] connect $buffer_net
+        foreach iterm $cluster {
+            $iterm connect $buffer_net
+        }
+        lappend inputs [$buffer findITerm A]
+        incr free_buffers
+    }
+    foreach run [bisect_clusters $inputs $group_buffers_max [expr {1 << 30}]] {
+        set group [odb::dbInst_create $block $free_group_master clock_group_$groups]
+        $group setLocation {*}[cluster_centre $run]
+        $group setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block clock_group_net_$groups]
+        $group_net setSigType CLOCK
+        [$group findITerm Y] connect $group_net
+        foreach input $run {
+            $input connect $group_net
+        }
+        lappend leaf_loads [$group findITerm A]
+        incr groups
+    }
+}
+utl::info FLW 960 "[llength $register_sinks] free registers behind $free_buffers register buffers and $groups group buffers."
 
 # LEAVES
 # Each load takes the nearest grid point. The point's leaf buffer then stands at the centre of

@@ -13,6 +13,7 @@ read_sdc $::env(BACKEND_FUNC_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 read_sdc $::env(BACKEND_FUNC_SDC)
 estimate_parasitics -placement
