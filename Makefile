@@ -170,7 +170,7 @@ FINAL_NETLIST ?= $(BACK_ECO)/6_final.v
 FINAL_SPEF ?= $(BACK_ECO)/6_final.spef
 SCAN_CHAINS ?= $(BACK_BASE)/scan_chains.tsv
 
-.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization
+.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization known-risk
 
 xcheck:
 	scripts/xcheck.sh
@@ -193,5 +193,10 @@ scan-shift:
 
 utilization:
 	DATABASE=$(FINAL_ODB) $(OPENROAD) -exit -no_splash -threads 4 scripts/utilization.tcl
+
+# The specification's known risk: the clock and the gate enables at the cache banks and lanes.
+known-risk:
+	DATABASE=$(FINAL_ODB) SPEF=$(FINAL_SPEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_splash -threads 4 \
+		scripts/known_risk.tcl
 
 include flow/backend.make

@@ -115,7 +115,7 @@ views-test:
 # build/own_checks.log, which is printed at the end.
 signoff: views
 	status=0; \
-	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization paths views-test pictures > build/own_checks.log 2>&1 ) & \
+	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization known-risk paths views-test pictures > build/own_checks.log 2>&1 ) & \
 	own=$$!; \
 	signoff run signoff/funen_mci.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	wait $$own || status=1; \

@@ -214,6 +214,14 @@ says = "ERROR: chain 7,"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/base/scan_chains.tsv"]
 release = true
 
+[[fault]]
+name = "bank_clock_ungated"
+build = "openroad -exit -no_splash -threads 2 tests/faults/bank_clock_ungated.tcl"
+command = "make known-risk"
+says = "is not driven by a clock gate"
+needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/eco/6_final.spef"]
+release = true
+
 # HAND-OFF VIEWS
 # The committed text views must equal the ones that make views writes from the final database.
 [[rebuilt]]
