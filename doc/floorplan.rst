@@ -303,15 +303,23 @@ M4 and the grid's straps on M5. A point that falls on a macro moves to the macro
 toward the centre band.
 
 ``flow/clock_trunk.tcl`` builds the whole pixel tree; the tree builder builds only fab_clk's.
-Every clock gate but the eight cache gates is split into copies, one for each cluster of its
-registers, at most 16 registers within 25 um of half-perimeter by recursive bisection, and
-each copy drives its cluster directly (``flow/clock_gate_split.tcl``). The free registers sit
-behind buffers in clusters of the same bounds. The gates and those buffers each take the
-nearest grid point, and a leaf buffer at the centre of a point's loads drives them (one for
-each run of at most 24). So every register is the same number of cells from the pin: the
-trunk, the three H stages, a leaf and a gate or register buffer. The copies' SE pins get scan
-enable leaf buffers of their own. The clock cells are SLVT, where the plan names LVT: the same
-tree in LVT stayed near 390 ps of insertion on placement parasitics (``runs/cts_fifth.rst``).
+Every clock gate but the eight cache gates is copied once for each region of the 8 by 8 grid
+that holds its registers (``flow/clock_gate_split.tcl``). Behind each copy, register buffers
+drive the region's registers in clusters of at most 16 within 25 um of half-perimeter, by
+recursive bisection, and a copy with more than six register buffers is split again. The free
+registers sit behind register buffers of the same bounds, and those behind group buffers in
+the same way. The gates and group buffers each take the nearest grid point, and a leaf buffer
+at the centre of a point's loads drives them (one for each run of at most 24). So every
+register is the same number of cells from the pin: the trunk, the three H stages, a leaf, a
+gate or group buffer, and a register buffer. ``flow/clock_trim.tcl`` then sizes the last three
+stages from the placement's estimate: every register buffer, leaf and gate is measured at each
+candidate size, the register buffers take a common stage delay, and the leaves and then the
+gates and group buffers take the size that brings their registers closest to the mean arrival.
+A gate on a leaf takes a clock edge every cycle even when it is off, with 2.2 fF on its clock
+pin, so one gate a region with buffers behind it (383 gates) draws much less at idle than one
+gate a cluster (944 in the fifth pass). The copies' SE pins get scan enable leaf buffers of
+their own. The clock cells are SLVT, where the plan names LVT: the same tree in LVT stayed
+near 390 ps of insertion on placement parasitics (``runs/cts_fifth.rst``).
 
 The cache gates (ICGx5, since the macro's clock pin is 25 fF) are off the tree while it is
 built. ``flow/clock_balance.tcl`` then measures each one's latency and taps it onto the tree

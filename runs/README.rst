@@ -229,3 +229,12 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - as ``route_fifth``; SLVT 2.3% of cells
+   * - ``cts_sixth``, on the fifth pass's scanned placement
+     - tree stage only: one gate a region on the leaves with register buffers behind it, and
+       the trim by size of the last three stages (three trials)
+     - +0.2 ps
+     - 0
+     - +7.1 ps (5,276 hold buffers); insertion 348.5 ps and skew 69.6 ps
+     - not run
+     - not run
+     - not recorded
