@@ -14,16 +14,7 @@ proc fail {message} {
 
 # SLOW CORNER
 suppress_message STA 1212
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set nldm $flow_home/platforms/asap7/lib/NLDM
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach flavour {LVT RVT SLVT} {
-        foreach library [glob $nldm/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*] {
-            read_liberty $library
-        }
-    }
-}
-read_liberty $nldm/fakeram7_64x256.lib
+source [file join [file dirname [info script]] slow_libraries.tcl]
 
 if {![file exists $database]} {
     fail "$database does not exist"
