@@ -3,11 +3,13 @@
 # of one name share their footprint and their pins, so a swap needs no placement or routing,
 # and the routed wires and the parasitics stay valid. Setup misses at the slow corner take
 # faster cells on their paths; hold misses at the fast corner take slower ones where setup has
-# slack. Nothing else is touched.
+# slack. The pixel tree's two last stages go to LVT first, for leakage, where the clock's
+# spread and the paths allow (scripts/eco_clock_flavour.tcl). Nothing else is touched.
 #
 # The second pass's ECO repaired with buffers and sizes, and its detailed route then rerouted
 # every net of the design against the kept wires (1,116,128 violations in its first
 # iteration), so an ECO that moves or adds cells needs a full detailed route.
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -198,6 +200,19 @@ proc swap_rounds {kind} {
     }
     return $total
 }
+
+# CLOCK FLAVOUR
+# The pixel tree's two last stages go to LVT where the clock arrivals and the paths allow
+# (scripts/eco_clock_flavour.tcl), ahead of the setup and hold rounds, which repair what it
+# leaves.
+source [file join $eco_dir eco_clock_flavour.tcl]
+set clock_step [clock_flavour::run $block $setup_target_ps]
+utl::info FLW 968 [format "Clock flavour: %d of %d register buffers, cache gates, clock gates and group buffers to LVT (%d back for their arrival, %d for their paths); latest register arrival %.1f ps before, %.1f ps after; spread %.1f ps before, %.1f ps after." \
+    [dict get $clock_step kept] [dict get $clock_step swapped] [dict get $clock_step back_arrival] \
+    [dict get $clock_step back_timing] [dict get $clock_step latest_before] [dict get $clock_step latest_after] \
+    [dict get $clock_step spread_before] [dict get $clock_step spread_after]]
+lassign [standard_cells $block] cell_count slvt_count
+report_state "Clock flavour"
 
 set setup_swaps [swap_rounds setup]
 set hold_swaps [swap_rounds hold]
