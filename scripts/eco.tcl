@@ -246,32 +246,7 @@ proc pin_slack {inst kind} {
 # The timing graph's is_clock marks missed the tree's buffers: on the fifth pass the first
 # version of this step moved 127 of the pixel tree's 163 buffers to LVT.
 proc clock_cells {block} {
-    set cells [dict create]
-    set pending {}
-    foreach port {pix_clk fab_clk} {
-        lappend pending [[$block findBTerm $port] getNet]
-    }
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [dict exists $cells $inst] ||
-                    ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            dict set cells $inst 1
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal]} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $cells
+    return [dict merge [clock_flavour::tree_cells $block pix_clk] [clock_flavour::tree_cells $block fab_clk]]
 }
 
 proc leakage_rounds {} {

@@ -110,6 +110,29 @@ proc clock_flavour::owner_name {pin} {
     return [[sta::sta_to_db_inst $cell] getName]
 }
 
+# Marks for taking back the swapped cells of a register's branch.
+proc clock_flavour::mark_branch {back_name chain_of_inst swapped owner} {
+    upvar 1 $back_name back
+    if {![dict exists $chain_of_inst $owner]} {
+        return
+    }
+    foreach cell [dict get $chain_of_inst $owner] {
+        if {[dict exists $swapped $cell]} {
+            dict set back $cell 1
+        }
+    }
+}
+
+# Swaps the marked cells back to their first flavour.
+proc clock_flavour::take_back {swapped_name back} {
+    upvar 1 $swapped_name swapped
+    foreach cell [dict keys $back] {
+        $cell swapMaster [[ord::get_db] findMaster [dict get $swapped $cell]]
+        dict unset swapped $cell
+    }
+    refresh
+}
+
 # Late arrival at SS of every sink pin, and the earliest early arrival, over the given sinks.
 proc clock_flavour::arrivals {sink_pins} {
     set late [dict create]
@@ -221,29 +244,18 @@ proc clock_flavour::run {block setup_target_ps} {
         if {[dict size $back] == 0} {
             break
         }
-        foreach cell [dict keys $back] {
-            $cell swapMaster [[ord::get_db] findMaster [dict get $swapped $cell]]
-            dict unset swapped $cell
-        }
-        refresh
+        take_back swapped $back
         incr back_arrival [dict size $back]
     }
 
     # Timing: a setup path under the target launched by a swapped branch, or a hold path
-    # under zero captured by one, takes that branch back whole, when the step made it worse.
+    # under zero captured by one, takes that branch back whole.
     set back_timing 0
     for {set round 1} {$round <= $rounds_max} {incr round} {
         set back [dict create]
         foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_target_ps \
                 -group_path_count 2000 -endpoint_path_count 1] {
-            set owner [owner_name [get_property $path_end startpoint]]
-            if {[dict exists $chain_of_inst $owner]} {
-                foreach cell [dict get $chain_of_inst $owner] {
-                    if {[dict exists $swapped $cell]} {
-                        dict set back $cell 1
-                    }
-                }
-            }
+            mark_branch back $chain_of_inst $swapped [owner_name [get_property $path_end startpoint]]
             # A gate's enable is captured at its clock pin, above the step, and an LVT gate
             # needs more setup time on it.
             set end_cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
@@ -256,23 +268,12 @@ proc clock_flavour::run {block setup_target_ps} {
         }
         foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
                 -group_path_count 2000 -endpoint_path_count 1] {
-            set owner [owner_name [get_property $path_end endpoint]]
-            if {[dict exists $chain_of_inst $owner]} {
-                foreach cell [dict get $chain_of_inst $owner] {
-                    if {[dict exists $swapped $cell]} {
-                        dict set back $cell 1
-                    }
-                }
-            }
+            mark_branch back $chain_of_inst $swapped [owner_name [get_property $path_end endpoint]]
         }
         if {[dict size $back] == 0} {
             break
         }
-        foreach cell [dict keys $back] {
-            $cell swapMaster [[ord::get_db] findMaster [dict get $swapped $cell]]
-            dict unset swapped $cell
-        }
-        refresh
+        take_back swapped $back
         incr back_timing [dict size $back]
     }
 
