@@ -318,8 +318,13 @@ gates and group buffers take the size that brings their registers closest to the
 A gate on a leaf takes a clock edge every cycle even when it is off, with 2.2 fF on its clock
 pin, so one gate a region with buffers behind it (383 gates) draws much less at idle than one
 gate a cluster (944 in the fifth pass). The copies' SE pins get scan enable leaf buffers of
-their own. The clock cells are SLVT, where the plan names LVT: the same tree in LVT stayed
-near 390 ps of insertion on placement parasitics (``runs/cts_fifth.rst``).
+their own. The tree is built in SLVT, where the plan names LVT: the same tree in LVT stayed
+near 390 ps of insertion on placement parasitics (``runs/cts_fifth.rst``). On the routed
+database the ECO's clock flavour step (``scripts/eco_clock_flavour.tcl``) then moves the
+register buffers, cache gates, clock gates and group buffers to LVT, for leakage, except where
+a register's clock would arrive later than the spread before the step allows or where a path
+that the branch launches or captures would miss: in the sixth pass it moved 1,315 of 1,354,
+and the trunk, H stages and leaves stay SLVT (``runs/route_sixth.rst``).
 
 The cache gates (ICGx5, since the macro's clock pin is 25 fF) are off the tree while it is
 built. ``flow/clock_balance.tcl`` then measures each one's latency and taps it onto the tree

@@ -3,7 +3,7 @@ Funen-MCI integration
 
 The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the fifth full pass (run ``route_fifth``). The block is not yet signed off, because its idle and half-load power ratios miss the specification's limits, so a later pass can still change the clock tree and with it the figures below.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the sixth full pass (run ``route_sixth``), whose final database gives ``SIGNOFF PASS`` with every own check passing. Release 1.0, a clean rebuild of the release commit with the release sign-off, has not been run yet.
 
 Instances
 ---------
@@ -48,7 +48,7 @@ Pixel clock
 
 The block's port budgets count from the mean clock arrival at its own registers, so the chip's tree must clock the registers that face an instance's ports at that arrival. In other words, the tree reaches each instance's ``pix_clk`` pin earlier than those registers by the block's insertion delay below.
 
-.. list-table:: Insertion delay (run ``route_fifth``, routed, extracted parasitics)
+.. list-table:: Insertion delay (run ``route_sixth``, routed, extracted parasitics)
    :header-rows: 1
 
    * - Figure
@@ -57,22 +57,22 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - FF
      - Source
    * - ``pix_clk`` mean arrival at the registers
-     - 250.9 ps
-     - 200.4 ps
-     - 174.3 ps
+     - 266.2 ps
+     - 210.3 ps
+     - 180.8 ps
      - sign-off's clocks check
    * - ``fab_clk`` mean arrival at the registers
-     - 115.8 ps
-     - 85.3 ps
-     - 68.2 ps
+     - 116.5 ps
+     - 85.7 ps
+     - 68.5 ps
      - sign-off's clocks check
    * - ``pix_clk`` latest register, late derate
-     - 290.7 ps
+     - 296.3 ps
      -
      -
      - ``make clock-check``
    * - ``pix_clk`` skew inside the block
-     - 75.8 ps
+     - 67.0 ps
      -
      -
      - ``make clock-check``
@@ -121,7 +121,7 @@ Every functional output comes from a flip-flop, and every input goes to a regist
 Timing views
 ------------
 
-The Liberty views are written from the routed block with its extracted parasitics, one corner a session, from an SDC without port drivers. The kit's extraction rules have one process corner, so one SPEF serves every corner. ``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, at SS for setup and FF for hold (run ``route_fifth``):
+The Liberty views are written from the routed block with its extracted parasitics, one corner a session, from an SDC without port drivers. The kit's extraction rules have one process corner, so one SPEF serves every corner. ``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, at SS for setup and FF for hold (run ``route_sixth``):
 
 .. list-table:: Worst port slack, view against flat (ps)
    :header-rows: 1
@@ -133,48 +133,48 @@ The Liberty views are written from the routed block with its extracted parasitic
      - Worst optimism of one port
    * - ``fill_*`` inputs
      - setup, SS
-     - 452.8
-     - 415.3
-     - 38.6
+     - 438.5
+     - 406.3
+     - 40.3
    * - ``fill_*`` inputs
      - hold, FF
-     - 75.3
-     - 66.3
-     - 10.6
+     - 75.0
+     - 65.6
+     - 10.4
    * - ``cand_*`` inputs
      - setup, SS
-     - 518.2
-     - 489.9
-     - 34.6
+     - 491.1
+     - 464.3
+     - 35.5
    * - ``out_*`` outputs
      - setup, SS
-     - 561.9
-     - 561.9
-     - 1.1
+     - 571.5
+     - 571.5
+     - 0.8
    * - ``out_*`` outputs
      - hold, FF
-     - 20.6
-     - 9.5
-     - 15.5
+     - 17.7
+     - 6.5
+     - 14.4
    * - ``ahb_*`` inputs
      - setup, SS
-     - 1578.8
-     - 1550.4
-     - 36.9
+     - 1579.6
+     - 1551.6
+     - 34.4
 
-The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 9.5 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
+The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 6.5 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
 
 Supplies and IR drop
 --------------------
 
 In the same LEF, VDD and VSS are 13 M9 straps each, 1.6 um wide, running north to south from y = 2.151 um to y = 145.809 um. The straps alternate at 21.6 um a pair, with the first VSS strap at x = 7.36 um and the first VDD strap at x = 10.56 um. The chip's M9 must land on every strap.
 
-Sign-off's static drop on the routed block is 1.99% on VDD (12.5 mV) and 1.80% on VSS (11.4 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_fifth``). It assumes:
+Sign-off's static drop on the routed block is 1.89% on VDD (11.9 mV) and 1.80% on VSS (11.3 mV) at SS, 0.63 V, on the power of the testbench's full workload (run ``route_sixth``). It assumes:
 
 - 4 mW added to each cache macro's own figure, an estimate, because the macro's view is typical only
 - ideal supplies on all 13 pin shapes of each net, so every strap is a source
 
-The chip's drop up to the straps adds to these. If the chip holds 3% at the cells as well, its own drop up to an instance's straps must stay within 0.65% on VDD and 1.02% on VSS, with every strap fed.
+The chip's drop up to the straps adds to these. If the chip holds 3% at the cells as well, its own drop up to an instance's straps must stay within 3% less the block's own: 1.11% on VDD and 1.20% on VSS, with every strap fed.
 
 Orientation and halo
 --------------------
@@ -200,7 +200,7 @@ Scan
 
 The block is full scan. In func mode ``scan_en`` and ``scan_mode`` are tied low, and every ``scan_out`` is held low by an AND with ``scan_mode``. In shift mode both are high and both clocks run at 100 MHz, rising together, with both resets held high. In ``scan_mode`` each reset synchronizer passes its reset pin straight through. The clock gates pass the clock in shift through their SE pin on ``scan_en``. Capture (``scan_en`` low, ``scan_mode`` high) is not a mode of the sign-off.
 
-.. list-table:: Chains (run ``route_fifth``)
+.. list-table:: Chains (run ``route_sixth``)
    :header-rows: 1
 
    * - Chains
@@ -220,7 +220,7 @@ The block is full scan. In func mode ``scan_en`` and ``scan_mode`` are tied low,
      - 308
      - no
 
-Every scan flop (SDFH) has a QN output only, so each link inverts and a chain of odd length returns its input inverted. Each chain has a port buffer at ``scan_in``, repeaters, and the ``scan_mode`` gate before ``scan_out``. ``make scan-shift`` shifted 2,048 bits through every chain of the routed database with none wrong (run ``route_fifth``).
+Every scan flop (SDFH) has a QN output only, so each link inverts and a chain of odd length returns its input inverted. Each chain has a port buffer at ``scan_in``, repeaters, and the ``scan_mode`` gate before ``scan_out``. ``make scan-shift`` shifted 2,048 bits through every chain of the routed database with none wrong (run ``route_sixth``).
 
 The stitch writes the chain order to ``scan_chains.tsv`` beside the scanned database, with one line for each flop (chain, position, clock, instance) and position 0 nearest ``scan_in``. The order changes with every layout pass, so the file is taken from the same pass as the netlist.
 
@@ -233,7 +233,7 @@ Every register of the design is on a chain. The flow swaps every flip-flop for i
      - Reason
    * - Eight ``fakeram7_64x256`` macros
      - memory arrays, outside scan
-   * - The clock gates' latches (84 gates in the RTL, 952 with their copies in run ``route_fifth``)
+   * - The clock gates' latches (84 gates in the RTL, 391 with their copies in run ``route_sixth``)
      - clock cells, held open in shift by ``scan_en`` on SE
    * - ``address.start[0]`` and ``address.control[3]``
      - always 1, so synthesis folds both registers to constants
@@ -247,7 +247,7 @@ The first two stages of each reset synchronizer and the first stage of each ``mc
 Power
 -----
 
-Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted parasitics, from the testbench's activity (``make power``, run ``route_fifth``):
+Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted parasitics, from the testbench's activity (``make power``, run ``route_sixth``):
 
 .. list-table::
    :header-rows: 1
@@ -259,21 +259,21 @@ Standard-cell power at SS, 0.63 V, 100 C on the routed netlist with extracted pa
      - Macros, estimate
    * - Full
      - ``test=workload``
-     - 30.3 mW
+     - 29.6 mW
      - 100%
      - 24.4 mW
    * - Half (4K59.94)
      - ``test=halfload``
-     - 19.0 mW
-     - 62.7% (at most 60%, missed)
+     - 17.5 mW
+     - 59.3% (at most 60%)
      - 12.1 mW
    * - Idle, configured, both clocks running
      - ``test=idle``
-     - 6.1 mW
-     - 20.0% (at most 15%, missed)
+     - 4.0 mW
+     - 13.6% (at most 15%)
      - 1.0 mW
 
-The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 84.7 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_fifth``). Four instances at full load therefore draw about 339 mW. The idle and half-load ratios miss their limits because every clock gate copy of the tree takes a clock edge at idle, and the figures will change with the tree.
+The macro column comes from the typical-only view and is left out of the shares. Sign-off's power check gives 83.9 mW for the full workload with the macros, of which 55.2 mW is the macros' estimate (run ``route_sixth``). Four instances at full load therefore draw about 336 mW. At idle every gate is off; what remains is the clock above the gates (trunk, H stages, leaves and the gates' clock pins), the free registers and leakage.
 
 Registers
 ---------

@@ -238,3 +238,13 @@ Area is the standard-cell area at the stage named.
      - not run
      - not run
      - not recorded
+   * - ``route_sixth``
+     - ``make views`` from a clean clone of 7f26b6e, with the ECO's clock flavour step of
+       d8d655a, then ``make signoff`` at 97a2eb8: synthesis to GDS, the ECO, the views, the
+       whole sign-off and the own checks; ``SIGNOFF PASS`` and every own check passing
+     - -3.8 ps routed, +7.6 ps after the ECO and in sign-off
+     - -3.8 ps, 1 endpoint, before the ECO
+     - +7.9 ps at FF routed; +6.4 ps after the ECO and in sign-off
+     - 0 (815,786 um)
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 23,391 um2 with the macros at global route, 57% of the core

@@ -5,16 +5,16 @@ funen_mci,bench_pixels_per_cycle,0.8824
 funen_mci,bench_power_end_ns,3132.2
 funen_mci,bench_power_start_ns,1300
 funen_mci,bench_read_to_beat_cycles,14
-funen_mci,cell_area_um2,10781.8
+funen_mci,cell_area_um2,10784
 funen_mci,core_area_um2,41140.8
 funen_mci,die_area_um2,43017.3
 funen_mci,excepted_endpoints,1818
 funen_mci,exceptions,16
-funen_mci,hold_slack_ns,0.005669
+funen_mci,hold_slack_ns,0.006442
 funen_mci,max_delays_ns,10.8417
 funen_mci,period_ns,0.84175
-funen_mci,power_mw,84.7187
-funen_mci,setup_slack_ns,0.011699
+funen_mci,power_mw,83.8939
+funen_mci,setup_slack_ns,0.007592
 funen_mci,synth_cells,61076
-funen_mci,timed_endpoints,51207
-funen_mci,wire_length_um,689607
+funen_mci,timed_endpoints,50085
+funen_mci,wire_length_um,690616
