@@ -248,43 +248,47 @@ because their arcs carry no OCV derate.
 Worst paths
 -----------
 
-``make paths`` on the ECO's database with the flow's extraction, setup at SS::
+``make paths`` on the ECO's database with the flow's extraction, with the parasitics read
+before the SDC (see below), setup at SS::
 
    rank  slack  launch  capture   data  startpoint -> endpoint
-    1-4    2.0 to 5.8   294.7  188.3  ~650  fill_prev_valid -> fill_prev/port_gate copies, ENA
-      5    7.2   294.7    182.3  638.3  out_ready -> out_fifo/g_entry[6].u_gate copy 2, ENA
-      6    7.6   268.3    246.2  754.5  align_prev/column_select[6] -> a1_chroma[188]
-   7, 8    8.4, 10.6                    out_ready -> out_fifo/g_entry[6].u_gate, copy 3, ENA
-      9   11.2   290.0    246.8  748.7  align_next/d_patch[284] -> gen_lane[3].matching/partial_d[1]
-     10   11.7   292.3    235.5  742.4  align_prev/d_patch[120] -> gen_lane[2].matching/partial_d[20]
+      1    7.6   268.3    246.2  754.5  align_prev/column_select[6] -> a1_chroma[188]
+   2, 4    9.2, 11.3  287.5  ~190  ~652  fill_prev_valid -> fill_prev/port_gate copies 2, 3, ENA
+      3   11.2   290.0    246.8  748.7  align_next/d_patch[284] -> gen_lane[3].matching/partial_d[1]
+      5   11.7   292.3    235.5  742.4  align_prev/d_patch[120] -> gen_lane[2].matching/partial_d[20]
+   6, 8   12.4, 13.1  287.5  188.3  ~650  fill_prev_valid -> fill_prev/port_gate copy 1 and the gate, ENA
+      7   13.0   263.9    247.8  781.5  align_next/column_select[2] -> a1_chroma[14]
+      9   13.3   260.1    235.8  778.0  align_prev/column_select[0] -> a1_chroma[120]
+     10   13.5   287.2    245.7  743.0  align_next/d_patch[921] -> gen_lane[3].matching/partial_d[29]
 
 Hold at FF::
 
    rank  slack  launch  capture  data  startpoint -> endpoint
-      1    3.7   157.4    192.4  53.7  scan_in[8] -> address/stage0_offsets[39]/SI
-      2    4.4   157.4    199.6  61.9  scan_in[1] -> fill_next/write_word[100]/SI
-  3-5, 7   6.4 to 8.2                  address/stage0_offsets -> half_fraction, start
-      6    7.2   168.5    197.0  36.4  cache_prev bank 0 address -> bank 1 address/SI (scan link)
-      8    8.4   157.4    194.1  60.4  scan_in[0] -> fill_next/port_word[33]/SI
-      9    9.9   163.7    196.3  47.4  gen_lane[3].interpolation/pixel[2] -> out_fifo/out_data[13]/SI
-     10   10.1   164.1    198.7  47.2  align_prev/bank_word[414] -> bank_word[418]/SI
+   1-3, 5, 10  6.4 to 10.3           address/stage0_offsets -> half_fraction, start
+      4    7.2   168.5    197.0  36.4  cache_prev bank 0 address -> bank 1 address/SI (scan link)
+      6    9.9   163.7    196.3  47.4  gen_lane[3].interpolation/pixel[2] -> out_fifo/out_data[13]/SI
+      7   10.1   164.1    198.7  47.2  align_prev/bank_word[414] -> bank_word[418]/SI
+   8, 9   10.2, 10.3  63.6  ~73  ~34   ahb_hwdata[0], [1] -> regs/landing_data
 
-The first eight setup paths are input budgets (460 ps on the fill ports, 380 ps on
-``out_ready``) into clock gate enables, which are captured at the gate's clock pin, one stage
-above the registers (182 to 191 ps against the registers' 266 ps mean at SS). A gate copy
-placed nearer its enable's logic, or the enable registered one cycle earlier in the RTL,
-would give them room; the second changes the interface's timing and is not planned. The
-``column_select`` and ``d_patch`` paths are the window's read mux into the lanes, as in the
-fifth pass, and the next step on them is the tree's balance between ``align`` and the lanes.
-The hold paths are short scan links and the scan inputs' port budget (0 ps), which meet hold
-with 3.7 ps or more and need nothing.
+The worst setup paths are the window's read mux into the lanes and the ``a1_chroma`` capture
+(``column_select`` and ``d_patch``), which launch 20 to 55 ps after they capture: the ``align``
+registers sit on later leaves than the registers they feed, so the next step on them is the
+tree's balance between ``align`` and the lanes, not the logic. Between them are the
+``fill_prev_valid`` input budget (460 ps) into the fill port's clock gate enables, captured at
+the gate's clock pin one stage above the registers (188 to 191 ps against the registers'
+266 ps mean at SS); a gate copy placed nearer the enable's logic would give them room. The hold
+paths are short links between the address stage's registers, scan links and the AHB write
+data's port budget (0 ps), which meet hold with 6.4 ps or more and need nothing.
 
-``make paths`` reads the fill and ``out_ready`` input paths at +2.0 to +10.6 ps where the
-ECO's report and sign-off find +7.6 ps as the design's worst setup slack. ``make paths`` reads
-the SDC before the parasitics, so the port delays' reference register, chosen at the mean
-clock arrival when the SDC is read, is chosen from arrivals without wire delay (its launch
-arrival is 294.7 ps, against the 287.3 ps mean with wires). That is the likely cause, and it
-has not been tested.
+The first ``make paths`` of this pass, inside ``make signoff``, read the SDC before the
+parasitics. The SDC puts the port delays' reference on the register at the mean clock arrival
+when it is read, and without wire delays it chose one at 294.7 ps against the 287.3 ps mean
+with wires. That report gave the fill and ``out_ready`` input paths into gate enables at
++2.0 to +10.6 ps, and the ``scan_in`` hold paths at +3.7 ps, where the ECO and sign-off find
++7.6 ps and +6.4 ps as the design's worst. ``scripts/worst_paths.tcl`` and
+``scripts/known_risk.tcl`` now read the parasitics first; the report above is from that
+version (run by hand on this build), and it agrees with sign-off's worst setup and hold. The
+known-risk figures did not change.
 
 Scan links and hold
 -------------------

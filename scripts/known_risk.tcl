@@ -32,9 +32,11 @@ foreach file [list $database $spef $sdc] {
     }
 }
 read_db $database
+# The parasitics come before the SDC, whose port delays count from the register at the mean
+# clock arrival with wires (as in scripts/worst_paths.tcl).
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -52,14 +52,16 @@ if {[catch {read_db $database} message]} {
     fail "$database can't be read: $message"
 }
 
-# CONSTRAINTS AND PARASITICS
-# The SDC sets the port loads, so the parasitics are read after it.
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first: the SDC puts the port delays' reference on the register at the
+# mean clock arrival when it is read, and read without wire delays it chose one 7 ps later on
+# the sixth pass, so that the input budget paths read 5.6 ps worse than in sign-off.
+if {[catch {read_spef $spef} message]} {
+    fail "$spef can't be read: $message"
+}
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
     fail "$sdc can't be read: $message"
-}
-if {[catch {read_spef $spef} message]} {
-    fail "$spef can't be read: $message"
 }
 
 # Extraction leaves out a driver without loads (open macro outputs, unused port bits, the

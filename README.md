@@ -69,7 +69,6 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - CI takes about 38 minutes (37.6 min on this machine for commit 7f26b6e) against the aim of 20, most of it in timing-driven global placement.
 - The clock tree is built with SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). The ECO's clock flavour step moves the last two stages to LVT on the routed database, so the clock check of the tree's database (348.5 ps, 1.5 ps under the cap) reads the tree before that step; the same step on the tree's database read 350.2 ps of latest arrival. Trunk, H stages and leaves stay SLVT.
 - Half load is 59.3% of full load, 0.7 points under its limit: a change that adds switching behind the gates can take it over.
-- The first eight setup paths at SS are the fill and `out_ready` input budgets into clock gate enables, which are captured at the gate's clock pin one stage above the registers; sign-off finds +7.6 ps on the worst. `make paths` reads them 5.6 ps worse, probably because it reads the SDC before the parasitics, so that the port delays' reference register is chosen from arrivals without wire delay; that has not been tested (`runs/route_sixth.rst`).
 - The scan links keep most of the hold buffers (5,276 at the tree stage in the sixth pass): a flop's clock-to-QN at FF is about 26 ps, and 3,885 links have only 12 to 16 ps of hold slack with ideal clocks against the flow's 15 ps repair margin. Chains ordered by clock arrival inside each cluster and a delay cell for repair would cut them (`runs/route_fifth.rst`).
 - The Liberty views are optimistic against flat timing, by up to 40 ps on input setup at SS and 15 ps on input and output hold at FF (run route_sixth), because their arcs carry no OCV derate. A top that uses the block must be timed flat (`doc/integration.rst`).
 - The committed views come from the sixth pass. A pass with another tree or ECO builds other views, and sign-off's `rebuilt` check then fails until they are committed again.
