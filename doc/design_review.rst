@@ -56,7 +56,7 @@ The findings below came from reading the plan against the requirements before th
      - high
      - The plan gated only the caches, lanes, interpolators and port registers. About 5,500 of 11,700 flip-flops (read capture, A1, write words, queue, output buffer) would clock at idle, about 9 mW against 30 to 36 mW at full load, so idle read 25 to 30% against 15% and half load 64% against 60%.
      - Every register group wider than 16 bits is behind a clock gate, with the enables listed in the specification.
-     - Power at idle, half and full load with testbench activity (``test=idle``, ``test=halfload``, ``test=workload``), ``scripts/power.sh``. On the clock tree's netlist without wires: 13.8% and 57.6% of full load (run ``route_first``). On the routed netlist with extracted parasitics at SS: 12.4% and 58.1% of 34.49 mW (run ``route_second``); 12.7% and 58.1% (run ``route_fourth``).
+     - Power at idle, half and full load with testbench activity (``test=idle``, ``test=halfload``, ``test=workload``), ``scripts/power.sh``. On the clock tree's netlist without wires: 13.8% and 57.6% of full load (run ``route_first``). On the routed netlist with extracted parasitics at SS: 12.4% and 58.1% of 34.49 mW (run ``route_second``); 12.7% and 58.1% (run ``route_fourth``); 20.0% and 62.7% with one gate copy a cluster on the leaves (run ``route_fifth``); 13.6% and 59.3% of 29.56 mW with one gate copy a region and the ECO's clock flavour step (run ``route_sixth``).
    * - R10
      - medium
      - With the trunk branching early, about 240 ps of clock path on each side is not shared, and 5% OCV adds about 24 ps to a 60 ps nominal skew, over the 80 ps cap.
