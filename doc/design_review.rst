@@ -61,7 +61,7 @@ The findings below came from reading the plan against the requirements before th
      - medium
      - With the trunk branching early, about 240 ps of clock path on each side is not shared, and 5% OCV adds about 24 ps to a 60 ps nominal skew, over the 80 ps cap.
      - The trunk runs unbranched to the die centre before it splits. CTS aims at 45 ps nominal, gated branches are balanced, and port registers sit within 30 ps of the mean.
-     - ``scripts/clock_tree.tcl`` on the clock tree's database, with derates: 488.4 ps of insertion and 175.4 ps of skew on the designed trunk and H-tree (run ``cts_third``); on the routed database with extracted parasitics 585.4 ps and 244.2 ps (run ``route_second``); nine tree variants on the current placement, the best 393.5 ps and 125.6 ps with gates split to 12 registers and SLVT clock cells (run ``cts_fourth``); 469.1 ps and 179.6 ps routed on that tree (run ``route_fourth``). The flow now builds the whole pixel tree itself, with every gate split into clusters that it drives directly and the free registers behind buffers of the same clusters, in SLVT: 334.8 ps and 72.9 ps on placement parasitics after the tree stage's repair, every port register within 22 ps of the mean (run ``cts_fifth``). Not yet routed, so the finding stays open.
+     - ``scripts/clock_tree.tcl`` on the clock tree's database, with derates: 488.4 ps of insertion and 175.4 ps of skew on the designed trunk and H-tree (run ``cts_third``); on the routed database with extracted parasitics 585.4 ps and 244.2 ps (run ``route_second``); nine tree variants on the current placement, the best 393.5 ps and 125.6 ps with gates split to 12 registers and SLVT clock cells (run ``cts_fourth``); 469.1 ps and 179.6 ps routed on that tree (run ``route_fourth``). The flow now builds the whole pixel tree itself, with every gate split into clusters that it drives directly and the free registers behind buffers of the same clusters, in SLVT: 334.8 ps and 72.9 ps on placement parasitics after the tree stage's repair, every port register within 22 ps of the mean (run ``cts_fifth``); routed, 290.7 ps and 75.8 ps (run ``route_fifth``). With one gate copy a region and the ECO's clock flavour step, 348.5 ps and 69.6 ps on the tree's database and 296.3 ps and 67.0 ps routed, every port register within 11 ps of the mean (run ``route_sixth``), within both caps.
    * - R11
      - low
      - The rounded core of 286 by 143 um is shorter than two macro rows plus a 50 um centre band (143.6 um).
