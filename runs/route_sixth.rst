@@ -297,6 +297,26 @@ The tree stage inserted 5,276 hold buffers (6,045 in the fifth pass) and global 
 scan links keep most of them, for the reasons that ``route_fifth`` gives; chains ordered by
 clock arrival inside each cluster and a delay cell for repair are still not in the flow.
 
+The release bars on this build
+-----------------------------
+
+To find what a release run could trip on before the four hours of one,
+``signoff run signoff/funen_mci.toml -j 6 --release --out build/signoff/release_trial`` ran on
+this pass's build at commit 29aec3a (not a clean rebuild, so not the release run)::
+
+   PASS  faults       8 of 8 items passed, 1534 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS funen_mci: 30 passed; not applicable: lock, frozen, antenna, levels
+
+Every planted fault, those that need the layout included, made its check fail with its
+message: ``bank_clock_ungated`` (known risk: a bank's clock pin not driven by a clock gate),
+``clock_bypass`` (clock check: skew 183.4 ps over 80 ps), ``macro_turned`` (floorplan check: a
+macro pair overlapping), ``ready_loop_netlist`` and ``ready_reset_lost`` (four-state check),
+``rvt_to_slvt`` (SLVT share), ``scan_link_skipped`` (scan shift) and
+``halfload_double_rate`` (power), and each check passed on the clean copy. The figures matched
+``runs/signoff.csv``. ``lock`` does not apply in a clone with no copy of the locked limits
+beside it.
+
 Pictures
 --------
 

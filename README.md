@@ -76,7 +76,7 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - The ECO changes threshold voltages only. An ECO with new cells would need a full detailed route (`runs/route_fourth.rst`).
 - The cache macros' GDS is the kit's empty stub, so DRC and LVS see them as black boxes.
 - Sign-off's DRC draws 90 of the die's 450 windows; the other windows have not been checked.
-- The planted faults that need the layout run only in a release run, which has not been made, so they have not yet been seen to fail on the sixth pass's database.
+- The release run has not been made. The release bars were run on the sixth pass's build (not a clean rebuild) and gave `SIGNOFF PASS` with every planted fault failing its check (`runs/route_sixth.rst`).
 - The gate-level netlists, SPEF and GDS are kept out of the repository, and `make views` rebuilds them.
 
 ## What is here
