@@ -248,3 +248,12 @@ Area is the standard-cell area at the stage named.
      - 0 (815,786 um)
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 23,391 um2 with the macros at global route, 57% of the core
+   * - ``release_1_0``
+     - ``make signoff`` from a clean clone of a7cc646 (release 1.0), then ``signoff run
+       --release`` on the same build; identical to ``route_sixth`` from placement to views
+     - -3.8 ps routed, +7.6 ps after the ECO and in sign-off
+     - -3.8 ps, 1 endpoint, before the ECO
+     - +7.9 ps at FF routed; +6.4 ps after the ECO and in sign-off
+     - 0 (815,786 um)
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 23,391 um2 with the macros at global route, 57% of the core
