@@ -278,3 +278,11 @@ each clean copy passed:
 
 The command noted that the project's copies lacked 171 built files of over 1 MB (the project
 is over 3 GB); the faults that need those name them, and every fault ran.
+
+CI
+--
+
+``bash .ci/run`` on a fresh clone of a7cc646, with its own build folder, from 22:16 to 22:45
+UTC beside the release run's planted faults: exit status 0 in 1,768 s (29.5 min), with
+``check_floorplan.py`` and the four-state check failing on their planted wrong inputs as they
+must. The record's own commit changes only documents, which CI does not read.

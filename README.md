@@ -81,7 +81,7 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
 - The status and configuration registers in ``mci_regs`` and ``mci_config_sync`` have no clock gate. Together they took about 0.8 mW at idle in the fifth pass. Idle now meets its limit without them.
 - The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It matters only for a stripe of four rows or fewer that ends in that cycle.
-- CI takes about 38 minutes (37.6 min on this machine for commit 7f26b6e) against the aim of 20, most of it in timing-driven global placement.
+- CI takes 30 to 38 minutes against the aim of 20 (29.5 min on this machine for the release commit a7cc646, 37.6 min for 7f26b6e), most of it in timing-driven global placement.
 - The clock tree is built with SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). The ECO's clock flavour step moves the last two stages to LVT on the routed database, so the clock check of the tree's database (348.5 ps, 1.5 ps under the cap) reads the tree before that step; the same step on the tree's database read 350.2 ps of latest arrival. Trunk, H stages and leaves stay SLVT.
 - Half load is 59.3% of full load, 0.7 points under its limit: a change that adds switching behind the gates can take it over.
 - The scan links keep most of the hold buffers (5,276 at the tree stage in the sixth pass): a flop's clock-to-QN at FF is about 26 ps, and 3,885 links have only 12 to 16 ps of hold slack with ideal clocks against the flow's 15 ps repair margin. Chains ordered by clock arrival inside each cluster and a delay cell for repair would cut them (`runs/route_fifth.rst`).
@@ -118,7 +118,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test, about 38 minutes |
+| `bash .ci/run` | the CI test, 30 to 38 minutes |
 | `make place` | synthesis, floorplan, placement and setup repair into `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the control outputs after reset (Icarus) |
