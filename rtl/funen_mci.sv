@@ -79,6 +79,7 @@ module funen_mci (
   mci_regs regs (
     .clk             (fab_clk),
     .rst_n           (fab_rst_sync_n),
+    .test_enable     (scan_en),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -98,6 +99,7 @@ module funen_mci (
   );
 
   mci_config_sync config_sync (
+    .test_enable     (scan_en),
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_sync_n),
     .commit          (commit),

@@ -1,6 +1,7 @@
 // Configuration and status handshakes between the fabric and pixel domains.
 
 module mci_config_sync (
+  input  logic        test_enable,
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic        commit,
@@ -48,6 +49,13 @@ module mci_config_sync (
   logic        status_request_sync_pix;
   logic        status_acknowledge_pix;
   logic [39:0] snapshot_pix;
+
+  // Gated clocks of the held words. Each gate's enable is its register's load condition,
+  // synchronous reset included, so the registers hold the same values as on a free clock.
+  logic        held_clk_fab;
+  logic        status_clk_fab;
+  logic        cfg_clk_pix;
+  logic        snapshot_clk_pix;
 
   // SYNCHRONIZERS
   // None of them is reset, so each side keeps following the other through
@@ -127,12 +135,8 @@ module mci_config_sync (
       // PENDING clear when the reset ends.
       if (!fabric_seen_fab) begin
         request_fab <= 1'b0;
-        held_fab <= CFG_RESET;
       end
     end else begin
-      if (commit) begin
-        held_fab <= shadow;
-      end
       if (!pixel_running_fab) begin
         // Pixel in reset: its acknowledge is 0, so align to it
         request_fab <= 1'b0;
@@ -143,6 +147,23 @@ module mci_config_sync (
       end else if (commit) begin
         waiting_fab <= 1'b1;
       end
+    end
+  end
+
+  // The held word loads the reset value under the same condition as the
+  // request's withdrawal above, and a commit's shadow out of reset.
+  mci_clock_gate u_held_gate (
+    .clk         (fab_clk),
+    .enable      (fab_rst_n ? commit : !fabric_seen_fab),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk_fab)
+  );
+
+  always_ff @(posedge held_clk_fab) begin
+    if (!fab_rst_n) begin
+      held_fab <= CFG_RESET;
+    end else begin
+      held_fab <= shadow;
     end
   end
 
@@ -160,13 +181,28 @@ module mci_config_sync (
     if (!pix_rst_n) begin
       acknowledge_pix <= 1'b0;
       have_pix <= 1'b0;
-      cfg_pix <= CFG_RESET;
     end else if (!fabric_running_pix) begin
       // Fabric in reset: follow the request without copying
       acknowledge_pix <= request_sync_pix;
     end else if (cfg_take && cfg_offer) begin
       acknowledge_pix <= request_sync_pix;
       have_pix <= 1'b1;
+    end
+  end
+
+  // The pixel copy loads in reset and when a taken offer copies the held word
+  // (cfg_offer includes fabric_running_pix).
+  mci_clock_gate u_cfg_gate (
+    .clk         (pix_clk),
+    .enable      (!pix_rst_n || (cfg_take && cfg_offer)),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_clk_pix)
+  );
+
+  always_ff @(posedge cfg_clk_pix) begin
+    if (!pix_rst_n) begin
+      cfg_pix <= CFG_RESET;
+    end else begin
       cfg_pix <= held_fab;
     end
   end
@@ -177,9 +213,18 @@ module mci_config_sync (
   // STATUS, PIXEL SIDE
   always_ff @(posedge pix_clk) begin
     status_acknowledge_pix <= status_request_sync_pix;
-    if (status_request_sync_pix != status_acknowledge_pix) begin
-      snapshot_pix <= {pix_errors, pix_pictures};
-    end
+  end
+
+  // The snapshot has no reset, and loads in the cycle in which the acknowledge toggles.
+  mci_clock_gate u_snapshot_gate (
+    .clk         (pix_clk),
+    .enable      (status_request_sync_pix != status_acknowledge_pix),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk_pix)
+  );
+
+  always_ff @(posedge snapshot_clk_pix) begin
+    snapshot_pix <= {pix_errors, pix_pictures};
   end
 
   // STATUS, FABRIC SIDE
@@ -189,15 +234,27 @@ module mci_config_sync (
     if (!fab_rst_n) begin
       status_request_fab <= 1'b0;
       status_primed_fab <= 1'b0;
-      status_pictures_fab <= 16'd0;
-      status_errors_fab <= 24'd0;
     end else if (status_acknowledge_sync_fab == status_request_fab) begin
       status_request_fab <= !status_request_fab;
       status_primed_fab <= 1'b1;
-      if (status_primed_fab) begin
-        status_pictures_fab <= snapshot_pix[15:0];
-        status_errors_fab <= snapshot_pix[39:16];
-      end
+    end
+  end
+
+  // The status copy loads in reset and on a primed round's acknowledge.
+  mci_clock_gate u_status_gate (
+    .clk         (fab_clk),
+    .enable      (!fab_rst_n || (status_acknowledge_sync_fab == status_request_fab && status_primed_fab)),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk_fab)
+  );
+
+  always_ff @(posedge status_clk_fab) begin
+    if (!fab_rst_n) begin
+      status_pictures_fab <= 16'd0;
+      status_errors_fab <= 24'd0;
+    end else begin
+      status_pictures_fab <= snapshot_pix[15:0];
+      status_errors_fab <= snapshot_pix[39:16];
     end
   end
 

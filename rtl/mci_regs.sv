@@ -3,6 +3,7 @@
 module mci_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -46,6 +47,9 @@ module mci_regs (
   logic [9:0]  landing_word;
   logic [31:0] landing_data;
   logic [31:0] read_value;
+  logic        write_clk;                // landing word and data
+  logic        config_clk;               // configuration registers
+  logic        read_clk;                 // read data
 
   logic [6:0]  stripes;
   logic [3:0]  groups;
@@ -115,11 +119,17 @@ module mci_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_write) begin
-      landing_word <= phase_word;
-      landing_data <= ahb_hwdata;
-    end
+  // The landing registers have no reset, and load only in a write's data phase.
+  mci_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (phase_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    landing_word <= phase_word;
+    landing_data <= ahb_hwdata;
   end
 
   // REGISTER FILE
@@ -149,7 +159,16 @@ module mci_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The configuration registers change only when a write lands or in reset, so their clock runs
+  // only then. The reset term keeps every synchronous reset value loading while the reset is held.
+  mci_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (!rst_n || landing),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       stripes <= 7'd64;
       groups <= 4'd15;
@@ -187,10 +206,18 @@ module mci_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  // Read data loads in a read's data phase or in reset.
+  mci_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (phase_read && !ahb_hreadyout)),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
-    end else if (phase_read && !ahb_hreadyout) begin
+    end else begin
       ahb_hrdata <= read_value;
     end
   end

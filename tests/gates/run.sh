@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Plants each failure case of tests/gates/faults.txt in a copy of the sources and runs the
+# bench on it (signoff run --only bench). A case passes when the bench fails on it. The clean
+# copy must pass. Writes build/gates/summary.txt; exits 1 if any case was not caught or the
+# clean copy failed.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+out=$root/build/gates
+jobs=${GATE_JOBS:-4}
+rm -rf "$out"; mkdir -p "$out"
+
+plant() {   # name file old new
+  local name=$1 file=$2 old=$3 new=$4 dir=$out/$1
+  mkdir -p "$dir"
+  rsync -a --exclude build --exclude .git "$root/" "$dir/src/"
+  if [ "$name" != clean ]; then
+    OLD="$old" NEW="$new" python3 - "$dir/src/$file" <<'PY' || { echo "$name: text not found" > "$dir/result"; return; }
+import os, sys
+p = sys.argv[1]; s = open(p).read(); old = os.environ["OLD"]
+if s.count(old) != 1: sys.exit(1)
+open(p, "w").write(s.replace(old, os.environ["NEW"]))
+PY
+  fi
+  (cd "$dir/src" && signoff run signoff/funen_mci.toml --only bench --out "$dir/signoff" > "$dir/log" 2>&1)
+  local rc=$?
+  if [ "$name" = clean ]; then
+    [ $rc -eq 0 ] && grep -q "^PASS  bench" "$dir/log" && echo "clean: bench passes" > "$dir/result" \
+      || echo "clean: bench FAILED on the unchanged sources" > "$dir/result"
+  elif grep -q "^FAIL  bench" "$dir/log"; then
+    echo "$name: caught: $(grep -m1 -o 'failed: .*\|[0-9]* of [0-9]* items passed' "$dir/log" | head -1)" > "$dir/result"
+  elif grep -q "^PASS  bench" "$dir/log"; then
+    echo "$name: NOT CAUGHT" > "$dir/result"
+  else
+    echo "$name: bench did not run (see $dir/log)" > "$dir/result"
+  fi
+  rm -rf "$dir/src"
+}
+export -f plant; export out root
+
+{ printf 'clean\t-\t-\t-\n'; grep -v '^#' tests/gates/faults.txt | grep -v '^\s*$' | \
+  awk -F' [|] ' '{ for (i = 1; i <= 4; i++) gsub(/^ +| +$/, "", $i); print $1 "\t" $2 "\t" $3 "\t" $4 }'; } | \
+  while IFS=$'\t' read -r name file old new; do
+    printf '%s\0%s\0%s\0%s\0' "$name" "$file" "$old" "$new"
+  done | xargs -0 -n 4 -P "$jobs" bash -c 'plant "$@"' _
+
+cat "$out"/*/result | sort > "$out/summary.txt"
+cat "$out/summary.txt"
+n=$(grep -v '^#' tests/gates/faults.txt | grep -vc '^\s*$')
+caught=$(grep -c ': caught' "$out/summary.txt")
+echo "$caught of $n failure cases caught by the bench"
+grep -q '^clean: bench passes' "$out/summary.txt" && [ "$caught" -eq "$n" ]
