@@ -170,7 +170,7 @@ FINAL_NETLIST ?= $(BACK_ECO)/6_final.v
 FINAL_SPEF ?= $(BACK_ECO)/6_final.spef
 SCAN_CHAINS ?= $(BACK_BASE)/scan_chains.tsv
 
-.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization known-risk
+.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers
 
 xcheck:
 	scripts/xcheck.sh
@@ -193,6 +193,18 @@ scan-shift:
 
 utilization:
 	DATABASE=$(FINAL_ODB) $(OPENROAD) -exit -no_splash -threads 4 scripts/utilization.tcl
+
+# Release 1.1's caps on the repair's hold cells in the final database, and on those that feed
+# only scan inputs.
+HOLD_CELLS_MAX ?= 2500
+SCAN_HOLD_CELLS_MAX ?= 1000
+
+hold-buffers:
+	DATABASE=$(FINAL_ODB) JUNCTIONS=$(basename $(SCAN_CHAINS))_junctions.tsv \
+		$(OPENROAD) -exit -no_splash -threads 1 scripts/hold_buffers.tcl | tee build/hold_buffers.log
+	awk '/^HOLD_BUFFERS/ { found = 1; print; if ($$3 > $(HOLD_CELLS_MAX) || $$5 > $(SCAN_HOLD_CELLS_MAX)) bad = 1 } \
+		END { if (!found) { print "HOLD FAIL: no count"; exit 1 } if (bad) { print "HOLD FAIL"; exit 1 } print "HOLD PASS" }' \
+		build/hold_buffers.log
 
 # The specification's known risk: the clock and the gate enables at the cache banks and lanes.
 known-risk:

@@ -21,7 +21,7 @@ $(STAMPS)/scan: FORCE
 
 $(STAMPS)/cts: FORCE
 	$(call write_stamp,$(addprefix flow/,cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl \
-		clock_balance_procs.tcl clock_gate_split.tcl clock_clusters.tcl clock_trim.tcl),$(call backend_section,CLOCK TREE))
+		clock_balance_procs.tcl clock_gate_split.tcl clock_clusters.tcl clock_trim.tcl scan_stitch.tcl scan_reorder.tcl),$(call backend_section,CLOCK TREE))
 
 $(STAMPS)/route: FORCE
 	$(call write_stamp,flow/route_pre.tcl,$(call backend_section,GLOBAL ROUTE))
@@ -115,7 +115,7 @@ views-test:
 # build/own_checks.log, which is printed at the end.
 signoff: views
 	status=0; \
-	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization known-risk paths views-test pictures > build/own_checks.log 2>&1 ) & \
+	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers paths views-test pictures > build/own_checks.log 2>&1 ) & \
 	own=$$!; \
 	signoff run signoff/funen_mci.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	wait $$own || status=1; \

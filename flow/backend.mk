@@ -10,6 +10,21 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export BACKEND_FUNC_SDC = $(PROJECT_DIR)/constraints/funen_mci_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The chains are stitched again by clock arrival once the tree is built (scan_reorder.tcl), so
+# a link inside a tree group captures no later than it launches and keeps the 12 to 16 ps of
+# hold slack that a flop's clock-to-QN gives it at FF. The hold margin for the tree and global
+# route comes from the routed release 1.0: there, the 1,844 scan inputs that the tree stage had
+# left between 14.5 and 17 ps lost at most 11.2 ps to the routed extraction (99% of them under
+# 2.4 ps), and the routed hold was +6.4 ps. A margin of 12 ps keeps the worst of them at about
+# 1 ps after routing, and the ECO's hold round swaps any miss to a slower flavour.
+export HOLD_SLACK_MARGIN = 12
+
+# Hold repair at the tree may use the kit's RVT delay cells, which the platform's *xp* pattern
+# bars. The repair takes the cell with the most delay for its area (HB4xp67), so a link that
+# is a few ps short takes one cell in place of a string of buffers. The cells are freed around
+# the hold repair only (cts_post.tcl), so that setup repair never picks them.
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_R
+
 # Repair after the tree works on the worst 10% of the failing endpoints, which bounds its run
 # time on a tree with over 250 ps of skew, and global route repairs nothing again.
 export TNS_END_PERCENT = 10

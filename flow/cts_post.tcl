@@ -18,12 +18,19 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 read_sdc $::env(BACKEND_FUNC_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 report_clock_skew -setup -scenes slow -digits 1
 report_clock_skew -hold -scenes fast -digits 1
 
 # REPAIR
 repair_timing_helper -setup
+
+# Hold repair alone may take the kit's delay cells (backend.mk, CLOCK TREE).
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper -hold
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 detailed_placement
 check_placement -verbose

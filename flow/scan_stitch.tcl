@@ -77,18 +77,16 @@ proc serpentine {flops strip_height} {
     return $ordered
 }
 
-# A chain runs through the flops of one clock gate before it moves to the next, so that few
-# links cross between branches of the tree, whose skew would need hold buffers. The groups
-# follow each other in a serpentine of their centres over bands of the core. Within a group the
-# chain runs through the clusters that the clock tree stage will give the group's registers
-# (clock_gate_split.tcl for a gate's, clock_trunk.tcl for the free registers': the same
-# bisection with the same bounds), one cluster after the other, so that consecutive flops
-# mostly share their clock cell. The third pass stitched each group in one serpentine, and its
-# tree stage put hold buffers on 5,077 scan inputs of the 8,782 hold buffers in a trial of this
-# tree.
+# A chain runs through the flops of one clock gate before it moves to the next, and within a
+# gate through clusters of at most 16 flops within 25 um, one after the other, so that
+# consecutive flops are neighbours. The groups follow each other in a serpentine of their
+# centres over bands of the core. The tree stage cuts and stitches the chains again from the
+# tree's own groups by clock arrival (scan_reorder.tcl), since arrivals exist only once the tree
+# is built and the tree's region groups no longer match these clusters, so this order serves
+# placement and the port buffers and repeaters drawn below.
 #
 # Both sorts take their minor key first: the lists are sorted by the major key last, which
-# keeps the minor order within it. The third pass's order had the keys the other way round.
+# keeps the minor order within it.
 set scan_cluster_max 16
 set scan_cluster_span [expr {int(25.0 * $dbu)}]
 set scan_cluster_band [expr {int(12.0 * $dbu)}]
