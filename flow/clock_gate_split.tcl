@@ -24,11 +24,15 @@ set register_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set pix_net [[$block findBTerm pix_clk] getNet]
 source [file join [file dirname [info script]] clock_clusters.tcl]
 
+# The fabric clock's gates stay with the tree builder, so later steps work on these and their
+# copies only (::pixel_gates).
 set gates {}
+set ::pixel_gates [dict create]
 foreach iterm [$pix_net getITerms] {
     set gate [$iterm getInst]
     if {[string match ICG* [[$gate getMaster] getName]]} {
         lappend gates $gate
+        dict set ::pixel_gates [$gate getName] 1
     }
 }
 set split_gates 0
@@ -84,6 +88,7 @@ foreach gate $gates {
             set copy $gate
         } else {
             set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$part"]
+            dict set ::pixel_gates [$copy getName] 1
             foreach pin [$gate getITerms] {
                 set name [[$pin getMTerm] getName]
                 if {$name in {CLK GCLK} || [$pin getNet] eq "NULL"} {

@@ -45,7 +45,7 @@ set drivers {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[is_gate $inst]} {
-        if {$name in $::clock_gates_off} {
+        if {$name in $::clock_gates_off || ![dict exists $::pixel_gates $name]} {
             continue
         }
         set output [[$inst findITerm GCLK] getNet]
