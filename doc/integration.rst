@@ -121,48 +121,206 @@ Every functional output comes from a flip-flop, and every input goes to a regist
 Timing views
 ------------
 
-The Liberty views are written from the routed block with its extracted parasitics, one corner a session, from an SDC without port drivers. The kit's extraction rules have one process corner, so one SPEF serves every corner. ``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, at SS for setup and FF for hold (run ``route_sixth``):
+The Liberty views are written from the routed block with its extracted parasitics, one corner a session, from an SDC without port drivers. The kit's extraction rules have one process corner, so one SPEF serves every corner. Each corner has two files, which the chip reads into the same corner:
 
-.. list-table:: Worst port slack, view against flat (ps)
+.. list-table:: Liberty views of a corner
+   :header-rows: 1
+
+   * - File
+     - Read with
+     - Clock to output arcs
+   * - ``funen_mci_slow.lib``, ``funen_mci_typical.lib``, ``funen_mci_fast.lib``
+     - ``read_liberty -max``
+     - latest arrival at each output
+   * - ``funen_mci_slow_min.lib``, ``funen_mci_typical_min.lib``, ``funen_mci_fast_min.lib``
+     - ``read_liberty -min``
+     - earliest arrival at each output
+
+The two files of a corner differ only in their clock to output arcs. Both model the block as follows:
+
+- Setup and hold arcs carry the block's own derates (5% on cells and nets, 10% on the cache macros) and are tables over the transition at the data pin, from 0 to 160 ps. Hold arcs carry a further guard of 3.5 ps at SS, 2.0 ps at TT and 1.0 ps at FF, and the latest clock to output arcs one of 0.5 ps (see the limits below).
+- Clock to output arcs and the clock tree arcs are written without derates. The chip's own 5% derate on cell delays reaches them as it reaches the chip's cells, so the chip must set it, as the integration SDC does, and must not derate the block's setup and hold arcs again.
+- The output transitions include the slope that the block's port net adds.
+- The clock pins take a sharp edge, as do the insertion delays in the integration SDC.
+
+OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes a model, drives every input with a sharp edge, writes each check as one number and keeps only the latest arrival at each output. This is why the release's views were optimistic by up to 40.3 ps. We keep its model as the frame of the views only. Each check is measured again from the slack and arrival at its port, with the derates in place, at six transitions. Measured without derates from a sharp edge, every check must equal the model's own figure within 0.01 ps, or ``make views`` stops.
+
+``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, for setup and hold at SS and at FF. The top's launch registers (``DFFHQNx1_ASAP7_75t_R``) drive the block's pins directly. A port whose slack through the views is more than 1 ps above its flat slack fails the test. The difference below is the view's slack less the flat one, so a positive figure is optimistic. Views written by the current scripts from the release 1.0 build:
+
+.. list-table:: Worst port slack through the views and flat, and the range of one port's difference (ps, release 1.0 build)
    :header-rows: 1
 
    * - Ports
      - Check
-     - View
-     - Flat
-     - Worst optimism of one port
+     - SS view
+     - SS flat
+     - SS difference
+     - FF view
+     - FF flat
+     - FF difference
    * - ``fill_*`` inputs
-     - setup, SS
-     - 438.5
+     - setup
+     - 406.1
      - 406.3
-     - 40.3
+     - -0.4 to +0.1
+     - 611.0
+     - 611.2
+     - -0.3 to 0.0
    * - ``fill_*`` inputs
-     - hold, FF
-     - 75.0
+     - hold
+     - 164.4
+     - 165.5
+     - -1.8 to -0.9
      - 65.6
-     - 10.4
+     - 65.6
+     - -0.3 to +0.1
    * - ``cand_*`` inputs
-     - setup, SS
-     - 491.1
+     - setup
+     - 464.0
      - 464.3
-     - 35.5
-   * - ``out_*`` outputs
-     - setup, SS
-     - 571.5
-     - 571.5
-     - 0.8
-   * - ``out_*`` outputs
-     - hold, FF
-     - 17.7
-     - 6.5
-     - 14.4
+     - -0.3 to -0.2
+     - 633.5
+     - 633.6
+     - -0.1
+   * - ``cand_*`` inputs
+     - hold
+     - 167.8
+     - 168.9
+     - -1.1 to -1.0
+     - 69.5
+     - 69.5
+     - 0.0
+   * - ``out_ready``
+     - setup
+     - 315.8
+     - 316.3
+     - -0.5
+     - 562.2
+     - 562.7
+     - -0.5
+   * - ``out_ready``
+     - hold
+     - 188.6
+     - 190.1
+     - -1.5
+     - 84.1
+     - 84.1
+     - +0.1
    * - ``ahb_*`` inputs
-     - setup, SS
-     - 1579.6
+     - setup
+     - 1551.4
      - 1551.6
-     - 34.4
+     - -0.7 to -0.1
+     - 1740.0
+     - 1740.0
+     - -0.6 to -0.1
+   * - ``ahb_*`` inputs
+     - hold
+     - 111.0
+     - 112.3
+     - -1.9 to -0.9
+     - 46.0
+     - 46.1
+     - -0.3 to +0.3
+   * - ``scan_in``
+     - setup
+     - 400.5
+     - 400.8
+     - -0.3 to -0.1
+     - 571.1
+     - 571.2
+     - -0.1
+   * - ``scan_in``
+     - hold
+     - 125.9
+     - 125.3
+     - -1.0 to +0.6
+     - 58.2
+     - 57.7
+     - 0.0 to +0.5
+   * - ``pix_rst_n``, ``fab_rst_n``
+     - setup
+     - 621.9
+     - 622.1
+     - -1.5 to -0.2
+     - 718.9
+     - 719.2
+     - -1.7 to -0.3
+   * - ``fill_*`` outputs
+     - setup, latest arc
+     - 575.2
+     - 575.7
+     - -0.5
+     - 694.7
+     - 695.2
+     - -0.5 to -0.4
+   * - ``fill_*`` outputs
+     - hold, earliest arc
+     - 71.7
+     - 71.6
+     - 0.0 to +0.1
+     - 27.6
+     - 27.7
+     - 0.0
+   * - ``cand_*`` outputs
+     - setup, latest arc
+     - 594.5
+     - 595.0
+     - -0.5
+     - 700.2
+     - 700.7
+     - -0.5
+   * - ``cand_*`` outputs
+     - hold, earliest arc
+     - 97.1
+     - 97.0
+     - 0.0
+     - 43.8
+     - 43.9
+     - 0.0
+   * - ``out_*`` outputs
+     - setup, latest arc
+     - 570.9
+     - 571.5
+     - -0.5 to +0.3
+     - 703.8
+     - 704.2
+     - -0.5 to -0.2
+   * - ``out_*`` outputs
+     - hold, earliest arc
+     - 33.5
+     - 33.5
+     - -0.4 to 0.0
+     - 6.5
+     - 6.5
+     - -1.0 to 0.0
+   * - ``ahb_*`` outputs
+     - setup, latest arc
+     - 1710.9
+     - 1711.4
+     - -0.5 to +0.7
+     - 1823.2
+     - 1823.7
+     - -0.7 to +0.2
+   * - ``ahb_*`` outputs
+     - hold, earliest arc
+     - 75.7
+     - 75.9
+     - -1.1 to 0.0
+     - 33.3
+     - 33.6
+     - -2.1 to 0.0
 
-The views are optimistic on every input setup check and almost every output hold check, because their setup, hold and clock-to-output arcs carry none of the 5% OCV derate and assume a sharp input edge. A chip that uses the block must therefore be signed off flat, with the block's netlist and SPEF. Output hold at the ``out_*`` ports has only 6.5 ps flat at FF, so a capture register clocked later than the block's mean arrival, or with a longer hold time than the harness's, needs hold buffers on the chip's side.
+The largest optimism of one port is 0.7 ps (an ``ahb_hrdata`` bit at SS), and the largest pessimism is 2.1 ps. The views of the release 1.0 build itself were written before the derated arcs. Through the same test they are optimistic by more than 1 ps on 2,776 port checks, by up to 40.3 ps on input setup and 28.4 ps on output hold, both at SS. The views committed under ``views/`` are those views until the next pass rebuilds them, and until then a chip that uses the block must be signed off flat, with the block's netlist and SPEF.
+
+Limits of the views:
+
+- The top sees each input pin as one capacitance, where the flat netlist has the port net's resistance, so the top's driver is slower through the view. With the test's ``DFFHQNx1`` driver this made input hold up to 4.1 ps optimistic at SS and 1.5 ps at FF (``scan_in``), which the hold guard covers. A weaker driver, or a long wire on the chip's side, is not covered.
+- The clock edge at ``pix_clk`` and ``fab_clk`` is taken as sharp. A 20 ps transition at the clock pin delays the block's registers by 4.5 to 6.4 ps at SS, and the views then read input hold and output setup that much too optimistic. The chip's clock tree must allow for it.
+- The slope added along an output's port net is measured without load, so a larger load on the chip's side than one register pin makes output setup slightly optimistic.
+- The clock to output arcs of the two files of a corner are 10.5 to 30.3 ps apart at SS and 5.0 to 16.5 ps apart at FF. A tool that reads one Liberty file for both analyses times output hold that much too late.
+- The TT views are built the same way but are not compared with flat timing.
+- No port path passes through a cache macro, so no figure above rests on the macro's typical-only view.
 
 Supplies and IR drop
 --------------------

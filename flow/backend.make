@@ -77,8 +77,9 @@ final: $(BACK_RESULTS)/6_final.gds
 eco: $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Liberty is written in a session of its own for each corner. The kit's extraction rules have
-# one process corner, so the final report's SPEF serves every corner.
+# Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
+# funen_mci_CORNER_min.lib for min analysis. The kit's extraction rules have one process corner,
+# so the final report's SPEF serves every corner.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 
@@ -96,7 +97,8 @@ views: eco
 
 # VIEW TEST
 # A top with a register at every port of the block, timed at SS and FF through the Liberty
-# views and flat through the netlist and SPEF. It fails when a class of port paths is missing.
+# views and flat through the netlist and SPEF. It fails when a class of port paths is missing,
+# or when a port's setup or hold slack by the views is more than 1 ps above its flat slack.
 STA ?= sta
 VIEW_TEST := build/views_test
 

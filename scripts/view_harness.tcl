@@ -116,9 +116,11 @@ foreach group {AO INVBUF OA SIMPLE SEQ} {
     }
 }
 
-# The block as its timing view, or flat through its netlist and extracted parasitics
+# The block as its timing views, or flat through its netlist and extracted parasitics. The view
+# for min analysis differs only in its earlier clock to output arcs.
 if {$method eq "view"} {
-    read_liberty $views/funen_mci_$corner.lib
+    read_liberty -max $views/funen_mci_$corner.lib
+    read_liberty -min $views/funen_mci_${corner}_min.lib
 } else {
     read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
     read_verilog $views/funen_mci.v
@@ -151,8 +153,9 @@ set_clock_groups -asynchronous -group {pix_clk top_pix_clk} -group {fab_clk top_
 # The resets are asynchronous, so their pins have no hold check, as in the block's own constraints.
 set_false_path -hold -from [get_cells {launch_pix_rst_n launch_fab_rst_n}]
 
-# The view's arcs are written without the block's derates. The top's own derates reach its clock
-# to output arcs, as they would at the top, and leave its setup and hold arcs as they are.
+# The view's clock to output arcs are written without derates, and the top's own derates reach
+# them as they would at the top. Its setup and hold arcs carry the block's derates already, and
+# the top's delay derates leave them as they are.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -245,7 +248,6 @@ if {$method eq "flat"} {
 }
 
 # SLACK BY PORT
-# Setup counts at SS and hold at FF, and the other check is written too.
 set table [open $out/slack_${method}_$corner.txt w]
 foreach entry $registers {
     lassign $entry bit direction group clock pin

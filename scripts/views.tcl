@@ -37,7 +37,36 @@ read_spef $::env(VIEW_SPEF)
 set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
-write_timing_model -library_name funen_mci_$corner -cell_name funen_mci $out/funen_mci_$corner.lib
+# write_timing_model sets the derates aside while it works and drives every input with a sharp
+# edge, so its setup and hold arcs carry neither. Its model is only the frame of the views: the
+# checks are measured again below and written over it.
+set model_path $out/model_$corner.lib
+write_timing_model -library_name funen_mci_$corner -cell_name funen_mci $model_path
+
+set file [open $model_path]
+set model [split [read $file] \n]
+close $file
+set checks {}
+set model_margins {}
+set clocked_outputs {}
+set type ""
+foreach line $model {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+        set type ""
+    }
+    regexp {related_pin : "(\w+)"} $line -> related
+    regexp {timing_type : (\w+);} $line -> type
+    if {[regexp {^(setup|hold)_rising$} $type -> check]} {
+        dict set checks $pin $check $related
+        if {[regexp {^\s*values\("([-0-9.]+)"\);} $line -> value]} {
+            lappend model_margins [list $pin $check $edge $value]
+        }
+    }
+    regexp {^\s*(rise|fall)_constraint\(} $line -> edge
+    if {$type eq "rising_edge"} {
+        dict set clocked_outputs $pin 1
+    }
+}
 
 # CLOCK LATENCY
 # Mean arrival at the registers from a sharp edge at the clock pin, and the register near the
@@ -65,6 +94,149 @@ foreach clock {pix_clk fab_clk} {
     puts $latency [list $clock [format %.1f [mean_clock_arrival $clock]] [dict get $references $clock]]
 }
 close $latency
+
+# INPUT ARCS
+# Each check is found from the slack and arrival at its port, with the block's derates, at a row
+# of transitions at the pin. The model times the reset pins as ordinary inputs, so their bound is
+# taken out here, and the uncertainties too, which the top adds on its own.
+unset_path_exceptions -setup -from [get_ports {pix_rst_n fab_rst_n}]
+set_clock_uncertainty 0 [all_clocks]
+
+# A read of an arrival alone finds no times after a change of constraints, so the search is run
+# first in each pass.
+proc input_margins {checks} {
+    sta::find_requireds
+    set margins {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![dict exists $checks $name]} continue
+        set pin [sta::get_port_pin $port]
+        dict for {check clock} [dict get $checks $name] {
+            set period [get_property [get_clocks $clock] period]
+            foreach edge {rise fall} {
+                if {$check eq "setup"} {
+                    set margin [expr {$period - [get_property $pin slack_max_$edge] - [get_property $pin arrival_max_$edge]}]
+                } else {
+                    set margin [expr {[get_property $pin arrival_min_$edge] - [get_property $pin slack_min_$edge]}]
+                }
+                if {abs($margin) > 1e4} {
+                    utl::error FLW 962 "No $check path from $name ($edge) to a $clock register."
+                }
+                dict set margins $name $check $edge $margin
+            }
+        }
+    }
+    return $margins
+}
+
+set transitions {0 10 20 40 80 160}
+set margins {}
+foreach transition $transitions {
+    set_input_transition $transition [all_inputs -no_clocks]
+    dict set margins $transition [input_margins $checks]
+}
+
+# The same measurement without derates, from a sharp edge, must give the model's own figures,
+# or it has not read the paths that the model did.
+unset_timing_derate
+set_input_transition 0 [all_inputs -no_clocks]
+set plain [input_margins $checks]
+foreach entry $model_margins {
+    lassign $entry pin check edge value
+    set measured [dict get $plain $pin $check $edge]
+    if {abs($measured - $value) > 0.01} {
+        utl::error FLW 963 "$pin $check $edge: measured [format %.3f $measured] ps, the model has $value ps."
+    }
+}
+
+# OUTPUT ARCS
+# The model has one clock to output arc, from the latest arrival. The view for min analysis
+# takes each output's spread between its latest and earliest arrival off it. Both arrivals are
+# found without derates and load, as the model's are. The model's output transition is the
+# driver's, so the rise of the transition along the port net is added in both views.
+set_load 0 [all_outputs]
+sta::find_requireds
+set spreads {}
+set slew_steps {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $clocked_outputs $name]} continue
+    set pin [sta::get_port_pin $port]
+    set pins [[[$pin term] net] pin_iterator]
+    while {[$pins has_next]} {
+        set driver [$pins next]
+        if {[$driver is_driver] && ![$driver is_top_level_port]} break
+    }
+    $pins finish
+    foreach edge {rise fall} {
+        set spread [expr {[get_property $pin arrival_max_$edge] - [get_property $pin arrival_min_$edge]}]
+        if {$spread < 0 || $spread > 1e4} {
+            utl::error FLW 964 "$name ($edge) has no clocked arrival."
+        }
+        dict set spreads $name $edge $spread
+        dict set slew_steps $name $edge [expr {[get_property $pin slew_max_$edge] - [get_property $driver slew_max_$edge]}]
+    }
+}
+
+# LIBERTY
+# Setup and hold become tables over the data pin's transition, the same in both views. The top
+# sees each input as one capacitance where the flat netlist has the port net's resistance, so its
+# driver is slower through the view, which made hold up to 4 ps optimistic at SS with a DFFHQNx1
+# driver. Hold arcs get a guard for it, and the latest clock to output arcs one of 0.5 ps for the
+# capture register's slower edge at the end of a long output net.
+set hold_guard [dict get {slow 3.5 typical 2.0 fast 1.0} $corner]
+set output_guard 0.5
+set index [join [lmap transition $transitions {format %.5f $transition}] ", "]
+foreach {view library} [list max funen_mci_$corner min funen_mci_${corner}_min] {
+    set lines {}
+    set replace ""
+    set type ""
+    foreach line $model {
+        if {[regexp {^library \(} $line]} {
+            set line "library ($library) \{"
+        }
+        if {[regexp {^  lu_table_template\(template_1\)} $line]} {
+            lappend lines "  lu_table_template(data_transition) \{" \
+                "    variable_1 : constrained_pin_transition;" "    index_1(\"$index\");" "  \}"
+        }
+        if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        }
+        regexp {timing_type : (\w+);} $line -> type
+        if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+            set check [expr {[string match setup* $type] ? "setup" : "hold"}]
+            set guard [expr {$check eq "hold" ? $hold_guard : 0.0}]
+            set values [lmap transition $transitions {format %.5f [expr {[dict get $margins $transition $pin $check $edge] + $guard}]}]
+            lappend lines "$indent${edge}_constraint(data_transition) \{" "$indent  index_1(\"$index\");"
+            set replace "$indent  values(\"[join $values {, }]\");"
+            continue
+        }
+        if {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            set shift [expr {$view eq "min" ? [dict get $spreads $pin $edge] : -$output_guard}]
+        }
+        if {$type eq "rising_edge" && [regexp {^\s*(rise|fall)_transition\(} $line -> edge]} {
+            set shift [expr {-[dict get $slew_steps $pin $edge]}]
+        }
+        if {[regexp {^(\s*)values\("([^"]+)"\);$} $line -> indent values]} {
+            if {$replace ne ""} {
+                set line $replace
+            } elseif {[info exists shift]} {
+                set values [lmap value [split $values ,] {format %.5f [expr {$value - $shift}]}]
+                set line "${indent}values(\"[join $values ,]\");"
+            }
+            set replace ""
+            unset -nocomplain shift
+        }
+        lappend lines $line
+    }
+    if {[lsearch -exact $lines "  lu_table_template(data_transition) \{"] < 0} {
+        utl::error FLW 965 "The model has no table template to place the check template beside."
+    }
+    set file [open $out/$library.lib w]
+    puts -nonewline $file [join $lines \n]
+    close $file
+}
+file delete $model_path
 
 # ABSTRACT AND NETLISTS
 # Each layer that the block uses, M1 to M9, is covered whole, so that the top routes nothing

@@ -228,6 +228,18 @@ says = "is not driven by a clock gate"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/eco/6_final.spef"]
 release = true
 
+# A copy whose views were written before the derated arcs fails clean too, and the fault is then
+# not judged.
+[[fault]]
+name = "setup_arc_early"
+build = "tclsh tests/views/setup_arc_early.tcl build/views/funen_mci_slow.lib build/views/funen_mci_slow.lib"
+command = "make views-test"
+says = "ports optimistic by more than 1.0 ps, up to"
+needs = ["build/views/funen_mci.v", "build/views/funen_mci.spef", "build/views/funen_mci_slow.lib",
+    "build/views/funen_mci_slow_min.lib", "build/views/funen_mci_fast.lib", "build/views/funen_mci_fast_min.lib",
+    "build/views/clock_latency_slow.txt", "build/views/clock_latency_fast.txt"]
+release = true
+
 # HAND-OFF VIEWS
 # The committed text views must equal the ones that make views writes from the final database.
 [[rebuilt]]
