@@ -79,6 +79,10 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
+
+# The CI run skips the stage reports, because nothing in CI reads them and they take about
+# 1.5 min at the floorplan and global placement. The databases are identical either way.
+ci-flow: ORFS += SKIP_REPORT_METRICS=1
 ci-flow: global-place
 
 # CHECKS
