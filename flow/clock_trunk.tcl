@@ -296,6 +296,18 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-if {[cts::set_clock_nets [[[$block findBTerm fab_clk] getNet] getName]]} {
+# The builder builds a tree below a gate only when the gate's output net is named too. The
+# fabric gates of the status and configuration registers drive up to 83 registers each, whose
+# clock pins reached 400 ps of slew at SS with no tree in the seventh pass.
+set fab_net [[$block findBTerm fab_clk] getNet]
+set fab_clock_nets [list [$fab_net getName]]
+foreach iterm [$fab_net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend fab_clock_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+utl::info FLW 968 "The tree builder takes fab_clk and [expr {[llength $fab_clock_nets] - 1}] gated fabric clock nets."
+if {[cts::set_clock_nets [join $fab_clock_nets]]} {
     utl::error FLW 939 "The tree builder did not find fab_clk."
 }
