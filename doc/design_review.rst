@@ -110,3 +110,48 @@ Findings during design
      - A fabric reset alone while a commit is pending and a picture is about to start. If the held copy cleared on the fabric edge, the pixel side, which sees the reset two or three cycles later, could copy bits that are changing. A pixel reset after the fabric reset and before a new commit then loads the cleared values.
      - The fabric side withdraws the request and clears the held copy only once its synchronizer shows that the pixel side has seen the reset, so a copy is either the whole commit or none of it. A pixel reset after a fabric reset takes the register reset values, which form a complete configuration, exactly as at power-up. The interface note states both outcomes.
      - ``test=fabric_reset``: the reset swept over 17 offsets around the picture start, each picture bit exact with either the committed or the previous configuration, then a pixel reset alone with the reset values bit exact.
+
+Release 1.1
+-----------
+
+Findings P1 to P5 came from reading release 1.0's records against the work of release 1.1 (power and area recovery, views that the chip can time with, a shorter CI) before that work started, and they shaped it. G1 is the failing case of the one RTL change that the release allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - A half-load target of 58% cannot be reached. The status and configuration gates take at most 0.8 mW off every load, giving (17.53 - 0.8) / (29.56 - 0.8) = 58.2%, and the hold buffers switch with the data, so removing them lowers full load more than half load (about 53% of a load-dependent cut falls on half load).
+     - The targets follow from release 1.0's figures: full load at most 28.5 mW, idle at most 12.5% and half load at most 59.0% of full load.
+     - ``make power`` on the seventh pass's routed database, beside release 1.0 (run ``route_seventh``).
+   * - P2
+     - high
+     - The scan stage runs before the tree, so its chains cannot follow clock arrivals, and its clusters no longer match the tree's region groups since the sixth tree. Ordering within the stitch's clusters alone would leave about 690 junction links capturing late, each a candidate for hold buffers.
+     - The tree stage cuts and stitches the chains again once the tree is built and before hold repair (``flow/scan_reorder.tcl``), from the tree's own groups: flops within a group and groups along a chain by arrival, latest first, chain lengths kept. It rewrites the chain order file and lists the junction links beside it. The stitch scripts are inputs of the tree stage.
+     - ``make scan-shift`` on all 16 chains and ``make hold-buffers`` on the final database, with the junction links counted apart (run ``route_seventh``).
+   * - P3
+     - medium
+     - An extra bench counts for coverage and mutants outside a release but not at one. A mutant of a new gate enable (a dropped reset term) killed only by an extra bench would fail the release's mutants check, or pass it without a test.
+     - The locked testbench was shown against the change's failure cases before the change entered a pass. It catches 9 of the 12, and the other three (reset terms of ``ahb_hrdata``, of the STATUS and ERRORS copies and of the pixel side's configuration) are caught by the extra bench ``tests/bench/funen_mci_reset_tb.sv``. The locked testbench's miss stays in ``signoff/pending`` until the lock takes that test.
+     - ``signoff run --only design,bench,coverage,mutants`` with no extra bench, all passing; ``tests/gates/run.sh``, 12 of 12 caught, 9 by the locked testbench.
+   * - P4
+     - medium
+     - 72,275 - (5,408 - 2,500) = 69,367 instances at the hold buffer cap, over an instance target of 69,000 before the new gates are counted.
+     - The instance target is at most 69,500, consistent with the hold buffer cap.
+     - Sign-off's ``placed_cells`` after the ECO (run ``route_seventh``).
+   * - P5
+     - medium
+     - CI's flow leg alone is 28 min (synthesis 3.7, floorplan 3.8, global placement 20.5), so running the function checks beside it cannot reach 20 min.
+     - The legs run side by side and the stage reports are skipped in CI, with identical databases. Global placement spends about three quarters of its time in two single-threaded timing-driven passes that no setting shortens without changing the placement, so the aim stays listed with the measured time.
+     - ``.ci/run`` on clean clones: 28 min 36 s and 30 min 17 s.
+   * - G1
+     - medium
+     - Clock gates on the status and configuration registers. A gate whose enable leaves out its register's synchronous reset term keeps the old value through a reset: ``ahb_hrdata`` after a fabric reset, the STATUS and ERRORS copies in their first 10 ns after one, and the pixel side's configuration across a pixel reset held inside a fabric reset. An enable that misses a load condition loses a write, or leaves the gate shut after a reset.
+     - Each gate's enable is its register's whole load condition, the reset term included (``mci_regs``, ``mci_config_sync``). The crossings keep their schemes, the held configuration word and the status snapshot, with each gate's enable taken from the same synchronized handshake that qualified the load before.
+     - ``tests/gates/run.sh`` (12 planted failure cases); the extra bench's ``test=fabric_clear`` and ``test=nested_reset``; sign-off's ``crossings``, ``rtl`` and ``equiv`` (run ``route_seventh``).

@@ -3,7 +3,7 @@ Funen-MCI integration
 
 The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the sixth full pass (run ``route_sixth``), whose final database gives ``SIGNOFF PASS`` with every own check passing. Release 1.0 (commit a7cc646, tag ``v1.0``) is a clean rebuild of that design: its databases, views and figures are identical to the sixth pass's, it gives ``SIGNOFF PASS`` with the locked limits compared, and it passes the release sign-off with the planted faults (run ``release_1_0``). The views under ``views/`` are those of release 1.0.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the sixth full pass (run ``route_sixth``), whose final database gives ``SIGNOFF PASS`` with every own check passing. Release 1.0 (commit a7cc646) is a clean rebuild of that design: its databases, views and figures are identical to the sixth pass's, it gives ``SIGNOFF PASS`` with the locked limits compared, and it passes the release sign-off with the planted faults (run ``release_1_0``). The views under ``views/`` are those of release 1.0.
 
 Instances
 ---------
@@ -321,6 +321,8 @@ Limits of the views:
 - The clock to output arcs of the two files of a corner are 10.5 to 30.3 ps apart at SS and 5.0 to 16.5 ps apart at FF. A tool that reads one Liberty file for both analyses times output hold that much too late.
 - The TT views are built the same way but are not compared with flat timing.
 - No port path passes through a cache macro, so no figure above rests on the macro's typical-only view.
+
+The views committed under ``views/`` are still those of release 1.0, written before this method, and are optimistic as described above. A chip that uses release 1.0 must therefore be timed flat with the block's netlist and SPEF. The views of the next release are written by this method and carry the ``_min`` files.
 
 Supplies and IR drop
 --------------------

@@ -257,3 +257,23 @@ Area is the standard-cell area at the stage named.
      - 0 (815,786 um)
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 23,391 um2 with the macros at global route, 57% of the core
+   * - ``cts7`` (in ``route_seventh``)
+     - tree stage and global route on release 1.0's scanned placement, with chains by clock
+       arrival, delay cells for hold and a 12 ps hold margin; outside the build
+     - +1.7 ps after the tree, +1.5 ps after global route
+     - 0 after global route
+     - +10.9 ps at FF after the tree; 1,183 hold cells, 95 on scan links
+     - none recorded
+     - not routed
+     - not recorded
+   * - ``route_seventh``
+     - ``make signoff`` in the working checkout from an empty build: gated status and
+       configuration registers, chains by clock arrival, delay cells for hold, derated views;
+       ``SIGNOFF FAIL`` on clock slew at the fabric gates (fixed in a207b2c) and on the
+       uncommitted views
+     - -17.4 ps routed, +6.6 ps after the ECO, +8.4 ps in sign-off
+     - -17.4 ps, 10 endpoints, before the ECO
+     - +5.4 ps at FF routed; +4.4 ps after the ECO and in sign-off
+     - 0 (823,906 um)
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,311 um2 of standard cells after the ECO (10,784 in release 1.0)

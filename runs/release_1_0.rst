@@ -1,7 +1,7 @@
 Release 1.0: a clean rebuild of commit a7cc646 and the release sign-off
 =======================================================================
 
-Release 1.0 is commit a7cc646 (tag ``v1.0``). A fresh clone of that commit, made beside the
+Release 1.0 is commit a7cc646. The annotated tag ``v1.0`` made on it in the build machine's repository does not travel with the repository as delivered, so the commit names the release. A fresh clone of that commit, made beside the
 project's working copy so that sign-off could compare the locked limits, was built with
 ``build/`` a link to an empty folder: one ``make signoff`` took it from the RTL through
 synthesis, placement, scan, the clock tree, routing, the ECO and the views to the sign-off and

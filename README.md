@@ -6,13 +6,38 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ![Placement by unit with the pixel clock trunk and H stages, run route_sixth](runs/placement.png)
 
-The design is **signed off** at its targets, and this is **release 1.0**, commit a7cc646 (tag `v1.0`). A clean clone of that commit with an empty build folder ran `make signoff` from the RTL to GDS, the ECO, the views, sign-off and the own checks in 3 h 34 min, and its sign-off gave `SIGNOFF PASS funen_mci: 30 passed` in `func` and `shift`, the locked limits compared; `signoff run signoff/funen_mci.toml --release` on the same build then gave `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels` in 52 min, with the netlist checked against the RTL (not a full proof, see below), all eight planted faults failing their checks and every figure matching `runs/signoff.csv` (`runs/release_1_0.rst`). Every check passes: setup, hold, port skew, clock slew, slew, capacitance, port buffers, routing, LVS, DRC, IR drop and power, and the project's own checks on the same database: the clock caps on the tree's and the routed database, the power ratios (idle 13.6% and half load 59.3% of full load, against 15% and 60%), the SLVT share, scan shift of all 16 chains, the four-state check of the routed netlist and the known risk at the cache banks and lanes. The release build reproduced the sixth full pass (`runs/route_sixth.rst`): the same placement and clock tree databases, routed DEF, ECO netlist, views and figures. `signoff/pending` is empty.
+Release 1.0 (commit a7cc646) is **signed off** at every target. A clean clone of that commit with an empty build folder ran `make signoff` from the RTL to GDS, the ECO, the views, sign-off and the own checks in 3 h 34 min, and its sign-off gave `SIGNOFF PASS funen_mci: 30 passed` in `func` and `shift`, the locked limits compared; `signoff run signoff/funen_mci.toml --release` on the same build then gave `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels`, with the netlist checked against the RTL (not a full proof, see below), all eight planted faults failing their checks and every figure matching `runs/signoff.csv` (`runs/release_1_0.rst`). The pictures above and the targets table below are release 1.0's.
 
-## Release 1.0
+The work of release 1.1 is at this commit and is **not signed off**. The seventh full pass (`runs/route_seventh.rst`) built it from an empty build folder: clock gates on the status and configuration registers, scan chains stitched again by clock arrival in the tree stage, the kit's delay cells for hold repair with a 12 ps margin, and Liberty views that carry the block's derates. It cut the hold cells in the final database from 6,829 to 1,325 (211 on scan links) and the instances from 72,275 to 65,735, and full load from 29.56 to 28.86 mW, with idle at 12.7% and half load at 58.9% of it, setup at +8.4 ps and hold at +4.4 ps in sign-off. Its sign-off failed on clock slew at the five new fabric gates, whose registers got no tree (the fix is committed, a207b2c, and has not been through a pass yet), and on the views, which were not committed. The tree's database read 351.9 ps of insertion, 1.9 ps over the cap (302.2 ps routed), the view test was 0.1 ps over its 1 ps bound on input hold, and full load and the idle share miss release 1.1's targets in this first attempt. `signoff/pending` lists each open item.
+
+## Releases
+
+| Release | Commit | Date | Record |
+|---|---|---|---|
+| 1.0 | a7cc646 | 21 December 2026 | `runs/release_1_0.rst` |
+| 1.1 | not yet made; the seventh pass at this commit is its candidate | | `runs/route_seventh.rst` |
+
+Release 1.1's targets and the specification's main limits, for the seventh pass (`runs/route_seventh.rst`) and release 1.0 (`runs/release_1_0.rst`):
+
+| Figure | Target or limit | Seventh pass | Release 1.0 |
+|---|---|---|---|
+| Hold cells in the final database (on scan links) | at most 2,500 (1,000) | 1,325 (211), `make hold-buffers` | 6,829 (4,408) |
+| Instances after the ECO (sign-off's `placed_cells`) | at most 69,500 | 65,735 | 72,275 |
+| Standard-cell power at full load, SS | at most 28.5 mW | 28.86 mW, missed | 29.56 mW |
+| Idle and half load, share of full load | at most 12.5% and 59.0% | 12.7%, missed, and 58.9% | 13.6% and 59.3% |
+| Setup and hold in sign-off | met | +8.4 ps and +4.4 ps | +7.6 ps and +6.4 ps |
+| Pixel clock insertion and skew, tree's database and routed | 350 ps and 80 ps | 351.9 ps (over) and 74.4 ps; 302.2 ps and 68.5 ps routed | 348.5 and 69.6 ps; 296.3 and 67.0 ps |
+| Port register skew (sign-off) | 42.1 ps | 9.5 ps at SS | 12.7 ps |
+| Clock pin slew at TT (sign-off) | 60 ps | 317.7 ps at the fabric gates' registers, missed | 25.8 ps |
+| Static IR drop | at most 3% | 1.89% and 1.80% | 1.89% and 1.80% |
+| SLVT share | at most 35% | 2.4% | 1.3% |
+| Views against flat timing | within 1 ps | up to 1.1 ps optimistic on input hold | up to 40.3 ps optimistic |
+
+A release is named by its commit. To rebuild release 1.0, check out `a7cc646` (`git checkout a7cc646`) in a clone with an empty `build/` and run `make signoff`; the release run took 3 h 34 min on this machine, and `signoff run signoff/funen_mci.toml --release` then judges the build.
 
 | Item | Release 1.0 |
 |---|---|
-| Commit | a7cc646, tag `v1.0` |
+| Commit | a7cc646 |
 | Build | `make signoff` in a clean clone of a7cc646 with an empty build folder, 17:53 to 21:27 UTC on 21 December 2026 (3 h 34 min, 15 cores) |
 | Sign-off of the build | `SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record` (`signoff run signoff/funen_mci.toml -j 8 --record`), the locked limits compared |
 | Release sign-off | `signoff run signoff/funen_mci.toml -j 8 --release` on the same build, 21:30 to 22:23 UTC: `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels`, with `rtl` (the netlist against the RTL), `faults` (8 of 8 planted faults failing their checks) and `record` (21 of 21 figures matching `runs/signoff.csv`) |
@@ -60,14 +85,21 @@ Closed:
 - The pixel clock tree built by the flow's own script (trunk, three H stages, leaf buffers, one gate copy a region with register buffers behind it, and a trim of the last three stages by size), within the specification's insertion and skew caps on the tree's and the routed database and within sign-off's port skew and clock slew limits.
 - Global and detailed routing to no violation, fill and GDS, and the ECO as a threshold-voltage swap on the routed database (the clock flavour step, setup and hold rounds, and the leakage step), all as scripted stages of `make`.
 - Sign-off: `SIGNOFF PASS` in `func` and `shift` on the sixth pass's final database, with every own check passing, the power ratios among them (`runs/route_sixth.rst`).
-- Release 1.0: `make signoff` in a clean clone of commit a7cc646 with an empty build folder, `SIGNOFF PASS` with the locked limits compared, then `signoff run --release` with the planted faults (`runs/release_1_0.rst`); tag `v1.0`.
+- Release 1.0: `make signoff` in a clean clone of commit a7cc646 with an empty build folder, `SIGNOFF PASS` with the locked limits compared, then `signoff run --release` with the planted faults (`runs/release_1_0.rst`).
 - The known-risk report: each cache gate's enable slack, the clock arrival at each bank, farthest first, and at each lane, with the margin under the insertion cap (`make known-risk`).
 - The hand-off views: LEF, Liberty at SS, TT and FF, the netlists with and without supply pins, SPEF, GDS and an integration SDC, the text views committed under `views/` and held to the build by sign-off's `rebuilt` check; a view test against flat timing (`make views-test`).
 - Path reports (`make paths`) and pictures (`make pictures`) for each pass, and planted faults for each own check in the sign-off configuration.
-- CI: model tests, the testbench with coverage and mutants, the four-state check, the flow through global placement, the early sign-off check and the floorplan check.
+- CI: model tests, the testbench with coverage and mutants, the four-state check, the flow through global placement, the early sign-off check and the floorplan check. The flow runs beside the other checks, and each of the three legs writes its own log in `build/ci/legs`.
 
-Open:
-- No target and no sign-off check is open. The known weaknesses below stay listed.
+- Release 1.1's changes, built through the seventh pass: clock gates on the status and configuration registers, with the locked testbench shown against their failure cases and an extra bench for the three it misses (`tests/gates/run.sh`, `tests/bench/`); scan chains stitched again by clock arrival in the tree stage (`flow/scan_reorder.tcl`); delay cells for hold repair at a 12 ps margin; the hold cell count (`make hold-buffers`); views with derated, slew-dependent arcs and `_min` files, and a view test that fails on any port over 1 ps; CI's legs side by side.
+
+Open (each in `signoff/pending`):
+- Release 1.0 has nothing open against a target or a sign-off check.
+- The seventh pass is not signed off: clock pin slew and cell slew at the registers of the five fabric gates (fixed in the flow, a207b2c, not yet through a pass), and the views not committed from it.
+- The tree's database reads 351.9 ps of insertion in the seventh pass, 1.9 ps over the cap.
+- The view test is 0.1 ps over its bound on input hold in the seventh pass.
+- Release 1.1's full load (28.86 mW against 28.5) and idle share (12.7% against 12.5%) are missed in the first attempt.
+- The locked testbench misses 3 of the gates' 12 failure cases, which the extra bench catches.
 
 The power ratios, open through the fifth pass, were closed by four measures in turn: the threshold swap for leakage in the ECO (fifth pass, 1.34 mW off idle), one gate copy a region with register buffers behind it in place of one a cluster (sixth tree), the trim of that tree by size, and the ECO's clock flavour step, which moves the tree's last two stages to LVT (`runs/cts_sixth.rst`, `runs/route_sixth.rst`). The earlier attempt with the gates on the H stage (`runs/route_fifth.rst`) missed both clock caps and is not in the flow. Half load keeps 0.7 points of margin under its limit.
 
@@ -79,13 +111,13 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - The restart state after a pixel reset (dropping, held, running) is written out twice, in ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
 - STATUS keeps the old PICTURES count while the pixel domain is in reset. The interface note does not say what it reads then, and no test checks it.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
-- The status and configuration registers in ``mci_regs`` and ``mci_config_sync`` have no clock gate. Together they took about 0.8 mW at idle in the fifth pass. Idle now meets its limit without them.
+- The locked testbench misses 3 of the 12 failure cases of the status and configuration clock gates (a lost reset term on ``ahb_hrdata``, on the STATUS and ERRORS copies and on the pixel side's configuration). The extra bench ``tests/bench/funen_mci_reset_tb.sv`` catches them, but a release judges the locked testbench alone, so the miss stands in ``signoff/pending`` until the lock takes the test (``tests/gates/run.sh``). The extra bench's nested reset case rests on a reading of the interface note, which allows each reset alone at any time but does not state the order of overlapping releases.
 - The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It matters only for a stripe of four rows or fewer that ends in that cycle.
-- CI takes 30 to 38 minutes against the aim of 20 (29.5 min on this machine for the release commit a7cc646, 37.6 min for 7f26b6e), most of it in timing-driven global placement.
+- CI takes 28.5 to 30.5 minutes against the aim of 20 (two runs on clean clones, on this machine shared with other runs). The three legs run side by side, so the flow leg sets the time, and global placement takes 17 to 20 minutes of it. About three quarters of that goes to its two timing-driven passes, each of which repairs the whole netlist virtually on one thread, and no setting of the placer shortens them without changing the placement (`runs/route_seventh.rst`).
 - The clock tree is built with SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). The ECO's clock flavour step moves the last two stages to LVT on the routed database, so the clock check of the tree's database (348.5 ps, 1.5 ps under the cap) reads the tree before that step; the same step on the tree's database read 350.2 ps of latest arrival. Trunk, H stages and leaves stay SLVT.
 - Half load is 59.3% of full load, 0.7 points under its limit: a change that adds switching behind the gates can take it over.
-- The scan links keep most of the hold buffers (5,276 at the tree stage in the sixth pass): a flop's clock-to-QN at FF is about 26 ps, and 3,885 links have only 12 to 16 ps of hold slack with ideal clocks against the flow's 15 ps repair margin. Chains ordered by clock arrival inside each cluster and a delay cell for repair would cut them (`runs/route_fifth.rst`).
-- The Liberty views are optimistic against flat timing, by up to 40 ps on input setup at SS and 15 ps on input and output hold at FF (run route_sixth), because their arcs carry no OCV derate. A top that uses the block must be timed flat (`doc/integration.rst`).
+- The 308 junction links between the tree's groups still capture later than they launch, by up to 24.6 ps, and 65 of the 211 hold cells on scan links sit on them (`runs/route_seventh.rst`).
+- The Liberty views' hold arcs carry a fixed guard (3.5 ps at SS, 2.0 ps at TT, 1.0 ps at FF) and the latest clock-to-output arcs 0.5 ps, set from the view test's own harness, whose launch registers are DFFHQNx1 with no wire outside the block. A weaker chip driver, a long chip-side wire or a slow clock edge at the pin is not covered (a 20 ps clock transition made input hold and output setup 4.5 to 6.4 ps optimistic at SS). Output hold needs the `_min` views read for min analysis (`doc/integration.rst`).
 - The committed views come from the sixth pass, and the release build rebuilt them byte for byte. A pass with another tree or ECO builds other views, and sign-off's `rebuilt` check then fails until they are committed again.
 - The router has one layer range for all clock nets, so the global route stage types every clock net other than the trunk and the two upper H-tree levels as a signal net, to route it on M2 to M7. The nets stay clock nets for timing, which finds them from the clocks.
 - The ECO changes threshold voltages only. An ECO with new cells would need a full detailed route (`runs/route_fourth.rst`).
@@ -103,8 +135,8 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 | `rtl/` | the RTL, one module a file |
 | `macros/` | the behavioural model of `fakeram7_64x256`, which the kit ships as an empty stub |
 | `model/` | the bit-exact Python reference model, its tests and the case generator |
-| `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own test inputs (`tests/cases/`) and the benches of its own checks |
+| `tb/` | the self-checking top-level testbench, locked as released |
+| `tests/` | the project's own test inputs (`tests/cases/`), the benches of its own checks, the extra reset bench (`tests/bench/`) and the gates' failure cases (`tests/gates/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts settings and Tcl hooks: floorplan, pins, power grid, scan, clock tree |
 | `scripts/` | the project's own checks and flow utilities |
@@ -118,11 +150,12 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test, 30 to 38 minutes |
+| `bash .ci/run` | the CI test, about 30 minutes, with each leg's log in `build/ci/legs` |
 | `make place` | synthesis, floorplan, placement and setup repair into `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the control outputs after reset (Icarus) |
-| `make utilization`, `make clock-check`, `make power`, `make scan-shift` | the project's own checks of the SLVT share, clock insertion and skew, power by load and scan shift |
+| `make utilization`, `make clock-check`, `make power`, `make scan-shift`, `make hold-buffers` | the project's own checks of the SLVT share, clock insertion and skew, power by load, scan shift and the hold cells in the final database |
+| `tests/gates/run.sh` | plants the clock gates' failure cases in copies of the RTL and says which testbench catches each |
 | `make cts`, `make global-route`, `make route`, `make final`, `make eco`, `make views` | the back end in `build/flow_back`: scan, clock tree, global and detailed routing (fourteen threads, `ROUTE_CORES`), GDS, the ECO on the routed database and the hand-off views in `build/views` |
 | `make views-test` | times a top with a register at every port through the Liberty views and flat through the netlist and SPEF, and lists the optimistic ports |
 | `make paths`, `make pictures` | the ten worst setup paths at SS and hold paths at FF, and the routed and placement pictures of the final database |
