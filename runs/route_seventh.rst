@@ -211,6 +211,11 @@ What was not run or not met
   input hold.
 - Full load and the idle share miss release 1.1's targets by 0.36 mW and 0.2 points.
 - The release sign-off (``--release``) was not run on this build.
+- One attempt at the tree database's insertion was tried and not kept: a fourth trim stage that
+  takes a register buffer one size up while its latest register arrives after 345 ps. In the
+  tree stage on this pass's scanned placement (trial ``cts9``) it raised no buffer, and the
+  latest register still read 351.9 ps on the tree's database; why the stage found nothing to
+  raise was not settled.
 
 Scan chains by clock arrival
 ----------------------------
@@ -277,7 +282,8 @@ CI
 --
 
 ``.ci/run`` now runs its three legs side by side. Two runs on clean clones of the working
-checkout passed in 28 min 36 s and 30 min 17 s, with the flow leg setting the time (global
+checkout passed in 28 min 36 s and 30 min 17 s, and one on a clean clone of commit a207b2c in
+30 min 34 s (flow leg 30 min 27 s, function leg 2 min 31 s, four-state leg 13 s), with the flow leg setting the time (global
 placement 17 min 24 s and 20 min 1 s) and the function and four-state legs done in under
 2.5 min beside it. Timestamps and samples of one global placement on release 1.0's RTL (1,218 s,
 its database identical to the release's) put 907 s in its two timing-driven passes, whose
