@@ -83,8 +83,8 @@ Sign-off
    SIGNOFF FAIL funen_mci (not signed off): 27 passed; failed: clocks, electrical, rebuilt;
      not applicable: frozen, antenna, levels, record
 
-Every other check passes, among them ``slack`` (setup +8.4 ps, hold +4.4 ps), ``crossings``
-and ``equiv`` with the new gates, ``lvs``, ``drc``, ``ir`` (1.89% and 1.80%) and ``mutants``.
+Every other check passes, among them ``slack`` (setup +8.4 ps, hold +4.4 ps), ``crossings``,
+``equiv`` and ``rtl`` with the new gates, ``lvs``, ``drc``, ``ir`` (1.89% and 1.80%) and ``mutants``.
 The two misses have one cause. The tree builder was given ``fab_clk`` alone
 (``cts::set_clock_nets``), and it builds a tree below a gate only when the gate's output net is
 named too, so the five new fabric gates drove their 32 to 83 registers directly. The fabric
