@@ -8,7 +8,7 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 Release 1.0 (commit a7cc646) is **signed off** at every target. A clean clone of that commit with an empty build folder ran `make signoff` from the RTL to GDS, the ECO, the views, sign-off and the own checks in 3 h 34 min, and its sign-off gave `SIGNOFF PASS funen_mci: 30 passed` in `func` and `shift`, the locked limits compared; `signoff run signoff/funen_mci.toml --release` on the same build then gave `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels`, with the netlist checked against the RTL (not a full proof, see below), all eight planted faults failing their checks and every figure matching `runs/signoff.csv` (`runs/release_1_0.rst`). The pictures above and the targets table below are release 1.0's.
 
-The work of release 1.1 is at this commit and is **not signed off**. The seventh full pass (`runs/route_seventh.rst`) built it from an empty build folder: clock gates on the status and configuration registers, scan chains stitched again by clock arrival in the tree stage, the kit's delay cells for hold repair with a 12 ps margin, and Liberty views that carry the block's derates. It cut the hold cells in the final database from 6,829 to 1,325 (211 on scan links) and the instances from 72,275 to 65,735, and full load from 29.56 to 28.86 mW, with idle at 12.7% and half load at 58.9% of it, setup at +8.4 ps and hold at +4.4 ps in sign-off. Its sign-off failed on clock slew at the five new fabric gates, whose registers got no tree (the fix is committed, a207b2c, and has not been through a pass yet), and on the views, which were not committed. The tree's database read 351.9 ps of insertion, 1.9 ps over the cap (302.2 ps routed), the view test was 0.1 ps over its 1 ps bound on input hold, and full load and the idle share miss release 1.1's targets in this first attempt. `signoff/pending` lists each open item.
+The work of release 1.1 is at this commit and is **not signed off**. The seventh full pass (`runs/route_seventh.rst`) built it from an empty build folder: clock gates on the status and configuration registers (the one RTL change, for the reason that the fifth pass's power report gives in `runs/route_fifth.rst`: these registers ran free and took about 0.8 mW at idle), scan chains stitched again by clock arrival in the tree stage, the kit's delay cells for hold repair with a 12 ps margin, and Liberty views that carry the block's derates. It cut the hold cells in the final database from 6,829 to 1,325 (211 on scan links) and the instances from 72,275 to 65,735, and full load from 29.56 to 28.86 mW, with idle at 12.7% and half load at 58.9% of it, setup at +8.4 ps and hold at +4.4 ps in sign-off. Its sign-off failed on clock slew at the five new fabric gates, whose registers got no tree (the fix is committed, a207b2c, and has not been through a pass yet), and on the views, which were not committed. The tree's database read 351.9 ps of insertion, 1.9 ps over the cap (302.2 ps routed), the view test was 0.1 ps over its 1 ps bound on input hold, and full load and the idle share miss release 1.1's targets in this first attempt. `signoff/pending` lists each open item.
 
 ## Releases
 
