@@ -282,8 +282,9 @@ CI
 --
 
 ``.ci/run`` now runs its three legs side by side. Two runs on clean clones of the working
-checkout passed in 28 min 36 s and 30 min 17 s, and one on a clean clone of commit a207b2c in
-30 min 34 s (flow leg 30 min 27 s, function leg 2 min 31 s, four-state leg 13 s), with the flow leg setting the time (global
+checkout passed in 28 min 36 s and 30 min 17 s, one on a clean clone of commit a207b2c in
+30 min 34 s (flow leg 30 min 27 s, function leg 2 min 31 s, four-state leg 13 s) and one on
+commit 0c1a44b in 25 min 52 s (flow leg 25 min 44 s), with the flow leg setting the time (global
 placement 17 min 24 s and 20 min 1 s) and the function and four-state legs done in under
 2.5 min beside it. Timestamps and samples of one global placement on release 1.0's RTL (1,218 s,
 its database identical to the release's) put 907 s in its two timing-driven passes, whose
