@@ -4,7 +4,9 @@
 # and the routed wires and the parasitics stay valid. Setup misses at the slow corner take
 # faster cells on their paths; hold misses at the fast corner take slower ones where setup has
 # slack. The pixel tree's two last stages go to LVT first, for leakage, where the clock's
-# spread and the paths allow (scripts/eco_clock_flavour.tcl). Nothing else is touched.
+# spread and the paths allow (scripts/eco_clock_flavour.tcl); SLVT logic and then LVT scan
+# flops go one flavour slower where their slack allows (LEAKAGE RECOVERY). Nothing else is
+# touched.
 #
 # The second pass's ECO repaired with buffers and sizes, and its detailed route then rerouted
 # every net of the design against the kept wires (1,116,128 violations in its first
@@ -223,10 +225,22 @@ set hold_swaps [swap_rounds hold]
 # specification holds to 15% of full load. Every logic cell whose worst setup slack at SS on
 # all its pins is over leakage_guard_ps goes from SLVT to LVT, and a round that leaves a setup
 # path under leakage_setup_floor_ps or a hold path under zero takes its cells on those paths
-# back. Clock tree cells and flops keep their flavour. A further step to RVT, tried on the
-# fifth pass, left setup and hold misses that no cell of the round lay on, since a slower
-# cell's input load slows its driver on another path.
+# back. Clock tree cells keep their flavour. A further step of logic to RVT, tried on the fifth
+# pass, left setup and hold misses that no cell of the round lay on, since a slower cell's
+# input load slows its driver on another path.
+#
+# The scan flops then go from LVT to RVT where their paths allow (flop_guard_ps). At SS the
+# kit's SDFHx1 leaks 1.9 nW in RVT against 12.7 nW in LVT, and its clock pin takes about 5%
+# less energy for each edge, which every load pays; the seventh pass's final netlist held
+# 10,786 LVT SDFHx1, its sequential cells took 11.2 of the 28.9 mW of full load and 0.32 mW of
+# leakage at idle (runs/route_seventh.rst). The RVT flop costs a path about 18 ps more clock to
+# QN and 11 ps more setup at SS, and at FF 2 ps more hold at SI and D, so a flop goes only
+# when the worst setup slack on all its pins exceeds the guard and its hold slack the hold
+# guard; its clock pin load is 0.014 fF less, too little to move its neighbours' arrivals.
+# A round's flop whose path then breaks goes back, as above, whether it launches the path or
+# captures it.
 set leakage_guard_ps 60.0
+set flop_guard_ps 40.0
 set leakage_hold_guard_ps 10.0
 set leakage_setup_floor_ps 10.0
 set leakage_slew_max_ps 180.0
@@ -249,10 +263,12 @@ proc clock_cells {block} {
     return [dict merge [clock_flavour::tree_cells $block pix_clk] [clock_flavour::tree_cells $block fab_clk]]
 }
 
-proc leakage_rounds {} {
+# kind is logic (SLVT logic to LVT) or flops (LVT scan flops to RVT).
+proc leakage_rounds {kind} {
     global block rounds_max leakage_setup_floor_ps leakage_guard_ps leakage_hold_guard_ps leakage_slew_max_ps
-    global slvt_count
+    global slvt_count flop_guard_ps
     set held [clock_cells $block]
+    set guard_ps [expr {$kind eq "flops" ? $flop_guard_ps : $leakage_guard_ps}]
     set total 0
     for {set round 1} {$round <= $rounds_max} {incr round} {
         set candidates {}
@@ -262,10 +278,17 @@ proc leakage_rounds {} {
             if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $held $inst]} {
                 continue
             }
-            set target [expr {[string match *_SL [$master getName]] ? [swap_target [$master getName] hold] : ""}]
-            # A flop of another flavour has another clock pin load, which moves the clock
-            # arrival of its neighbours, so flops and gates keep theirs.
-            if {$target eq "" || [regexp {^(ICG|SDF|DFF)} [$master getName]]} {
+            # Clock gates keep their flavour, which sets their registers' clock arrival.
+            if {[string match ICG* [$master getName]]} {
+                continue
+            }
+            set is_flop [regexp {^(SDF|DFF)} [$master getName]]
+            if {$kind eq "flops"} {
+                set target [expr {$is_flop && [string match *_L [$master getName]] ? [flavour_of [$master getName] R] : ""}]
+            } else {
+                set target [expr {!$is_flop && [string match *_SL [$master getName]] ? [swap_target [$master getName] hold] : ""}]
+            }
+            if {$target eq ""} {
                 continue
             }
             # A slower cell also drives a slower edge, so a cell near the slew limit stays.
@@ -281,7 +304,7 @@ proc leakage_rounds {} {
             }
             set setup [pin_slack $sta_inst max]
             set hold [pin_slack $sta_inst min]
-            if {$setup eq "" || $setup < $leakage_guard_ps || ($hold ne "" && $hold < $leakage_hold_guard_ps)} {
+            if {$setup eq "" || $setup < $guard_ps || ($hold ne "" && $hold < $leakage_hold_guard_ps)} {
                 continue
             }
             lappend candidates [list $inst [$master getName] $target]
@@ -305,8 +328,16 @@ proc leakage_rounds {} {
         while 1 {
             # A search frees the paths of the one before, so each set is read at once.
             # A slower flop can also need more hold, so a hold path's endpoint goes back too.
-            set on_broken [path_instance_set [find_timing_paths -path_delay max -corner slow \
-                -slack_max $leakage_setup_floor_ps -group_path_count 2000 -endpoint_path_count 4]]
+            # A setup path's endpoint goes back too, since a slower flop needs more setup.
+            set setup_ends [find_timing_paths -path_delay max -corner slow \
+                -slack_max $leakage_setup_floor_ps -group_path_count 2000 -endpoint_path_count 4]
+            set on_broken [path_instance_set $setup_ends]
+            foreach path_end $setup_ends {
+                set end_inst [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+                if {$end_inst ne ""} {
+                    dict set on_broken [sta::sta_to_db_inst $end_inst] $end_inst
+                }
+            }
             set hold_ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
                 -endpoint_path_count 4]
             set on_broken [dict merge $on_broken [path_instance_set $hold_ends]]
@@ -336,7 +367,7 @@ proc leakage_rounds {} {
         }
         set kept [dict size $swapped]
         incr total $kept
-        report_state "Leakage round $round, [llength $candidates] cells slower, $reverted back"
+        report_state "Leakage round $round ($kind), [llength $candidates] cells slower, $reverted back"
         if {$kept == 0} {
             break
         }
@@ -344,8 +375,10 @@ proc leakage_rounds {} {
     return $total
 }
 
-set leakage_swaps [leakage_rounds]
+set leakage_swaps [leakage_rounds logic]
 utl::info FLW 962 "Swapped $leakage_swaps cells from SLVT to LVT for leakage."
+set flop_swaps [leakage_rounds flops]
+utl::info FLW 980 "Swapped $flop_swaps scan flops from LVT to RVT for leakage and clock pin energy."
 
 # The swaps also change the input loads of their drivers, so setup and hold are repaired once
 # more.
