@@ -129,33 +129,7 @@ proc input_margins {checks} {
     return $margins
 }
 
-# The input delays count from a register of the block (-reference_pin), so the block's own
-# timing credits each check with the clock path that this register shares with the capture
-# register (clock reconvergence pessimism removal). A register of the top shares none of the
-# block's clock tree, so the credit is not the top's to take: the checks are measured without
-# it. The credit is written to the log, at a transition of 20 ps, for each check.
 set transitions {0 10 20 40 80 160}
-set_input_transition 20 [all_inputs -no_clocks]
-set with_credit [input_margins $checks]
-set ::sta_crpr_enabled 0
-set without_credit [input_margins $checks]
-foreach check {setup hold} {
-    set largest 0.0
-    set count 0
-    dict for {name entry} $without_credit {
-        if {![dict exists $entry $check]} continue
-        foreach edge {rise fall} {
-            set credit [expr {abs([dict get $with_credit $name $check $edge] - [dict get $entry $check $edge])}]
-            if {$credit > 0.05} {
-                incr count
-            }
-            set largest [expr {max($largest, $credit)}]
-        }
-    }
-    puts [format "Reconvergence credit taken out of %s checks at %s: %d port edges over 0.05 ps, up to %.2f ps" \
-        $check $corner $count $largest]
-}
-
 set margins {}
 foreach transition $transitions {
     set_input_transition $transition [all_inputs -no_clocks]
@@ -205,14 +179,11 @@ foreach port [all_outputs] {
 }
 
 # LIBERTY
-# Setup and hold become tables over the data pin's transition, the same in both views. Release
-# 1.0's views, measured with the reconvergence credit, read hold up to 4 ps optimistic at SS
-# against flat timing with a DFFHQNx1 driver. It was first put down to the port net's resistance,
-# which the top does not see through the view, but that net's RC is about 0.1 ps; the credit
-# taken out above has the size and the corner ratio of the miss. Hold arcs keep release 1.0's
-# guard until a pass shows hold through the views within the view test's limit without it. The
-# latest clock to output arcs get a guard of 0.5 ps for the capture register's slower edge at
-# the end of a long output net.
+# Setup and hold become tables over the data pin's transition, the same in both views. The top
+# sees each input as one capacitance where the flat netlist has the port net's resistance, so its
+# driver is slower through the view, which made hold up to 4 ps optimistic at SS with a DFFHQNx1
+# driver. Hold arcs get a guard for it, and the latest clock to output arcs one of 0.5 ps for the
+# capture register's slower edge at the end of a long output net.
 set hold_guard [dict get {slow 3.5 typical 2.0 fast 1.0} $corner]
 set output_guard 0.5
 set index [join [lmap transition $transitions {format %.5f $transition}] ", "]
