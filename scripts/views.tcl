@@ -178,13 +178,38 @@ foreach port [all_outputs] {
     }
 }
 
+# INPUT CAPACITANCE
+# The model gives each input one capacitance, the largest of its net: wire and load pins at
+# their largest. The kit's cells have a capacitance range, and min analysis reads its smallest,
+# so through one number the top's driver came out slower in hold analysis than flat. On the
+# ninth pass's view test a DFFHQNx1 launching into scan_in[15] (1.169 fF in the view, 0.902 to
+# 1.169 fF flat) was 3.0 ps slower through the view at SS, and every input read about 4.5 ps
+# optimistic on hold before the guard. Each input now gets its net's range, from the same
+# extraction, as rise and fall ranges.
+set input_caps {}
+set block [ord::get_db_block]
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet [[[$block findBTerm $name] getNet] getName]]
+    if {[llength $net] != 1} {
+        utl::error FLW 982 "No net found for input $name."
+    }
+    sta::with_output_to_variable text [list report_net -digits 5 [get_full_name $net]]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        utl::error FLW 984 "No total capacitance for the net of input $name."
+    }
+    if {$high eq ""} {
+        set high $low
+    }
+    dict set input_caps $name [list $low $high]
+}
+
 # LIBERTY
-# Setup and hold become tables over the data pin's transition, the same in both views. The top
-# sees each input as one capacitance where the flat netlist has the port net's resistance, so its
-# driver is slower through the view, which made hold up to 4 ps optimistic at SS with a DFFHQNx1
-# driver. Hold arcs get a guard for it, and the latest clock to output arcs one of 0.5 ps for the
-# capture register's slower edge at the end of a long output net.
-set hold_guard [dict get {slow 3.5 typical 2.0 fast 1.0} $corner]
+# Setup and hold become tables over the data pin's transition, the same in both views. Hold arcs
+# carry no guard: the fixed guard of release 1.0 (3.5 ps at SS, 2.0 at TT, 1.0 at FF) stood for
+# the capacitance above, and with the ranges the ninth pass's view test read input hold at most
+# 0.49 ps optimistic at SS and 0.75 ps at FF (out_ready) without it. The latest clock to output arcs get a
+# guard of 0.5 ps for the capture register's slower edge at the end of a long output net.
 set output_guard 0.5
 set index [join [lmap transition $transitions {format %.5f $transition}] ", "]
 foreach {view library} [list max funen_mci_$corner min funen_mci_${corner}_min] {
@@ -203,10 +228,18 @@ foreach {view library} [list max funen_mci_$corner min funen_mci_${corner}_min] 
             set type ""
         }
         regexp {timing_type : (\w+);} $line -> type
+        if {[regexp {^(\s*)capacitance : ([0-9.]+);$} $line -> indent value] && [dict exists $input_caps $pin]} {
+            lassign [dict get $input_caps $pin] low high
+            if {abs($high - $value) > 0.001} {
+                utl::error FLW 983 "$pin: the model has $value fF and its net $high fF."
+            }
+            lappend lines $line "${indent}rise_capacitance : $value;" "${indent}fall_capacitance : $value;" \
+                "${indent}rise_capacitance_range ($low, $value);" "${indent}fall_capacitance_range ($low, $value);"
+            continue
+        }
         if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
             set check [expr {[string match setup* $type] ? "setup" : "hold"}]
-            set guard [expr {$check eq "hold" ? $hold_guard : 0.0}]
-            set values [lmap transition $transitions {format %.5f [expr {[dict get $margins $transition $pin $check $edge] + $guard}]}]
+            set values [lmap transition $transitions {format %.5f [dict get $margins $transition $pin $check $edge]}]
             lappend lines "$indent${edge}_constraint(data_transition) \{" "$indent  index_1(\"$index\");"
             set replace "$indent  values(\"[join $values {, }]\");"
             continue
