@@ -171,6 +171,116 @@ dict for {gate_name latency} $branch_latency {
     incr moved
 }
 
+# LATE REGISTERS
+# A cache gate tapped onto a net of the latest register's clock path loads that path with its
+# stub: on the eighth pass the latest register (cand_queue's first table gate) came at 343.3 ps
+# after the trim and at 351.9 ps once two cache gates were tapped onto its level-2 net with
+# stubs of about 60 um. While the latest register is over the bound, each such gate is tapped
+# again off the path, and the move is kept only if the latest arrival falls and the gate stays
+# within 20 ps of its aim.
+set late_bound_ps 346.0
+set late_aim_window_ps 20.0
+
+proc latest_sink {block} {
+    set latest ""
+    set late 0.0
+    foreach iterm [all_register_sinks $block] {
+        set arrival [late_arrival $iterm]
+        if {$latest eq "" || $arrival > $late} {
+            set latest $iterm
+            set late $arrival
+        }
+    }
+    return [list $latest $late]
+}
+
+# Names of the nets from a clock pin up to the tree's root.
+proc clock_path_nets {iterm} {
+    set names {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend names [$net getName]
+        if {[$net getName] eq "pix_clk_centre"} {
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $names
+}
+
+estimate_parasitics -placement
+set target [mean_arrival [all_register_sinks $block]]
+lassign [latest_sink $block] latest late
+utl::info FLW 977 [format "Latest register %s/%s at %.1f ps before the late register step." \
+    [[$latest getInst] getName] [[$latest getMTerm] getName] $late]
+set retapped 0
+set tried {}
+while {$late > $late_bound_ps} {
+    set path [clock_path_nets $latest]
+    set candidates {}
+    dict for {gate_name latency} $branch_latency {
+        set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+        if {$net ne "NULL" && [$net getName] in $path && $gate_name ni $tried} {
+            lappend candidates $gate_name
+        }
+    }
+    set kept 0
+    foreach gate_name $candidates {
+        lappend tried $gate_name
+        set gate [$block findInst $gate_name]
+        set aim [gate_aim $gate_name $target $macro_gates $macro_lead_ps]
+        set clock_pin [$gate findITerm CLK]
+        set old_net [$clock_pin getNet]
+        set driver [driver_of $old_net]
+        set shown [expr {[mean_arrival [gated_sinks $gate]] - [late_arrival $driver] \
+            - $tap_wire_ps_per_um * [distance_um [$driver getInst] $gate $dbu]}]
+        set off_path {}
+        foreach tap $taps {
+            if {[[lindex $tap 0] getName] ni $path} {
+                lappend off_path $tap
+            }
+        }
+        $clock_pin disconnect
+        dict incr tap_count [$old_net getName] -1
+        set best [choose_tap $gate $shown $aim $off_path $tap_count $tap_radius_um $tap_wire_ps_per_um $dbu]
+        $clock_pin connect $best
+        dict incr tap_count [$best getName]
+        estimate_parasitics -placement
+        lassign [latest_sink $block] new_latest new_late
+        set offset [expr {[mean_arrival [gated_sinks $gate]] - $aim}]
+        if {$new_late < $late - 0.05 && abs($offset) <= $late_aim_window_ps} {
+            utl::info FLW 978 [format "Tapped %s from %s to %s: latest register %.1f ps (was %.1f), gate %+.1f ps off its aim." \
+                $gate_name [$old_net getName] [$best getName] $new_late $late $offset]
+            set latest $new_latest
+            set late $new_late
+            incr retapped
+            set kept 1
+            break
+        }
+        utl::info FLW 979 [format "Kept %s on %s: off the path at %s the latest register read %.1f ps and the gate %+.1f ps off its aim." \
+            $gate_name [$old_net getName] [$best getName] $new_late $offset]
+        $clock_pin disconnect
+        dict incr tap_count [$best getName] -1
+        $clock_pin connect $old_net
+        dict incr tap_count [$old_net getName]
+        estimate_parasitics -placement
+    }
+    if {!$kept} {
+        break
+    }
+}
+utl::info FLW 981 [format "Late register step: %d cache gates tapped again; latest register %s/%s at %.1f ps (bound %.1f ps)." \
+    $retapped [[$latest getInst] getName] [[$latest getMTerm] getName] $late $late_bound_ps]
+
 set removed [remove_idle_buffers $block]
 utl::info FLW 937 "Tapped [dict size $branch_latency] clock gates, $moved of them twice, and removed $removed idle buffers."
 
