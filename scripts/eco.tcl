@@ -380,6 +380,79 @@ utl::info FLW 962 "Swapped $leakage_swaps cells from SLVT to LVT for leakage."
 set flop_swaps [leakage_rounds flops]
 utl::info FLW 980 "Swapped $flop_swaps scan flops from LVT to RVT for leakage and clock pin energy."
 
+# SLEW
+# A pin over its slew limit on the extraction takes its driver one flavour faster (RVT to LVT,
+# LVT to SLVT): a faster cell of the same footprint drives a sharper edge into the same
+# routing. On the tenth pass the final report's extraction left two pins of align_next 7 ps
+# over the 320 ps limit at SS, on a 107 um net of 35 fF that an AO21x2_R drove. A driver whose
+# hold slack is within hold_guard_ps keeps its flavour, and SLVT stays under its share. The
+# rounds end when no pin is over or no driver can be swapped.
+proc slew_pins {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -violators -digits 3}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+        utl::error FLW 985 "Read no pin over its slew limit where the timer counts [sta::max_slew_violation_count]."
+    }
+    return [lsort -unique $pins]
+}
+
+proc slew_rounds {} {
+    global rounds_max hold_guard_ps slvt_share_max cell_count slvt_count
+    set total 0
+    for {set round 1} {$round <= $rounds_max} {incr round} {
+        set pins [slew_pins]
+        if {[llength $pins] == 0} {
+            break
+        }
+        set drivers [dict create]
+        foreach pin_name $pins {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {[llength $net] != 1} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set inst [get_cells -of_objects $driver]
+                dict set drivers [sta::sta_to_db_inst $inst] $inst
+            }
+        }
+        set swapped 0
+        set faster [dict create R L L SL]
+        dict for {db_inst sta_inst} $drivers {
+            set master_name [[$db_inst getMaster] getName]
+            if {![regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> flavour] || ![dict exists $faster $flavour]} {
+                continue
+            }
+            set target [flavour_of $master_name [dict get $faster $flavour]]
+            set hold [instance_slack $sta_inst min]
+            if {$target eq "" || ($hold ne "" && $hold < $hold_guard_ps)} {
+                continue
+            }
+            if {[dict get $faster $flavour] eq "SL"} {
+                if {double($slvt_count + 1) / $cell_count > $slvt_share_max} {
+                    continue
+                }
+                incr slvt_count
+            }
+            $db_inst swapMaster [[ord::get_db] findMaster $target]
+            incr swapped
+        }
+        incr total $swapped
+        report_state "Slew round $round, [llength $pins] pins over, $swapped drivers swapped"
+        if {$swapped == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+set slew_swaps [slew_rounds]
+utl::info FLW 986 "Swapped $slew_swaps drivers to a faster flavour for slew."
+
 # The swaps also change the input loads of their drivers, so setup and hold are repaired once
 # more.
 incr setup_swaps [swap_rounds setup]
