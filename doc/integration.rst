@@ -3,7 +3,7 @@ Funen-MCI integration
 
 The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Unless another run is named, the figures below come from the sixth full pass (run ``route_sixth``), whose final database gives ``SIGNOFF PASS`` with every own check passing. Release 1.0 (commit a7cc646) is a clean rebuild of that design: its databases, views and figures are identical to the sixth pass's, it gives ``SIGNOFF PASS`` with the locked limits compared, and it passes the release sign-off with the planted faults (run ``release_1_0``). The views under ``views/`` are those of release 1.0.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. The views under ``views/`` are those of the tenth full pass (run ``route_tenth``), the candidate of release 1.1, and the clock and view figures below are that pass's where the run is named so. Other figures come from the sixth full pass (run ``route_sixth``), of which release 1.0 (commit a7cc646, run ``release_1_0``) is a clean rebuild with identical databases and views; the ports, budgets and floorplan did not change between the two releases.
 
 Instances
 ---------
@@ -48,7 +48,7 @@ Pixel clock
 
 The block's port budgets count from the mean clock arrival at its own registers, so the chip's tree must clock the registers that face an instance's ports at that arrival. In other words, the tree reaches each instance's ``pix_clk`` pin earlier than those registers by the block's insertion delay below.
 
-.. list-table:: Insertion delay (run ``route_sixth``, routed, extracted parasitics)
+.. list-table:: Insertion delay (run ``route_tenth``, routed, extracted parasitics)
    :header-rows: 1
 
    * - Figure
@@ -57,22 +57,22 @@ The block's port budgets count from the mean clock arrival at its own registers,
      - FF
      - Source
    * - ``pix_clk`` mean arrival at the registers
-     - 266.2 ps
-     - 210.3 ps
-     - 180.8 ps
+     - 270.2 ps
+     - 214.5 ps
+     - 185.0 ps
      - sign-off's clocks check
    * - ``fab_clk`` mean arrival at the registers
-     - 116.5 ps
-     - 85.7 ps
-     - 68.5 ps
+     - 146.5 ps
+     - 108.6 ps
+     - 87.1 ps
      - sign-off's clocks check
    * - ``pix_clk`` latest register, late derate
-     - 296.3 ps
+     - 301.0 ps
      -
      -
      - ``make clock-check``
    * - ``pix_clk`` skew inside the block
-     - 67.0 ps
+     - 66.4 ps
      -
      -
      - ``make clock-check``
@@ -138,16 +138,17 @@ The Liberty views are written from the routed block with its extracted parasitic
 
 The two files of a corner differ only in their clock to output arcs. Both model the block as follows:
 
-- Setup and hold arcs carry the block's own derates (5% on cells and nets, 10% on the cache macros) and are tables over the transition at the data pin, from 0 to 160 ps. Hold arcs carry a further guard of 3.5 ps at SS, 2.0 ps at TT and 1.0 ps at FF, and the latest clock to output arcs one of 0.5 ps (see the limits below).
+- Setup and hold arcs carry the block's own derates (5% on cells and nets, 10% on the cache macros) and are tables over the transition at the data pin, from 0 to 160 ps. Hold arcs carry no guard, and the latest clock to output arcs one of 0.5 ps (see the limits below).
+- Each input pin carries its net's capacitance range (wire and load pins, from the extraction) as rise and fall ranges, so that min analysis at the chip reads the smallest load, as flat timing does.
 - Clock to output arcs and the clock tree arcs are written without derates. The chip's own 5% derate on cell delays reaches them as it reaches the chip's cells, so the chip must set it, as the integration SDC does, and must not derate the block's setup and hold arcs again.
 - The output transitions include the slope that the block's port net adds.
 - The clock pins take a sharp edge, as do the insertion delays in the integration SDC.
 
 OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes a model, drives every input with a sharp edge, writes each check as one number and keeps only the latest arrival at each output. This is why the release's views were optimistic by up to 40.3 ps. We keep its model as the frame of the views only. Each check is measured again from the slack and arrival at its port, with the derates in place, at six transitions. Measured without derates from a sharp edge, every check must equal the model's own figure within 0.01 ps, or ``make views`` stops.
 
-``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, for setup and hold at SS and at FF. The top's launch registers (``DFFHQNx1_ASAP7_75t_R``) drive the block's pins directly. A port whose slack through the views is more than 1 ps above its flat slack fails the test. The difference below is the view's slack less the flat one, so a positive figure is optimistic. Views written by the current scripts from the release 1.0 build:
+``make views-test`` times a top with a register at every port of the block, once through the views and once flat through the netlist and SPEF, for setup and hold at SS and at FF. The top's launch registers (``DFFHQNx1_ASAP7_75t_R``) drive the block's pins directly. A port whose slack through the views is more than 1 ps above its flat slack fails the test. The difference below is the view's slack less the flat one, so a positive figure is optimistic. Views of the tenth pass, which are those committed under ``views/`` (``runs/route_tenth.rst``):
 
-.. list-table:: Worst port slack through the views and flat, and the range of one port's difference (ps, release 1.0 build)
+.. list-table:: Worst port slack through the views and flat, and the range of one port's difference (ps, tenth pass)
    :header-rows: 1
 
    * - Ports
@@ -160,169 +161,169 @@ OpenSTA's ``write_timing_model`` sets the SDC's derates aside while it writes a 
      - FF difference
    * - ``fill_*`` inputs
      - setup
-     - 406.1
-     - 406.3
-     - -0.4 to +0.1
-     - 611.0
-     - 611.2
-     - -0.3 to 0.0
+     - 411.4
+     - 411.8
+     - -1.1 to -0.2
+     - 619.1
+     - 619.3
+     - -0.8 to -0.1
    * - ``fill_*`` inputs
      - hold
-     - 164.4
-     - 165.5
-     - -1.8 to -0.9
-     - 65.6
-     - 65.6
-     - -0.3 to +0.1
+     - 155.8
+     - 155.7
+     - +0.1 to +0.7
+     - 66.3
+     - 66.1
+     - 0.0 to +0.7
    * - ``cand_*`` inputs
      - setup
-     - 464.0
-     - 464.3
-     - -0.3 to -0.2
-     - 633.5
-     - 633.6
-     - -0.1
+     - 421.9
+     - 422.4
+     - -0.5 to -0.4
+     - 622.9
+     - 623.1
+     - -0.2 to -0.1
    * - ``cand_*`` inputs
      - hold
-     - 167.8
-     - 168.9
-     - -1.1 to -1.0
-     - 69.5
-     - 69.5
-     - 0.0
+     - 169.1
+     - 169.0
+     - +0.2
+     - 71.0
+     - 70.9
+     - 0.0 to +0.1
    * - ``out_ready``
      - setup
-     - 315.8
-     - 316.3
+     - 333.0
+     - 333.5
      - -0.5
-     - 562.2
-     - 562.7
-     - -0.5
+     - 569.3
+     - 570.2
+     - -0.9
    * - ``out_ready``
      - hold
-     - 188.6
-     - 190.1
-     - -1.5
-     - 84.1
-     - 84.1
+     - 155.3
+     - 154.8
+     - +0.5
+     - 70.3
+     - 69.5
+     - +0.7
+   * - ``ahb_*`` inputs
+     - setup
+     - 1525.5
+     - 1525.9
+     - -0.6 to 0.0
+     - 1733.6
+     - 1733.8
+     - -0.5 to -0.1
+   * - ``ahb_*`` inputs
+     - hold
+     - 149.4
+     - 149.2
+     - 0.0 to +0.2
+     - 68.6
+     - 68.5
+     - 0.0 to +0.3
+   * - ``scan_in``
+     - setup
+     - 401.3
+     - 401.4
+     - -0.5 to -0.1
+     - 576.9
+     - 577.0
+     - -0.2 to -0.1
+   * - ``scan_in``
+     - hold
+     - 113.2
+     - 113.0
+     - +0.2
+     - 49.8
+     - 49.8
      - +0.1
-   * - ``ahb_*`` inputs
+   * - the two resets
      - setup
-     - 1551.4
-     - 1551.6
-     - -0.7 to -0.1
-     - 1740.0
-     - 1740.0
-     - -0.6 to -0.1
-   * - ``ahb_*`` inputs
-     - hold
-     - 111.0
-     - 112.3
-     - -1.9 to -0.9
-     - 46.0
-     - 46.1
-     - -0.3 to +0.3
-   * - ``scan_in``
-     - setup
-     - 400.5
-     - 400.8
-     - -0.3 to -0.1
-     - 571.1
-     - 571.2
-     - -0.1
-   * - ``scan_in``
-     - hold
-     - 125.9
-     - 125.3
-     - -1.0 to +0.6
-     - 58.2
-     - 57.7
-     - 0.0 to +0.5
-   * - ``pix_rst_n``, ``fab_rst_n``
-     - setup
-     - 621.9
-     - 622.1
-     - -1.5 to -0.2
-     - 718.9
-     - 719.2
-     - -1.7 to -0.3
+     - 615.6
+     - 615.6
+     - -1.1 to 0.0
+     - 716.5
+     - 716.6
+     - -1.3 to -0.2
    * - ``fill_*`` outputs
      - setup, latest arc
-     - 575.2
-     - 575.7
+     - 539.4
+     - 539.9
      - -0.5
-     - 694.7
-     - 695.2
+     - 682.1
+     - 682.6
      - -0.5 to -0.4
    * - ``fill_*`` outputs
      - hold, earliest arc
-     - 71.7
-     - 71.6
+     - 99.0
+     - 99.0
      - 0.0 to +0.1
-     - 27.6
-     - 27.7
+     - 38.2
+     - 38.3
      - 0.0
    * - ``cand_*`` outputs
      - setup, latest arc
-     - 594.5
-     - 595.0
+     - 579.8
+     - 580.3
      - -0.5
-     - 700.2
-     - 700.7
+     - 697.1
+     - 697.6
      - -0.5
    * - ``cand_*`` outputs
      - hold, earliest arc
-     - 97.1
-     - 97.0
-     - 0.0
-     - 43.8
-     - 43.9
+     - 106.0
+     - 105.9
+     - +0.1
+     - 44.6
+     - 44.6
      - 0.0
    * - ``out_*`` outputs
      - setup, latest arc
-     - 570.9
-     - 571.5
-     - -0.5 to +0.3
-     - 703.8
-     - 704.2
+     - 548.2
+     - 548.4
+     - -0.5 to -0.1
+     - 685.3
+     - 685.8
      - -0.5 to -0.2
    * - ``out_*`` outputs
      - hold, earliest arc
-     - 33.5
-     - 33.5
-     - -0.4 to 0.0
-     - 6.5
-     - 6.5
-     - -1.0 to 0.0
+     - 58.1
+     - 58.1
+     - -0.3 to 0.0
+     - 17.6
+     - 17.6
+     - -0.3 to 0.0
    * - ``ahb_*`` outputs
      - setup, latest arc
-     - 1710.9
-     - 1711.4
-     - -0.5 to +0.7
-     - 1823.2
-     - 1823.7
-     - -0.7 to +0.2
+     - 1690.9
+     - 1691.4
+     - -0.5 to -0.3
+     - 1819.9
+     - 1820.3
+     - -0.6 to -0.3
    * - ``ahb_*`` outputs
      - hold, earliest arc
-     - 75.7
-     - 75.9
-     - -1.1 to 0.0
-     - 33.3
-     - 33.6
-     - -2.1 to 0.0
+     - 77.7
+     - 77.9
+     - -0.2 to 0.0
+     - 29.2
+     - 29.4
+     - -0.2 to 0.0
 
-The largest optimism of one port is 0.7 ps (an ``ahb_hrdata`` bit at SS), and the largest pessimism is 2.1 ps. The views of the release 1.0 build itself were written before the derated arcs. Through the same test they are optimistic by more than 1 ps on 2,776 port checks, by up to 40.3 ps on input setup and 28.4 ps on output hold, both at SS. The views committed under ``views/`` are those views until the next pass rebuilds them, and until then a chip that uses the block must be signed off flat, with the block's netlist and SPEF.
+No port is optimistic by more than 1 ps. The largest optimism of one port is 0.7 ps, on input hold (a ``fill_*`` input at SS, ``out_ready`` at FF), and the largest pessimism is 1.3 ps (a reset input's setup at FF). Release 1.0's views were written before the derated arcs: through the same test they were optimistic by more than 1 ps on 2,776 port checks, by up to 40.3 ps on input setup and 28.4 ps on output hold, both at SS, so a chip that uses release 1.0 must be signed off flat, with the block's netlist and SPEF.
 
 Limits of the views:
 
-- The top sees each input pin as one capacitance, where the flat netlist has the port net's resistance, so the top's driver is slower through the view. With the test's ``DFFHQNx1`` driver this made input hold up to 4.1 ps optimistic at SS and 1.5 ps at FF (``scan_in``), which the hold guard covers. A weaker driver, or a long wire on the chip's side, is not covered.
+- The top sees each input pin as a lumped capacitance range, where the flat netlist has the port net's resistance. With the test's ``DFFHQNx1`` driver the difference is at most 0.7 ps on input hold. Before the ranges, one capacitance, the largest of the net, made the top's driver slower through the view in hold analysis, and input hold read about 4.5 ps optimistic at SS; release 1.0 and the first passes of release 1.1 covered it with a fixed guard (``runs/route_tenth.rst``). A much weaker driver, or a long wire on the chip's side, has not been compared.
 - The clock edge at ``pix_clk`` and ``fab_clk`` is taken as sharp. A 20 ps transition at the clock pin delays the block's registers by 4.5 to 6.4 ps at SS, and the views then read input hold and output setup that much too optimistic. The chip's clock tree must allow for it.
 - The slope added along an output's port net is measured without load, so a larger load on the chip's side than one register pin makes output setup slightly optimistic.
-- The clock to output arcs of the two files of a corner are 10.5 to 30.3 ps apart at SS and 5.0 to 16.5 ps apart at FF. A tool that reads one Liberty file for both analyses times output hold that much too late.
+- The clock to output arcs of the two files of a corner were 10.5 to 30.3 ps apart at SS and 5.0 to 16.5 ps apart at FF on the release 1.0 build. A tool that reads one Liberty file for both analyses times output hold that much too late.
 - The TT views are built the same way but are not compared with flat timing.
 - No port path passes through a cache macro, so no figure above rests on the macro's typical-only view.
 
-The views committed under ``views/`` are still those of release 1.0, written before this method, and are optimistic as described above. A chip that uses release 1.0 must therefore be timed flat with the block's netlist and SPEF. The views of the next release are written by this method and carry the ``_min`` files.
+The views committed under ``views/`` are the tenth pass's, written by this method, with the ``_min`` files. ``views/README.rst`` names each file's generator.
 
 Supplies and IR drop
 --------------------

@@ -277,3 +277,45 @@ Area is the standard-cell area at the stage named.
      - 0 (823,906 um)
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,311 um2 of standard cells after the ECO (10,784 in release 1.0)
+   * - eighth pass (in ``route_tenth``)
+     - ``make signoff`` in the working checkout at the content of a207b2c: a tree below each
+       fabric gate; every sign-off check passing but ``rebuilt`` (views not committed) and two
+       pending rows to remove; its build was lost with its machine
+     - +6.4 ps in sign-off
+     - not recorded
+     - +4.7 ps in sign-off
+     - not recorded
+     - 0 router violations
+     - not recorded
+   * - ``eco1``, ``eco2``, ``cts11`` to ``cts13`` (in ``route_tenth``)
+     - trials outside the build: the ECO's flops to RVT on the eighth pass's routed database,
+       its slew step on the tenth's, and three attempts at the tree database's latest register
+       in the tree stage on the eighth and ninth passes' scanned placement (kept: ``cts13``,
+       345.4 ps)
+     - +6.3 ps (``eco1``), +8.8 ps (``eco2``) in the ECO's own timing
+     - 0
+     - +4.6 ps, +8.3 ps
+     - not routed again
+     - not run
+     - not recorded
+   * - ninth pass (in ``route_tenth``)
+     - ``make signoff`` from an empty build at cae4ee3: the eighth pass's flow with scan flops
+       to RVT in the ECO; ``SIGNOFF OPEN``, only ``rebuilt`` open; release 1.1's power targets
+       met; tree database 351.9 ps and view test failing (own checks)
+     - -19.4 ps routed, +6.3 ps after the ECO and in sign-off
+     - -19.4 ps, 2 endpoints, before the ECO
+     - +7.2 ps at FF routed; +4.6 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,305 um2 of standard cells after the ECO
+   * - ``route_tenth``
+     - the ninth pass's scanned placement in a build of its own, at 90ef81a: the late register
+       step in the tree stage, the ECO's slew step, views with input capacitance ranges; every
+       sign-off check passing but two stale pending rows and the uncommitted views, every own
+       check passing; its views committed in 705181b
+     - -14.8 ps routed, +8.8 ps after the ECO, +9.2 ps in sign-off
+     - -14.8 ps, 7 endpoints, before the ECO
+     - +9.2 ps at FF routed; +8.3 ps after the ECO and in sign-off
+     - 0 (828,900 um)
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,309 um2 of standard cells after the ECO
