@@ -319,3 +319,14 @@ Area is the standard-cell area at the stage named.
      - 0 (828,900 um)
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,309 um2 of standard cells after the ECO
+   * - ``release_1_1``
+     - ``make global-route`` and ``make signoff`` from a clean clone of 705181b with an empty
+       build; reproduced the tenth pass up to the tree's database, then its global route
+       differed; ``SIGNOFF FAIL`` on ``rebuilt`` alone, every own check passing; release 1.1
+       not made
+     - -2.5 ps routed, +5.0 ps after the ECO and in sign-off
+     - -2.5 ps, 6 endpoints, before the ECO
+     - +9.3 ps at FF routed; +8.4 ps in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,309 um2 of standard cells after the ECO

@@ -308,8 +308,9 @@ The clone's ``signoff/pending`` still had the seventh pass's rows for clock slew
 at the fabric gates, so ``electrical`` and ``clocks`` failed only because nothing failed under
 them; ``rebuilt`` was open because the views were not yet committed, and ``lock`` was not
 compared because the clone did not lie beside the lock. Every other check passed. The rows
-were taken out and the views committed in commit 705181b, which is what the release build
-(``runs/release_1_1.rst``) builds from an empty folder.
+were taken out and the views committed in commit 705181b. A clean build of that commit
+(``runs/release_1_1.rst``) did not reproduce this pass from the global route on, so its views
+differ from these, and release 1.1 was not made.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +425,8 @@ What was not run or not met
 - The eighth pass's records were lost with its machine: its figures above are those written
   down when it ran.
 - The tenth pass's sign-off in its clone did not compare the lock and failed on two stale
-  pending rows; the release build in ``runs/release_1_1.rst`` is the sign-off of this content.
+  pending rows. The clean build of commit 705181b compared the lock and passed every check
+  but ``rebuilt``, on a routed database that differs from this pass's
+  (``runs/release_1_1.rst``).
 - ``FLW-0983`` (views) and ``FLW-0985`` (ECO slew step) have not been seen to fail.
 - The view test compares SS and FF only; the TT views are built the same way and not compared.
