@@ -6,9 +6,9 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ![Placement by unit with the pixel clock trunk and H stages, run route_tenth (release 1.1)](runs/route_tenth_placement.png)
 
-Release 1.1 is **not yet made**. Its candidate is commit 705181b: the tenth full pass (`runs/route_tenth.rst`), with clock gates on the status and configuration registers (the one RTL change, for the reason that the fifth pass's power report gives in `runs/route_fifth.rst`: these registers ran free and took about 0.8 mW at idle), scan chains stitched again by clock arrival in the tree stage, the kit's delay cells for hold repair, a tree below each fabric gate, a late register step in the tree stage, scan flops from LVT to RVT and a slew step in the ECO, and Liberty views with derated, slew-dependent arcs, input capacitance ranges and `_min` files. The tenth pass meets every target of release 1.1 and passes every sign-off check and own check: 1,237 hold cells (118 on scan links) and 65,630 instances, 28.03 mW at full load with idle at 12.1% and half load at 58.6% of it, setup +9.2 ps and hold +8.3 ps in sign-off. A clean build of 705181b (`runs/release_1_1.rst`) then reproduced the tenth pass up to the clock tree's database, but its global route came out slightly different (the repair's first total slack differed by 0.2 ps after the incremental route), and from there its routing, ECO and views differ from the tenth pass's, so sign-off's `rebuilt` check cannot pass on it against the committed views. That build passed every other sign-off check with the locked limits compared and every own check, with setup +5.0 ps and hold +8.4 ps; two runs of the global route stage on one tree database also gave two different databases. Release 1.0 stays the released block. `signoff/pending` lists the open items.
+Release 1.1 is **not yet made**. Its candidate is commit 705181b: the tenth full pass (`runs/route_tenth.rst`), with clock gates on the status and configuration registers (the one RTL change, for the reason that the fifth pass's power report gives in `runs/route_fifth.rst`: these registers ran free and took about 0.8 mW at idle), scan chains stitched again by clock arrival in the tree stage, the kit's delay cells for hold repair, a tree below each fabric gate, a late register step in the tree stage, scan flops from LVT to RVT and a slew step in the ECO, and Liberty views with derated, slew-dependent arcs, input capacitance ranges and `_min` files. The tenth pass meets every target of release 1.1 and passes every own check and every sign-off check but the bookkeeping ones (`runs/route_tenth.rst`): 1,237 hold cells (118 on scan links) and 65,630 instances, 28.03 mW at full load with idle at 12.1% and half load at 58.6% of it, setup +9.2 ps and hold +8.3 ps in sign-off. A clean build of 705181b (`runs/release_1_1.rst`) then reproduced the tenth pass up to the clock tree's database, but its global route came out slightly different (the repair's first total slack differed by 0.2 ps after the incremental route), and from there its routing, ECO and views differ from the tenth pass's, so sign-off's `rebuilt` check cannot pass on it against the committed views. That build passed every other sign-off check with the locked limits compared and every own check, with setup +5.0 ps and hold +8.4 ps; two runs of the global route stage on one tree database also gave two different databases. Release 1.0 stays the released block. `signoff/pending` lists the open items.
 
-Release 1.0 (commit a7cc646) was signed off at every target in the same way (`runs/release_1_0.rst`); its figures stand beside release 1.1's below.
+Release 1.0 (commit a7cc646) is signed off at every target, by a clean build and the release sign-off (`runs/release_1_0.rst`), and stays the released block; its figures stand beside the tenth pass's below.
 
 ## Releases
 
@@ -95,7 +95,7 @@ Closed:
 - CI: model tests, the testbench with coverage and mutants, the four-state check, the flow through global placement, the early sign-off check and the floorplan check. The flow runs beside the other checks, and each of the three legs writes its own log in `build/ci/legs`.
 
 - Release 1.1's changes: clock gates on the status and configuration registers, with the locked testbench shown against their failure cases and an extra bench for the three it misses (`tests/gates/run.sh`, `tests/bench/`); scan chains stitched again by clock arrival in the tree stage (`flow/scan_reorder.tcl`); delay cells for hold repair at a 12 ps margin; a tree below each fabric gate; the late register step, which taps a cache gate again off the latest register's clock path (`flow/clock_balance.tcl`); scan flops from LVT to RVT and the slew step in the ECO (`scripts/eco.tcl`); views with derated, slew-dependent arcs, input capacitance ranges and `_min` files, and a view test that fails on any port over 1 ps; the hold cell count (`make hold-buffers`); CI's legs side by side.
-- Release 1.1's targets and every specification target met by the tenth pass, with every sign-off check and own check passing on it (`runs/route_tenth.rst`).
+- Release 1.1's targets and every specification target met by the tenth pass, with every own check passing and every sign-off check passing but two stale pending rows and the then uncommitted views (`runs/route_tenth.rst`), and again by the clean build of its commit, where only `rebuilt` failed (`runs/release_1_1.rst`).
 
 Open (each in `signoff/pending`):
 - Release 1.1 is not made: a clean build of the candidate did not reproduce the tenth pass from the global route on, so its views differ from those committed and sign-off's `rebuilt` check fails on it (`runs/release_1_1.rst`). The flow's global route stage has to give the same database on every run before a release build can reproduce a pass.
