@@ -23,7 +23,7 @@ On this machine's 15 cores, 22 December 2026 (UTC)::
    make global-route       # 16:45:35 to 17:38:54, exit status 0
    make signoff            # 17:38:54 to 18:36:08, exit status 2 (sign-off failed)
    signoff run signoff/funen_mci.toml -j 8 --release --out build/signoff/release
-                           # started 18:36:08; see below
+                           # 18:36:08 to 19:03:17, exit status 1
 
 ``make signoff``'s sign-off (``signoff run signoff/funen_mci.toml -j 8 --record``)::
 
@@ -112,8 +112,21 @@ pass: the slew step acts only on a pin over the limit, so a build can come close
 The release sign-off
 --------------------
 
-``signoff run --release`` was started on the build at 18:36 and cannot pass, since ``rebuilt``
-fails; its verdict is below if it ended before this record was written.
+``signoff run --release`` on the same build::
+
+   FAIL  rebuilt      1 of 8 items passed
+   ...
+   PASS  rtl          7 of 7 items passed, 989 s
+   PASS  faults       9 of 9 items passed, 631 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL funen_mci (not signed off): 30 passed; failed: rebuilt; not applicable: frozen,
+     antenna, levels
+
+Every check but ``rebuilt`` passed, the release's own among them: ``rtl`` (3 of 36,126 compare
+points on 20,000 random cycles rather than a proof), ``faults`` (9 of 9 planted faults failing
+their checks) and ``record``. ``record`` compared the figures with the ``runs/signoff.csv``
+that this build's ``make signoff`` had just rewritten, not with a committed record; the
+committed ``runs/signoff.csv`` stays release 1.0's.
 
 What the next release build needs
 ---------------------------------

@@ -44,7 +44,7 @@ A release is named by its commit. To rebuild release 1.0, check out `a7cc646` in
 | Commit | 705181b | a7cc646 |
 | Build | `make global-route`, then `make signoff`, in a clean clone of 705181b beside the lock with an empty build folder, 16:45 to 18:36 UTC on 22 December 2026 (1 h 51 min) | `make signoff` in a clean clone of a7cc646 with an empty build folder, 17:53 to 21:27 UTC on 21 December 2026 (3 h 34 min, 15 cores) |
 | Sign-off of the build | `SIGNOFF FAIL funen_mci (not signed off): 29 passed; failed: rebuilt`: the build's views differ from those committed | `SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record` |
-| Release sign-off | started on the same build; it cannot pass while `rebuilt` fails (`runs/release_1_1.rst`) | `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels`, 8 of 8 planted faults, 21 of 21 recorded figures |
+| Release sign-off | `SIGNOFF FAIL funen_mci (not signed off): 30 passed; failed: rebuilt`, with `rtl`, `faults` (9 of 9) and `record` passing, 18:36 to 19:03 UTC | `SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels`, 8 of 8 planted faults, 21 of 21 recorded figures |
 | Own checks | all pass: clock caps on both databases, power ratios, scan shift, SLVT share, known risk, hold cells, four-state, view test | all pass |
 | Open | the global route's repeatability, the views (`rebuilt`) and the locked testbench's miss of 3 gate failure cases (`signoff/pending`), and the known weaknesses below | nothing against a target or a sign-off check |
 | Record | `runs/release_1_1.rst`, `runs/route_tenth.rst` | `runs/release_1_0.rst`, `runs/signoff.csv` |
