@@ -113,7 +113,7 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays), so the four-state check elaborates the RTL through Yosys first, which makes its X behaviour that of Yosys's mux trees.
 - The locked testbench misses 3 of the 12 failure cases of the status and configuration clock gates (a lost reset term on ``ahb_hrdata``, on the STATUS and ERRORS copies and on the pixel side's configuration). The extra bench ``tests/bench/funen_mci_reset_tb.sv`` catches them, but a release judges the locked testbench alone, so the miss stands in ``signoff/pending`` until the lock takes the test (``tests/gates/run.sh``). The extra bench's nested reset case rests on a reading of the interface note, which allows each reset alone at any time but does not state the order of overlapping releases.
 - The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It matters only for a stripe of four rows or fewer that ends in that cycle.
-- CI takes 26 to 30.5 minutes against the aim of 20 (four runs on clean clones, on this machine shared with other runs; 30 min 34 s for commit a207b2c and 25 min 52 s for 0c1a44b). On the machine of 22 December 2026 a clean clone of 2ab974c passed in 16 min 1 s (flow leg 15 min 56 s, global placement 9 min 6 s), under the aim; the time follows the machine. The three legs run side by side, so the flow leg sets the time, and global placement takes 17 to 20 minutes of it. About three quarters of that goes to its two timing-driven passes, each of which repairs the whole netlist virtually on one thread, and no setting of the placer shortens them without changing the placement (`runs/route_seventh.rst`).
+- CI takes 26 to 30.5 minutes against the aim of 20 (four runs on clean clones, on this machine shared with other runs; 30 min 34 s for commit a207b2c and 25 min 52 s for 0c1a44b). On the machine of 22 December 2026 clean clones of 2ab974c and 4d3b908 passed in 16 min 1 s (flow leg 15 min 56 s, global placement 9 min 6 s) and 14 min 4 s, under the aim; the time follows the machine. The three legs run side by side, so the flow leg sets the time, and global placement takes 17 to 20 minutes of it. About three quarters of that goes to its two timing-driven passes, each of which repairs the whole netlist virtually on one thread, and no setting of the placer shortens them without changing the placement (`runs/route_seventh.rst`).
 - The clock tree is built with SLVT clock cells where the plan names LVT: the same tree in LVT stayed near 390 ps of insertion on placement parasitics (`runs/cts_fifth.rst`). The ECO's clock flavour step moves the last two stages to LVT on the routed database, so the clock check of the tree's database (345.4 ps in release 1.1, 348.5 ps in release 1.0) reads the tree before that step. The tree database's latest register came under the cap in release 1.1 only with the late register step, after two other attempts missed (`runs/route_tenth.rst`); it keeps 4.6 ps. Trunk, H stages and leaves stay SLVT.
 - Half load is 58.6% of full load, 1.4 points under its limit and 0.4 under release 1.1's target: a change that adds switching behind the gates can take it over.
 - The junction links between the tree's groups can still capture later than they launch (336 of 449 in the tree stage of release 1.1), and 66 of the 118 hold cells on scan links sit on them; the worst hold path of release 1.1 (+8.3 ps at FF) is one of them (`runs/route_tenth.rst`).
@@ -150,7 +150,7 @@ The project needs the tools installed on the build machine: OpenROAD-flow-script
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test, 16 to 30.5 minutes by machine, with each leg's log in `build/ci/legs` |
+| `bash .ci/run` | the CI test, 14 to 30.5 minutes by machine, with each leg's log in `build/ci/legs` |
 | `make place` | synthesis, floorplan, placement and setup repair into `build/flow` |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the control outputs after reset (Icarus) |
