@@ -24,7 +24,7 @@ $(STAMPS)/cts: FORCE
 		clock_balance_procs.tcl clock_gate_split.tcl clock_clusters.tcl clock_trim.tcl scan_stitch.tcl scan_reorder.tcl),$(call backend_section,CLOCK TREE))
 
 $(STAMPS)/route: FORCE
-	$(call write_stamp,flow/route_pre.tcl,$(call backend_section,GLOBAL ROUTE))
+	$(call write_stamp,flow/route_pre.tcl,$(call backend_section,GLOBAL ROUTE); echo $(GRT_CORES))
 
 $(STAMPS)/detail: FORCE
 	$(call write_stamp,,$(call backend_section,DETAILED ROUTE); echo $(ROUTE_CORES))
@@ -47,8 +47,18 @@ $(BACK_RESULTS)/4_cts.odb: $(BACK_RESULTS)/3_place.odb $(STAMPS)/cts $(STAMPS)/c
 	$(BACK_ORFS) do-4_1_cts do-4_cts
 
 # ROUTING
+# The global route stage runs on one thread so that it gives the same database on every run.
+# At 4 and 8 threads its databases differed from run to run from repair_design on, although
+# the logs agreed (trials on the tenth pass's tree database), and once, in the tenth pass, its
+# timing differed too (total slack -53690.6 ps against -53690.4 ps after the incremental
+# route, and from there the routing and the views). Three runs at one thread gave the same
+# database byte for byte after every step of the stage, with the same routing guides and
+# slack as the runs at 4 and 8 threads. Pin access is most of the stage's time at one thread
+# (20 of 33 minutes, against 5 of 16 at 4 threads).
+GRT_CORES := 1
+
 $(BACK_RESULTS)/5_1_grt.odb: $(BACK_RESULTS)/4_cts.odb $(STAMPS)/route
-	$(BACK_ORFS) do-5_1_grt
+	$(BACK_ORFS) NUM_CORES=$(GRT_CORES) do-5_1_grt
 
 # Detailed routing runs alone, so it gets more threads than the other stages.
 ROUTE_CORES ?= 14
