@@ -13,10 +13,10 @@ set_propagated_clock [get_clocks {pix_clk fab_clk}]
 # Each clock's arrival at the registers in ps, measured on the routed block with its extracted
 # parasitics from a sharp edge at the pin, as in the Liberty views. Port budgets count from
 # the register named in them, which is near the mean at SS.
-#   pix_clk at SS: mean 264.0, earliest register 227.3, latest 279.8
-#   pix_clk at FF: mean 181.7, earliest register 158.1, latest 193.4, nearest the mean align_prev/bank_word[780]$_DFF_P_/CLK
-#   fab_clk at SS: mean 130.9, earliest register 120.1, latest 142.7
-#   fab_clk at FF: mean 80.1, earliest register 73.5, latest 87.5, nearest the mean regs/commit$_SDFF_PN0_/CLK
+#   pix_clk at SS: mean 263.3, earliest register 226.6, latest 278.9
+#   pix_clk at FF: mean 181.2, earliest register 157.5, latest 193.1, nearest the mean align_prev/a1_luma[136]$_DFF_P_/CLK
+#   fab_clk at SS: mean 130.9, earliest register 120.1, latest 142.5
+#   fab_clk at FF: mean 80.1, earliest register 73.4, latest 87.6, nearest the mean regs/commit$_SDFF_PN0_/CLK
 
 # MODE
 # Functional mode holds scan shift off, so the clock gates follow their enables.
