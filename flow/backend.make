@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff/full
 BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BACK_CONFIG) \
 	WORK_HOME=$(BACK) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: scan cts global-route route final eco views views-test signoff
+.PHONY: scan cts global-route route final eco views views-test signoff grt-repeat
 
 # STAGE INPUTS
 # As in the front end, each stage reruns when the content of its scripts or of its section of
@@ -85,6 +85,35 @@ global-route: $(BACK_RESULTS)/5_1_grt.odb
 route: $(BACK_RESULTS)/5_route.odb
 final: $(BACK_RESULTS)/6_final.gds
 eco: $(ECO_RESULTS)/6_final.gds
+
+# GLOBAL ROUTE REPEATABILITY
+# Runs the global route stage twice, side by side, on the tree stage's database, each run in a
+# work area of its own, and fails unless the two databases and routing guides are the same byte
+# for byte. With GRT_CORES=4 on the command line it fails, since the stage's database then
+# differs from run to run. It takes about as long as the stage.
+GRT_REPEAT := $(CURDIR)/build/grt_repeat
+GRT_REPEAT_BASE = $(GRT_REPEAT)/$(1)/results/asap7/funen_mci/base
+GRT_REPEAT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BACK_CONFIG) \
+	WORK_HOME=$(GRT_REPEAT)/$(1) DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(GRT_CORES) do-5_1_grt
+
+grt-repeat: $(BACK_RESULTS)/4_cts.odb
+	rm -rf $(GRT_REPEAT)
+	for run in a b; do \
+		mkdir -p $(GRT_REPEAT)/$$run/results/asap7/funen_mci/base && \
+		cp $(BACK_RESULTS)/4_cts.odb $(BACK_RESULTS)/4_cts.sdc $(GRT_REPEAT)/$$run/results/asap7/funen_mci/base/ || exit 1; \
+	done
+	( $(call GRT_REPEAT_ORFS,a) > $(GRT_REPEAT)/a.log 2>&1 ) & first=$$!; \
+	$(call GRT_REPEAT_ORFS,b) > $(GRT_REPEAT)/b.log 2>&1 || { echo "GRT REPEAT FAIL: run b failed"; exit 1; }; \
+	wait $$first || { echo "GRT REPEAT FAIL: run a failed"; exit 1; }
+	@echo "global route stage at $(GRT_CORES) thread(s), twice on $$(sha1sum < $(BACK_RESULTS)/4_cts.odb | cut -c1-12)"
+	@status=0; for file in 5_1_grt.odb route.guide; do \
+		a=$$(sha1sum < $(call GRT_REPEAT_BASE,a)/$$file | cut -c1-12); \
+		b=$$(sha1sum < $(call GRT_REPEAT_BASE,b)/$$file | cut -c1-12); \
+		test -s $(call GRT_REPEAT_BASE,a)/$$file && test -s $(call GRT_REPEAT_BASE,b)/$$file || { echo "$$file missing"; status=1; }; \
+		echo "$$file  run a $$a  run b $$b"; \
+		test "$$a" = "$$b" || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "GRT REPEAT FAIL"; exit 1; fi; echo "GRT REPEAT PASS"
 
 # HAND-OFF VIEWS
 # Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
