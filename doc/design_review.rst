@@ -129,12 +129,12 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - high
      - A half-load target of 58% cannot be reached. The status and configuration gates take at most 0.8 mW off every load, giving (17.53 - 0.8) / (29.56 - 0.8) = 58.2%, and the hold buffers switch with the data, so removing them lowers full load more than half load (about 53% of a load-dependent cut falls on half load).
      - The targets follow from release 1.0's figures: full load at most 28.5 mW, idle at most 12.5% and half load at most 59.0% of full load.
-     - ``make power`` on the routed database of the seventh, ninth and tenth passes, beside release 1.0 (runs ``route_seventh``, ``route_tenth``): 28.03 mW at full load, 12.1% idle and 58.6% half load on the tenth.
+     - ``make power`` on the routed database of the seventh, ninth and tenth passes, beside release 1.0 (runs ``route_seventh``, ``route_tenth``, ``release_1_1``): 28.03 mW at full load, 12.1% idle and 58.6% half load on the tenth pass and in release 1.1.
    * - P2
      - high
      - The scan stage runs before the tree, so its chains cannot follow clock arrivals, and its clusters no longer match the tree's region groups since the sixth tree. Ordering within the stitch's clusters alone would leave about 690 junction links capturing late, each a candidate for hold buffers.
      - The tree stage cuts and stitches the chains again once the tree is built and before hold repair (``flow/scan_reorder.tcl``), from the tree's own groups: flops within a group and groups along a chain by arrival, latest first, chain lengths kept. It rewrites the chain order file and lists the junction links beside it. The stitch scripts are inputs of the tree stage.
-     - ``make scan-shift`` on all 16 chains and ``make hold-buffers`` on the final database, with the junction links counted apart (runs ``route_seventh``, ``route_tenth``: 1,237 hold cells, 118 on scan links and 66 of those on junction links).
+     - ``make scan-shift`` on all 16 chains and ``make hold-buffers`` on the final database, with the junction links counted apart (runs ``route_seventh``, ``route_tenth``, ``release_1_1``: 1,237 hold cells, 118 on scan links and 66 of those on junction links).
    * - P3
      - medium
      - An extra bench counts for coverage and mutants outside a release but not at one. A mutant of a new gate enable (a dropped reset term) killed only by an extra bench would fail the release's mutants check, or pass it without a test.
@@ -144,14 +144,14 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - medium
      - 72,275 - (5,408 - 2,500) = 69,367 instances at the hold buffer cap, over an instance target of 69,000 before the new gates are counted.
      - The instance target is at most 69,500, consistent with the hold buffer cap.
-     - Sign-off's ``placed_cells`` after the ECO (runs ``route_seventh``, ``route_tenth``: 65,630).
+     - Sign-off's ``placed_cells`` after the ECO (runs ``route_seventh``, ``route_tenth``, ``release_1_1``: 65,630).
    * - P5
      - medium
      - CI's flow leg alone is 28 min (synthesis 3.7, floorplan 3.8, global placement 20.5), so running the function checks beside it cannot reach 20 min.
      - The legs run side by side and the stage reports are skipped in CI, with identical databases. Global placement spends about three quarters of its time in two single-threaded timing-driven passes that no setting shortens without changing the placement, so the aim stays listed with the measured time.
-     - ``.ci/run`` on clean clones: 28 min 36 s and 30 min 17 s.
+     - ``.ci/run`` on clean clones: 28 min 36 s and 30 min 17 s; on the machine of 22 December 2026, 16 min 1 s and 14 min 4 s (the README's known weaknesses).
    * - G1
      - medium
      - Clock gates on the status and configuration registers. A gate whose enable leaves out its register's synchronous reset term keeps the old value through a reset: ``ahb_hrdata`` after a fabric reset, the STATUS and ERRORS copies in their first 10 ns after one, and the pixel side's configuration across a pixel reset held inside a fabric reset. An enable that misses a load condition loses a write, or leaves the gate shut after a reset.
      - Each gate's enable is its register's whole load condition, the reset term included (``mci_regs``, ``mci_config_sync``). The crossings keep their schemes, the held configuration word and the status snapshot, with each gate's enable taken from the same synchronized handshake that qualified the load before.
-     - ``tests/gates/run.sh`` (12 planted failure cases); the extra bench's ``test=fabric_clear`` and ``test=nested_reset``; sign-off's ``crossings``, ``rtl`` and ``equiv`` (runs ``route_seventh``, ``route_tenth``).
+     - ``tests/gates/run.sh`` (12 planted failure cases); the extra bench's ``test=fabric_clear`` and ``test=nested_reset``; sign-off's ``crossings``, ``rtl`` and ``equiv`` (runs ``route_seventh``, ``route_tenth``, ``release_1_1``).

@@ -319,11 +319,32 @@ Area is the standard-cell area at the stage named.
      - 0 (828,900 um)
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,309 um2 of standard cells after the ECO
-   * - ``release_1_1``
+   * - first attempt at release 1.1 (in ``release_1_1``)
      - ``make global-route`` and ``make signoff`` from a clean clone of 705181b with an empty
        build; reproduced the tenth pass up to the tree's database, then its global route
-       differed; ``SIGNOFF FAIL`` on ``rebuilt`` alone, every own check passing; release 1.1
-       not made
+       differed; ``SIGNOFF FAIL`` on ``rebuilt`` alone, every own check passing; its views
+       committed in 3eb3c39
+     - -2.5 ps routed, +5.0 ps after the ECO and in sign-off
+     - -2.5 ps, 6 endpoints, before the ECO
+     - +9.3 ps at FF routed; +8.4 ps in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,309 um2 of standard cells after the ECO
+   * - global route trials (in ``release_1_1``)
+     - the global route stage alone, on the tree database of the tenth pass, step by step at 1
+       and 4 threads (``scripts/grt_steps.tcl``), and ``make grt-repeat`` at 1 and 4 threads:
+       databases equal at one thread in one folder, different at 4; guides equal in every run
+       but the tenth pass's
+     - not routed
+     - -53690.4 ps total before the stage's repair (the tenth pass: -53690.6 ps)
+     - not timed
+     - not reported
+     - not routed
+     - not measured
+   * - ``release_1_1``
+     - release 1.1: ``make global-route`` and ``make signoff`` from a clean clone of 3eb3c39
+       with an empty build, global route on one thread; ``SIGNOFF PASS`` with every view
+       rebuilt byte for byte, every own check passing; then ``signoff run --release``
      - -2.5 ps routed, +5.0 ps after the ECO and in sign-off
      - -2.5 ps, 6 endpoints, before the ECO
      - +9.3 ps at FF routed; +8.4 ps in sign-off
