@@ -7,8 +7,9 @@ folder: ``make global-route`` and then ``make signoff`` took it from the RTL thr
 placement, scan, the clock tree, routing, the ECO and the views to the sign-off and the own
 checks, and the release sign-off then ran on the same build. The build was split in two only
 so that its detailed route, which peaks at about 31 GB, would not run beside another detailed
-route on the same machine: the second command waited for that run to end and went on from the
-global route database. Nothing in the clone was edited between the commands; afterwards ``git
+route on the same machine (the check of 3eb3c39's flow on the earlier build's databases,
+below): the second command waited for that run to end and went on from the global route
+database. Nothing in the clone was edited between the commands; afterwards ``git
 status`` showed only ``runs/signoff.csv``, which ``--record`` rewrote, and which is committed
 after the release as its record.
 
@@ -54,10 +55,10 @@ The release sign-off::
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels
 
-Every check that ``make signoff``'s run made passed again, and the release adds its own:
-``rtl``, the netlist against the RTL; ``faults``, with the nine planted faults, those that need
-the layout included; and ``record``, the 21 figures against the ``runs/signoff.csv`` that this
-build's ``make signoff`` had just written (the release run cannot record). That file is
+Every check that ``make signoff``'s run made passed again. The release run plants all nine
+faults, those that need the layout included (``make signoff``'s run plants two), and compares
+the 21 figures with the ``runs/signoff.csv`` that this build's ``make signoff`` had just
+written (``record``; the release run cannot record). That file is
 committed after the release as its record. The ``rtl`` check passes but is not a full proof: it
 compared with ``scan_en`` and ``scan_mode`` at 0, left out the 16 ``scan_out`` outputs, and 3 of
 its 36,126 compare points (``address.next_control[3]``, ``address.prev_control[3]``,
@@ -73,8 +74,9 @@ database has sha1 ``f1a106c67df2`` as in the tenth pass and the clean build of 7
 global route stage, now on one thread (37 min 11 s here, beside the other runs), gave the
 routing guides of the clean build of 705181b (sha1 ``5e95caf845b2``) and the same first total
 slack of its timing repair (-53690.4 ps). The detailed route, the ECO and the views followed
-that build's: the figures below, ``runs/signoff.csv`` and every own check's output are equal
-to that build's, line for line.
+that build's: the figures below, ``runs/signoff.csv``, sign-off's report apart from the
+``rebuilt`` check and run times, and every own check's output apart from folder names and run
+times are equal to that build's.
 
 Figures of the release
 ----------------------
@@ -119,7 +121,6 @@ Figures of the release
 
 The worst cell slew came 13.7 ps under its limit on this build, against 29 ps on the tenth
 pass: the slew step acts only on a pin over the limit, so a build can come close to it.
-
 
 Margin given up against the tenth pass: setup +5.0 ps against +9.2 ps and the worst cell slew
 13.7 ps under its limit against 29 ps. The tenth pass's global route differed (see below), and
