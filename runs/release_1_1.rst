@@ -239,5 +239,8 @@ What stays open
   and which list or tie gave the tenth pass another design was not found. A release build is
   judged by sign-off's ``rebuilt`` check on the views, which passed here.
 - The tree stage repairs hold on 8 threads. Its database came out the same in the three builds of
-  the tenth pass's design (the tenth pass and both clean builds, sha1 ``f1a106c67df2``), but
-  it was not run twice on one input as the global route stage was.
+  the tenth pass's design (the tenth pass and both clean builds, sha1 ``f1a106c67df2``), and
+  in two runs of the stage side by side at 8 threads on the release build's scanned placement
+  (23:50 to 23:59, trial ``cts_rep`` outside the repository; the same database and chain
+  file each time). No check of the project repeats it as ``make grt-repeat`` does the global
+  route stage.

@@ -119,7 +119,7 @@ The power ratios, open through the fifth pass, were closed by four measures in t
 - The junction links between the tree's groups can still capture later than they launch (336 of 449 in the tree stage of release 1.1), and 66 of the 118 hold cells on scan links sit on them; the worst hold path of the tenth pass (+8.3 ps at FF) was one of them (`runs/route_tenth.rst`).
 - The Liberty views give each input its net's capacitance range and carry no hold guard; the latest clock-to-output arcs carry 0.5 ps, set from the view test's own harness, whose launch registers are DFFHQNx1 with no wire outside the block, and in which input hold reads at most 0.7 ps optimistic. A much weaker chip driver, a long chip-side wire or a slow clock edge at the pin has not been compared (a 20 ps clock transition made input hold and output setup 4.5 to 6.4 ps optimistic at SS). Output hold needs the `_min` views read for min analysis (`doc/integration.rst`).
 - The committed views come from the clean build of 705181b, which release 1.1's build rebuilt byte for byte. A pass with another tree or ECO builds other views, and sign-off's `rebuilt` check then fails until they are committed again.
-- The global route stage runs on one thread (37 min in the release build, against about 16 at 4 threads) because its database differed from run to run at 4 and 8 threads, and once, in the tenth pass, its design too (`runs/release_1_1.rst`). At one thread every run gave the same design, but its database's bytes can still differ between folders, and which list or tie changed the tenth pass's design was not found. The tree stage still repairs hold on 8 threads; its database came out the same in the three builds of release 1.1's design, but it was not run twice on one input.
+- The global route stage runs on one thread (37 min in the release build, against about 16 at 4 threads) because its database differed from run to run at 4 and 8 threads, and once, in the tenth pass, its design too (`runs/release_1_1.rst`). At one thread every run gave the same design, but its database's bytes can still differ between folders, and which list or tie changed the tenth pass's design was not found. The tree stage still repairs hold on 8 threads; its database came out the same in the three builds of release 1.1's design and in two runs side by side on the release build's scanned placement (sha1 `f1a106c67df2` each time), but no check of the project repeats it as `make grt-repeat` does the global route.
 - The router has one layer range for all clock nets, so the global route stage types every clock net other than the trunk and the two upper H-tree levels as a signal net, to route it on M2 to M7. The nets stay clock nets for timing, which finds them from the clocks.
 - The ECO changes threshold voltages only. An ECO with new cells would need a full detailed route (`runs/route_fourth.rst`).
 - The cache macros' GDS is the kit's empty stub, so DRC and LVS see them as black boxes.
