@@ -149,7 +149,7 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - medium
      - CI's flow leg alone is 28 min (synthesis 3.7, floorplan 3.8, global placement 20.5), so running the function checks beside it cannot reach 20 min.
      - The legs run side by side and the stage reports are skipped in CI, with identical databases. Global placement spends about three quarters of its time in two single-threaded timing-driven passes that no setting shortens without changing the placement, so the aim stays listed with the measured time.
-     - ``.ci/run`` on clean clones: 28 min 36 s and 30 min 17 s; on the machine of 22 December 2026, 16 min 1 s and 14 min 4 s (the README's known weaknesses).
+     - ``.ci/run`` on clean clones: 28 min 36 s and 30 min 17 s; on the machine of 22 December 2026, 16 min 1 s and 14 min 4 s (Releases, section Known weaknesses).
    * - G1
      - medium
      - Clock gates on the status and configuration registers. A gate whose enable leaves out its register's synchronous reset term keeps the old value through a reset: ``ahb_hrdata`` after a fabric reset, the STATUS and ERRORS copies in their first 10 ns after one, and the pixel side's configuration across a pixel reset held inside a fabric reset. An enable that misses a load condition loses a write, or leaves the gate shut after a reset.
