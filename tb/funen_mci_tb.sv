@@ -623,6 +623,34 @@ module funen_mci_tb;
     -> step_done;
   end
 
+  // READ DATA THROUGH A FABRIC RESET
+  // From the fourth fab_clk edge after fab_rst_n falls, hrdata must read 0 until an edge
+  // ends the wait state of a read. Writes and ERROR responses leave it at 0.
+
+  int fabric_low_edges = 0;
+  bit read_in_data_phase = 0;
+  bit hrdata_cleared = 0;
+  bit hrdata_reported = 0;
+
+  always @(posedge fab_clk) begin
+    if (read_in_data_phase && !ahb_hreadyout && !ahb_hresp) hrdata_cleared = 0;
+    if (ahb_hready) read_in_data_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+    fabric_low_edges = fab_rst_n ? 0 : fabric_low_edges + 1;
+  end
+
+  always @(negedge fab_clk) begin
+    string when;
+    when = fab_rst_n ? "after" : "in";
+    if (fabric_low_edges >= 4 && !hrdata_cleared) begin
+      hrdata_cleared = 1;
+      hrdata_reported = 0;
+    end
+    if (hrdata_cleared && ahb_hrdata !== 32'd0 && !hrdata_reported) begin
+      fail($sformatf("hrdata reads 0x%08h %s the fabric reset, expected 0", ahb_hrdata, when));
+      hrdata_reported = 1;
+    end
+  end
+
   // SEQUENCE HELPERS
 
   task automatic pixel_cycles(int count);
@@ -1583,6 +1611,146 @@ module funen_mci_tb;
     check_status("in the picture with the reset values", 0, 0, 1);
   endtask
 
+  // STATUS AND READ DATA THROUGH A FABRIC RESET
+
+  // Fabric resets in mid-picture, with a mismatch on every port and two pictures started
+  // since a pixel reset. The first read after each fabric reset must see the cleared status
+  // and error copies, and the counts must come back once the pixel side is sampled again.
+  task automatic test_fabric_clear();
+    picture_t a;
+    picture_t b;
+    int first;
+    logic [31:0] planted;
+    a = make_picture(1, 2, 40, 21, 2500, CONTENT_MOTION, VECTORS_MOTION, 61);
+    b = with_penalties(make_picture(1, 4, 96, 45, 1800, CONTENT_MOTION, VECTORS_MOTION, 62), 0, 12, 0, 30);
+
+    // A pixel reset ends a picture sent in part and clears the counts
+    if (pictures.size() == 0) reset_both();
+    else pixel_reset_alone(48, -1);
+    wait_pending_clear("before the fabric resets");
+    configure(a);
+    commit_before_traffic();
+    first = pictures.size();
+    add_picture(a);
+
+    // One position error on each port
+    fill_stream[PREV][fill_index(first, 0, 1, 1)][243:240] = 4'd9;
+    fill_stream[NEXT][fill_index(first, 0, 2, 2)][243:240] = 4'd0;
+    cand_stream[picture_cand_start[first] + 1][22:16] = 7'd5;
+    planted = 32'h0001_0101;
+    wait_all_beats();
+    check_errors(planted);
+    configure(b);
+    commit_before_traffic();
+    add_picture(b);
+    wait_beats(picture_out_start[first + 1] + 100);
+    fabric_cycles(30);
+    check_status("in the second picture", 0, 0, 2);
+
+    // Reset with ID last read: a read and a write in the reset, then a write and an ERROR
+    // response before the next read
+    ahb.check(ID, ID_VALUE, 32'hFFFF_FFFF);
+    if (ahb_hrdata !== ID_VALUE) fail($sformatf("hrdata 0x%08h after a read of ID", ahb_hrdata));
+    fork
+      fabric_reset_pulse(20);
+      begin
+        fabric_cycles(6);
+        ahb.expect_error(0, ID, 3'd2, 32'd0, 0);
+        ahb.expect_error(1, PHASE, 3'd2, 32'd7, 0);
+      end
+    join
+    if (!hrdata_cleared) fail("hrdata check did not start in the fabric reset");
+    fabric_cycles(2);
+    ahb.write(PHASE, 32'd7);
+    ahb.expect_error(0, GEOMETRY, 3'd1, 32'd0, 0);
+    fabric_cycles(6);
+    ahb.check(PHASE, 32'd7, 32'hFFFF_FFFF);
+    ahb.check(GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF);
+    fabric_cycles(30);
+    check_status("after a fabric reset", 0, 0, 2);
+    check_errors(planted);
+
+    // STATUS and ERRORS in turn, each in the first cycle after a reset. Hold times and gaps
+    // differ from reset to reset, so that the status handshake is caught in several states.
+    for (int k = 0; k < 6; k++) begin
+      fabric_reset_pulse(16 + k % 3);
+      fabric_cycles(2);
+      if (k % 2 == 0) begin
+        check_status("in the first cycle after a fabric reset", 0, 0, 0);
+        fabric_cycles(30);
+        check_status("after a fabric reset", 0, 0, 2);
+      end
+      else begin
+        ahb.check(ERRORS, 32'd0, 32'hFFFF_FFFF);
+        check_errors(planted);
+      end
+      fabric_cycles(k);
+    end
+
+    if (beat_index >= expected_stream.size()) fail("the second picture ended before the last fabric reset");
+    wait_all_beats();
+    fabric_cycles(30);
+    check_status("after the second picture", 0, 0, 2);
+  endtask
+
+  // NESTED RESETS
+
+  // A pixel reset inside a long fabric reset, after a picture with a narrow geometry. The
+  // pixel side must wait for the fabric side's copy, which then holds the reset values, and
+  // meanwhile count the fill words of a UHD stripe without a mismatch.
+  task automatic test_nested_reset();
+    picture_t narrow;
+    picture_t uhd;
+    int base;
+    int taken;
+    narrow = with_penalties(make_picture(1, 2, 2, 9, 200, CONTENT_MOTION, VECTORS_MOTION, 71), 7, 0, 3, 0);
+    uhd = make_picture(64, 15, 2160, 32, 16383, CONTENT_MOTION, VECTORS_MOTION, 72);
+    uhd.cut_rows = 7;
+    if (pictures.size() == 0) start_up(narrow);
+    else begin
+      configure(narrow);
+      commit_before_traffic();
+    end
+    add_picture(narrow);
+    wait_all_beats();
+    fabric_cycles(30);
+    check_status("after the narrow picture", 0, 0, pictures.size());
+    check_errors(0);
+
+    // Both resets, the pixel one inside the fabric one and released 400 ns ahead of it. The
+    // pixel reset starts 40 ns into the fabric reset, once no copy can be on offer, since a
+    // copy taken in the pixel reset would reload the configuration whatever its reset does.
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    fabric_cycles(20);
+    @(step_done);
+    pix_rst_n = 0;
+    pixel_fall_edge = edge_count;
+    #48;
+    @(step_done);
+    pix_rst_n = 1;
+    pixel_rise_edge = edge_count;
+    out_quiet_expected = 1;
+    base = port_accepted[PREV];
+    add_picture(uhd);
+    #400;
+    taken = port_accepted[PREV] - base;
+    $display("fill_prev words taken in the fabric reset: %0d", taken);
+    if (taken < 16 * 16)
+      fail($sformatf("%0d fill_prev words taken while waiting for the configuration, expected at least 256", taken));
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    out_quiet_expected = 0;
+    fabric_cycles(4);
+    wait_pending_clear("after the fabric reset");
+    ahb.check(GEOMETRY, GEOMETRY_RESET, 32'hFFFF_FFFF);
+    wait_all_beats();
+    pixel_cycles(200);
+    fabric_cycles(30);
+    check_status("in the picture with the reset values", 0, 0, 1);
+    check_errors(0);
+  endtask
+
   // PIXEL RESET AT A PICTURE BOUNDARY
 
   // Checks the restart after a pixel reset that came while the ports stood in different
@@ -1770,9 +1938,15 @@ module funen_mci_tb;
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
+        test_fabric_clear();
       end
       "fabric_reset_commit": test_fabric_reset_commit();
-      "registers": test_registers();
+      "fabric_clear": test_fabric_clear();
+      "registers": begin
+        test_registers();
+        test_nested_reset();
+      end
+      "nested_reset": test_nested_reset();
       "case": test_case_file();
       "geometry": test_geometry();
       "pixel_reset_boundary": test_pixel_reset_boundary();
