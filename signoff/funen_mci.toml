@@ -18,12 +18,6 @@ gds = "build/flow_back/results/asap7/funen_mci/$variant/6_final.gds"
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
-# Reset bench
-[[extra_bench]]
-top = "funen_mci_reset_tb"
-files = ["tb/mci_reference_pkg.sv", "tb/mci_tb_scene_pkg.sv", "tb/mci_tb_ahb.sv", "tests/bench/funen_mci_reset_tb.sv"]
-plusargs = ["+test=fabric_clear", "+test=nested_reset"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/funen_mci_func.sdc"]

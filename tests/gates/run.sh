@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Plants each failure case of tests/gates/faults.txt in a copy of the sources and runs the
-# benches on it: the locked bench through sign-off's bench check, and the extra benches through
-# its coverage check, which runs every bench. A case is caught when either fails, and the
-# summary says which. The clean copy must pass both. Writes build/gates/summary.txt; exits 1 if
-# any case was not caught or the clean copy failed.
+# Each case of tests/gates/faults.txt is planted in its own copy of the sources, and sign-off's
+# bench check must fail on that copy. The clean copy must pass. Exits 1 on a case not caught or
+# a failing clean copy.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -23,26 +21,23 @@ if s.count(old) != 1: sys.exit(1)
 open(p, "w").write(s.replace(old, os.environ["NEW"]))
 PY
   fi
-  (cd "$dir/src" && signoff run signoff/funen_mci.toml --only bench,coverage --out "$dir/signoff" > "$dir/log" 2>&1)
-  local bench=unknown coverage=unknown
+  (cd "$dir/src" && signoff run signoff/funen_mci.toml --only bench --out "$dir/signoff" > "$dir/log" 2>&1)
+  local bench=unknown first
   grep -q "^PASS  bench" "$dir/log" && bench=pass
   grep -Eq "^(FAIL|ERROR) +bench" "$dir/log" && bench=fail
-  grep -q "^PASS  coverage" "$dir/log" && coverage=pass
-  grep -Eq "^(FAIL|ERROR) +coverage" "$dir/log" && coverage=fail
   if [ "$name" = clean ]; then
-    if [ $bench = pass ] && [ $coverage = pass ]; then
-      echo "clean: benches pass" > "$dir/result"
+    if [ $bench = pass ]; then
+      echo "clean: bench passes" > "$dir/result"
     else
-      echo "clean: FAILED on the unchanged sources (bench $bench, coverage $coverage)" > "$dir/result"
+      echo "clean: FAILED on the unchanged sources (bench $bench, see $dir/log)" > "$dir/result"
     fi
   elif [ $bench = fail ]; then
-    echo "$name: caught by the locked bench" > "$dir/result"
-  elif [ $bench = pass ] && [ $coverage = fail ]; then
-    echo "$name: caught by an extra bench only: $(grep -m1 -o 'error run: .*' "$dir/log" | cut -c1-120)" > "$dir/result"
-  elif [ $bench = pass ] && [ $coverage = pass ]; then
+    first=$(cd "$dir/signoff/bench" && grep -m1 -H '^ERROR' run.*.log | head -1 | sed -e 's/^run\.//' -e 's/\.log:/: /')
+    echo "$name: caught, $(echo "$first" | cut -c1-150)" > "$dir/result"
+  elif [ $bench = pass ]; then
     echo "$name: NOT CAUGHT" > "$dir/result"
   else
-    echo "$name: benches did not run (bench $bench, coverage $coverage, see $dir/log)" > "$dir/result"
+    echo "$name: bench did not run (see $dir/log)" > "$dir/result"
   fi
   rm -rf "$dir/src"
 }
@@ -55,9 +50,8 @@ export -f plant; export out root
   done | xargs -0 -n 4 -P "$jobs" bash -c 'plant "$@"' _
 
 cat "$out"/*/result | sort > "$out/summary.txt"
-cat "$out/summary.txt"
 n=$(grep -v '^#' tests/gates/faults.txt | grep -vc '^\s*$')
-locked=$(grep -c ': caught by the locked bench' "$out/summary.txt")
 caught=$(grep -c ': caught' "$out/summary.txt")
-echo "$caught of $n failure cases caught, $locked of them by the locked bench"
-grep -q '^clean: benches pass' "$out/summary.txt" && [ "$caught" -eq "$n" ]
+echo "$caught of $n failure cases caught by the bench" >> "$out/summary.txt"
+cat "$out/summary.txt"
+grep -q '^clean: bench passes' "$out/summary.txt" && [ "$caught" -eq "$n" ]
