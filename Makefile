@@ -129,7 +129,7 @@ placement-image: $(IMAGE_ODB)
 	$(PYTHON_EXE) scripts/placement_image.py $(BUILD)/placement.json $(IMAGE)
 
 # The routed layout from the GDS, without the power grid on M8 and M9.
-GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/eco/6_final.gds
+GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/$(FINAL_VARIANT)/6_final.gds
 
 gds-image: $(GDS_IMAGE_SOURCE)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_SOURCE) $(IMAGE)
@@ -166,8 +166,10 @@ clean-flow:
 # OWN CHECKS
 # The back end (flow/backend.make) builds the clock tree, routing and ECO in build/flow_back, and
 # the ECO's database is the final one.
+# FINAL_VARIANT=eco_status runs them on ECO 1's database (flow/eco1.make).
 BACK_BASE := $(CURDIR)/build/flow_back/results/asap7/funen_mci/base
-BACK_ECO := $(CURDIR)/build/flow_back/results/asap7/funen_mci/eco
+FINAL_VARIANT ?= eco
+BACK_ECO := $(CURDIR)/build/flow_back/results/asap7/funen_mci/$(FINAL_VARIANT)
 CTS_ODB ?= $(BACK_BASE)/4_cts.odb
 FINAL_ODB ?= $(BACK_ECO)/6_final.odb
 FINAL_NETLIST ?= $(BACK_ECO)/6_final.v
@@ -216,3 +218,4 @@ known-risk:
 		scripts/known_risk.tcl
 
 include flow/backend.make
+include flow/eco1.make

@@ -293,6 +293,7 @@ Pixel reset
 - After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. The block holds that word or beat until all three ports have one, and compares their picture numbers. A port whose number is 1 to 7 behind another port's (modulo 16) drops that picture as well and waits for its next start. Once the three numbers are equal, the held words and beat are taken as the first of a new picture. Numbers exactly 8 apart leave the ports waiting, so the upstream must keep its three ports within seven pictures of each other. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
 - The pixel side asks the fabric side for a fresh copy of the held configuration and starts no group until it has it. ``out_valid`` stays low until the first beat of the new picture.
 - The fabric side keeps its registers. STATUS shows PIXEL_RESET while the pixel domain is in reset, and PENDING from the reset until the fresh copy has been taken. A write to COMMIT in that time gets ERROR.
+- From the first read of STATUS that shows PIXEL_RESET, and in every read after it, STATUS.PICTURES and the three ERRORS counts are those since the pixel reset. They read 0 while PIXEL_RESET is shown and until the pixel side's fresh counts are sampled, and the counts sampled after it never include pictures or mismatches from before the reset. This is ECO 1 of release 1.2. Release 1.1 returned the counts from before the reset in the first reads that showed PIXEL_RESET, for up to about 10 ns, until a sample taken in the reset reached the fabric side.
 
 Fabric reset
 ~~~~~~~~~~~~

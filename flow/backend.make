@@ -116,23 +116,23 @@ grt-repeat: $(BACK_RESULTS)/4_cts.odb
 	if [ $$status -ne 0 ]; then echo "GRT REPEAT FAIL"; exit 1; fi; echo "GRT REPEAT PASS"
 
 # HAND-OFF VIEWS
-# Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
+# The views are ECO 1's (flow/eco1.make). Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
 # funen_mci_CORNER_min.lib for min analysis. The kit's extraction rules have one process corner,
 # so the final report's SPEF serves every corner.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 
-views: eco
+views: eco-status
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
+		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(STATUS_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(STATUS_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
 		$(OPENROAD) -exit -no_splash -threads 2 scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/funen_mci_func.sdc INTEGRATION_SDC=$(VIEWS)/funen_mci.sdc \
 		$(OPENROAD) -exit -no_splash -no_init scripts/integration_sdc.tcl > $(VIEWS)/integration_sdc.log 2>&1
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/funen_mci.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/funen_mci.spef
+	cp $(STATUS_RESULTS)/6_final.gds $(VIEWS)/funen_mci.gds
+	cp $(STATUS_RESULTS)/6_final.spef $(VIEWS)/funen_mci.spef
 
 # VIEW TEST
 # A top with a register at every port of the block, timed at SS and FF through the Liberty
@@ -149,17 +149,3 @@ views-test:
 		|| exit 1; \
 	done; done
 	HARNESS_DIR=$(VIEW_TEST) $(OPENROAD) -exit -no_splash -no_init scripts/view_compare.tcl
-
-# SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did. The
-# project's own checks run beside the sign-off command (8 jobs), their output in
-# build/own_checks.log, which is printed at the end.
-signoff: views
-	status=0; \
-	( $(MAKE) -k xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers paths views-test pictures > build/own_checks.log 2>&1 ) & \
-	own=$$!; \
-	signoff run signoff/funen_mci.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	wait $$own || status=1; \
-	cat build/own_checks.log; \
-	mkdir -p $(VIEWS) && cp build/power/idle.rpt build/power/half.rpt build/power/full.rpt $(VIEWS)/ || status=1; \
-	exit $$status

@@ -450,6 +450,12 @@ proc slew_rounds {} {
     return $total
 }
 
+# The step acts on pins over 290 ps, 30 ps under the kit's 320 ps limit, so that no pin exceeds
+# 300 ps at SS. Release 1.1's step acted only on pins over the limit and left a worst cell slew
+# of 306.3 ps in sign-off, whose extraction can read a few ps above the final report's. The
+# limit stays in this session's constraints, and so in the ECO's SDC.
+set slew_target_ps 290
+set_max_transition $slew_target_ps [current_design]
 set slew_swaps [slew_rounds]
 utl::info FLW 986 "Swapped $slew_swaps drivers to a faster flavour for slew."
 

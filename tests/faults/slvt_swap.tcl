@@ -1,4 +1,6 @@
-set database build/flow_back/results/asap7/funen_mci/eco/6_final.odb
+# FAULT_VARIANT=eco_status plants the fault in ECO 1's database.
+set variant [expr {[info exists ::env(FAULT_VARIANT)] ? $::env(FAULT_VARIANT) : "eco"}]
+set database build/flow_back/results/asap7/funen_mci/$variant/6_final.odb
 
 read_db $database
 set block [ord::get_db_block]
