@@ -338,6 +338,170 @@ the registers cluster by cluster, with the same bisection as the tree, so that c
 flops mostly share their clock cell. A link between two branches needs hold buffers in both
 modes. Placement order alone crossed between gates at 8,551 of the 11,212 links.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that later functional changes can be made as metal-only
+ECOs. ``flow/spares.tcl`` adds them after global placement, in groups on a grid over the
+standard-cell rows, and detailed placement legalizes them with the rest. Each group has one
+cell of each common function and its own tie and clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Inputs
+   * - ``inverter``, ``buffer``
+     - ``INVx1``, ``BUFx2``
+     - 1 each
+     - on the group's tie
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - on the group's tie
+   * - ``ao21``, ``oa21``, ``xor2``
+     - ``AO21x1``, ``OA21x2``, ``XOR2x1``
+     - 1 each
+     - on the group's tie
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - D on the tie, CLK from the group's gate, SE and SI as every scan flop
+   * - ``gate``
+     - ``ICGx1``
+     - 1
+     - CLK on the group's clock, ENA on the tie, SE on ``scan_en``
+   * - ``tie``
+     - ``TIELOx1``
+     - 1
+     -
+
+Every cell is RVT (``_ASAP7_75t_R``) at the smallest drive that ``DONT_USE_CELLS`` allows, and
+the flop is the scan flop that the scan swap makes. The cells are named
+``spare_<group>_<kind>_<n>``, for example ``spare_c03_r05_nor2_0``, so scripts find a group and
+a kind by name. The logic cells and the tie are dont_touch, so no repair removes or resizes
+them, and their outputs stay open.
+
+The flops and the gate are not dont_touch, because the clock tree is built through them. The
+gate's ENA is held low, so the spare flops take no clock in functional mode and draw no clock
+power. Its SE is on ``scan_en``, as the design's own gates are, so shift clocks the flops.
+The scan stitch takes them into the chains with the other flops, and the scan enable tree
+buffers their SE pins.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+We aim at about 1% of the instances. Release 1.1 has 65,630, which gives 656 cells, or about
+50 groups of 13 cells. We also want every standard cell within 20 um of a group, measured as
+the Euclidean distance from the cell's centre to the group's centre (the mean of its cells'
+centres).
+
+The rows stop at the macro halos, and rows of one extent that touch form 11 blocks. Each
+block is cut into the fewest equal tiles whose half-diagonal is at most 18 um, and a group
+stands at the centre of each tile. So no point of a block is more than 18 um from its group,
+and 2 um are left for legalization and for the spread of a group's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Size (um)
+     - Tiles
+     - Tile (um)
+     - Half-diagonal (um)
+     - Groups
+   * - West region, south and north
+     - 28.9 by 48.1
+     - 1 by 3
+     - 28.9 by 16.0
+     - 16.5
+     - 6
+   * - Pin channels
+     - 22.8 by 48.1
+     - 1 by 2
+     - 22.8 by 24.0
+     - 16.6
+     - 8
+   * - Gaps between the pairs
+     - 12.8 by 48.1
+     - 1 by 2
+     - 12.8 by 24.0
+     - 13.6
+     - 4
+   * - East region, south and north
+     - 57.3 by 48.1
+     - 2 by 3
+     - 28.6 by 16.0
+     - 16.4
+     - 12
+   * - Centre band
+     - 286.4 by 47.5
+     - 11 by 2
+     - 26.0 by 23.8
+     - 17.6
+     - 22
+   * - total
+     -
+     -
+     -
+     -
+     - 52
+
+A group is named by the column and row of its centre among all the centres (``c00`` to
+``c16``, ``r00`` to ``r11``).
+
+ECO groups
+~~~~~~~~~~
+
+Two more groups stand beside the fabric-domain registers that the first ECO changes. Their
+gates and flops are on ``fab_clk``, and each stands at the centre of its registers, found by
+name after global placement.
+
+- ``spare_regs`` stands at the centre of the 167 flops of ``mci_regs`` (``regs/*``).
+- ``spare_status`` stands at the centre of the 40 status copy registers of
+  ``mci_config_sync``. The netlist names them after the module's outputs
+  (``config_sync/status_pictures[*]`` and ``config_sync/status_errors[*]``).
+
+The first ECO masks each of the 40 status bits by a NOR2 of the copy flop's QN and the
+inverted pixel running flag, and buffers that flag's net. So ``spare_status`` holds 48 more
+NOR2x1, which leaves 8 for corrections, and 4 more BUFx2, at most 10 loads a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Grid groups (52)
+     - ``spare_regs``
+     - ``spare_status``
+     - Total
+   * - ``nor2``
+     - 52
+     - 1
+     - 49
+     - 102
+   * - ``buffer``
+     - 52
+     - 1
+     - 5
+     - 58
+   * - ``flop``
+     - 104
+     - 2
+     - 2
+     - 108
+   * - every other kind (9 kinds)
+     - 52 each
+     - 1 each
+     - 1 each
+     - 54 each
+   * - total
+     - 676
+     - 13
+     - 65
+     - 754
+
 What is checked
 ---------------
 

@@ -1,0 +1,225 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_3_place_gp_no_spares.odb 2_floorplan.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# GROUP MIX
+# Kind, master and count. RVT at the smallest drive that DONT_USE_CELLS allows, and the flop
+# that the scan swap makes. The gate comes before the flops that it clocks.
+set group_mix {
+    inverter INVx1_ASAP7_75t_R 1
+    buffer BUFx2_ASAP7_75t_R 1
+    nand2 NAND2x1_ASAP7_75t_R 1
+    nor2 NOR2x1_ASAP7_75t_R 1
+    and2 AND2x2_ASAP7_75t_R 1
+    or2 OR2x2_ASAP7_75t_R 1
+    ao21 AO21x1_ASAP7_75t_R 1
+    oa21 OA21x2_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    gate ICGx1_ASAP7_75t_R 1
+    flop SDFHx1_ASAP7_75t_R 2
+}
+foreach {kind master_name count} [concat $group_mix {tie TIELOx1_ASAP7_75t_R 1}] {
+    if {[$db findMaster $master_name] eq "NULL"} {
+        utl::error FLW 987 "Spare master $master_name is not in the loaded libraries."
+    }
+}
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+
+# CLOCK AND ENABLE NETS
+set gate_enables [dict create]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL"} {
+            dict set gate_enables [$net getName] $net
+        }
+    }
+}
+if {[dict size $gate_enables] != 1} {
+    utl::error FLW 989 "The design's clock gates take SE from [dict size $gate_enables] nets, where one was expected."
+}
+set gate_enable [lindex [dict values $gate_enables] 0]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set pixel_clock [[$block findBTerm pix_clk] getNet]
+set fabric_clock [[$block findBTerm fab_clk] getNet]
+
+# SPARE GROUP
+# A TIELO holds every spare input low. The gate's ENA is on it, so the flops take no clock in
+# functional mode, and its SE is on the design gates' enable, so that shift clocks them. The
+# flops are left as the scan swap leaves every flop (SE on scan_en, SI held low), so that the
+# scan stitch and the scan enable tree take them in with the others. The tie and the logic
+# cells are collected for dont_touch. The flops and the gate stay free of it, because the clock
+# tree is built through them.
+set untouchable {}
+proc spare_group {group x y clock_net mix} {
+    global block db tie_master gate_enable scan_enable untouchable
+    set tie [odb::dbInst_create $block $tie_master spare_${group}_tie_0]
+    set tie_net [odb::dbNet_create $block spare_${group}_tie]
+    [$tie findITerm L] connect $tie_net
+    set insts [list $tie]
+    lappend untouchable $tie
+    set used [dict create]
+    foreach {kind master_name count} $mix {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set index [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
+            dict set used $kind [expr {$index + 1}]
+            set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_${kind}_$index]
+            lappend insts $inst
+            switch $kind {
+                gate {
+                    [$inst findITerm CLK] connect $clock_net
+                    [$inst findITerm ENA] connect $tie_net
+                    [$inst findITerm SE] connect $gate_enable
+                    set gated_net [odb::dbNet_create $block spare_${group}_clock]
+                    $gated_net setSigType CLOCK
+                    [$inst findITerm GCLK] connect $gated_net
+                }
+                flop {
+                    [$inst findITerm CLK] connect $gated_net
+                    [$inst findITerm D] connect $tie_net
+                    [$inst findITerm SI] connect $tie_net
+                    [$inst findITerm SE] connect $scan_enable
+                }
+                default {
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm connect $tie_net
+                        }
+                    }
+                    lappend untouchable $inst
+                }
+            }
+        }
+    }
+    foreach inst $insts {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $insts]
+}
+
+# STANDARD-CELL BLOCKS
+# The rows stop at the macros' halos. Rows of one extent that touch form a block: the west and
+# east regions, the centre band, and the pin channels and gaps between the macros.
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set blocks {}
+foreach box [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $row_boxes]]] {
+    lassign $box x0 x1 y0 y1
+    set last [lindex $blocks end]
+    if {$last ne "" && [lindex $last 0] == $x0 && [lindex $last 2] == $x1 && [lindex $last 3] == $y0} {
+        lset blocks end 3 $y1
+    } else {
+        lappend blocks [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# GRID
+# Each block is cut into the fewest equal tiles whose half-diagonal is at most spare_radius,
+# and a group stands at the centre of each tile. The radius leaves 2 um under the check's
+# 20 um for legalization.
+set spare_radius [expr {18.0 * $dbu}]
+set centres {}
+foreach box $blocks {
+    lassign $box x0 y0 x1 y1
+    set width [expr {double($x1 - $x0)}]
+    set height [expr {double($y1 - $y0)}]
+    set best ""
+    for {set columns 1} {$columns <= ceil($width / $spare_radius)} {incr columns} {
+        set half_width [expr {$width / (2 * $columns)}]
+        if {$half_width >= $spare_radius} {
+            continue
+        }
+        set rows [expr {int(ceil($height / (2 * sqrt($spare_radius ** 2 - $half_width ** 2))))}]
+        if {$best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+            set best [list $columns $rows]
+        }
+    }
+    lassign $best columns rows
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            lappend centres [list [expr {$x0 + int($width * (2 * $column + 1) / (2 * $columns))}] \
+                [expr {$y0 + int($height * (2 * $row + 1) / (2 * $rows))}]]
+        }
+    }
+}
+
+# A group is named by the column and row of its centre among all centres.
+set xs [lsort -integer -unique [lmap centre $centres {lindex $centre 0}]]
+set ys [lsort -integer -unique [lmap centre $centres {lindex $centre 1}]]
+set spare_cells 0
+foreach centre $centres {
+    lassign $centre x y
+    set group [format "c%02d_r%02d" [lsearch -exact $xs $x] [lsearch -exact $ys $y]]
+    incr spare_cells [spare_group $group $x $y $pixel_clock $group_mix]
+}
+utl::info FLW 990 [format "%d spare groups on pix_clk over %d standard-cell blocks, each at most %.1f um from its tile's corners." \
+    [llength $centres] [llength $blocks] [expr {$spare_radius / $dbu}]]
+
+# ECO GROUPS
+# Two groups on fab_clk for the first ECO: one at the centre of mci_regs' flops, and one at the
+# centre of mci_config_sync's status copy registers, with 48 more NOR2 and 4 more buffers for
+# the ECO's status mask. A centre off the rows moves to the nearest row.
+proc register_centre {patterns} {
+    global block blocks
+    set x 0
+    set y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set box [$inst getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 988 "No flop matches $patterns."
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set nearest ""
+    foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        set px [expr {min(max($x, $x0), $x1)}]
+        set py [expr {min(max($y, $y0), $y1)}]
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $px $py]
+        }
+    }
+    return [list {*}[lrange $nearest 1 2] $count]
+}
+
+set status_mix [concat $group_mix {nor2 NOR2x1_ASAP7_75t_R 48 buffer BUFx2_ASAP7_75t_R 4}]
+foreach {group patterns mix} [list \
+        regs {regs/*} $group_mix \
+        status {config_sync/status_pictures* config_sync/status_errors*} $status_mix] {
+    lassign [register_centre $patterns] x y count
+    incr spare_cells [spare_group $group $x $y $fabric_clock $mix]
+    utl::info FLW 991 [format "Spare group %s at (%.1f, %.1f) um, the centre of %d flops." \
+        $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+}
+
+# DONT_TOUCH
+# global_connect skips dont_touch cells, so the supplies are connected first.
+global_connect
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
+utl::info FLW 992 "$spare_cells spare cells in [expr {[llength $centres] + 2}] groups, [llength $untouchable] of them dont_touch."
+
+orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
