@@ -50,6 +50,9 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call write_stamp,$(PLACE_INPUTS),$(call config_section,PLACEMENT))
 
+$(STAMPS)/repair: FORCE
+	$(call write_stamp,,$(call config_section,REPAIR))
+
 # STAGES
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist
 	@test -n "$(wildcard rtl/funen_mci.sv)" || { echo "rtl/funen_mci.sv is missing"; exit 1; }
@@ -73,7 +76,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 
 # Setup repair runs once the cells are legal, and its database becomes the placed one that the
 # clock tree reads. Hold buffers at the port registers come from the same step.
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/repair
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb

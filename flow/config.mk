@@ -59,6 +59,10 @@ export GPL_KEEP_OVERFLOW = 0
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# repair_design acts only on pins over their limit (320 ps in the kit's Liberty), and release
+# 1.1 came within 13.7 ps of it at SS. A margin of 7% makes the repair aim at 297.6 ps. The
+# global route stage keeps its own, larger margin (backend.mk).
+export SLEW_MARGIN = 7
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
