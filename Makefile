@@ -103,7 +103,8 @@ CHECK_ODB ?= $(EARLY_ODB)
 check-floorplan: $(CHECK_ODB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(CHECK_ODB) flow/config.mk
 
-# The check must fail on a settings copy with one value wrong.
+# The check must fail on a settings copy with one value wrong, and on a database copy that has
+# lost one spare group.
 check-floorplan-fault: $(CHECK_ODB)
 	@mkdir -p $(BUILD)/fault
 	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/fault/config.mk
@@ -111,6 +112,15 @@ check-floorplan-fault: $(CHECK_ODB)
 		$(BUILD)/fault/config.mk; then \
 		echo "check_floorplan.py passed a wrong setting"; exit 1; \
 	else echo "check_floorplan.py failed on the wrong setting, as it must"; fi
+	DATABASE=$(CHECK_ODB) FAULT_DATABASE=$(BUILD)/fault/spares.odb $(OPENROAD) -exit -no_splash -threads 1 \
+		tests/faults/spare_group.tcl
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(BUILD)/fault/spares.odb \
+		flow/config.mk > $(BUILD)/fault/spares.log 2>&1; then \
+		echo "check_floorplan.py passed a database without a spare group"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/fault/spares.log
+	@if grep -q '^FAIL every cell within' $(BUILD)/fault/spares.log; then \
+		echo "check_floorplan.py failed on the database without a spare group, as it must"; \
+	else echo "check_floorplan.py failed on the database without a spare group, but not on its reach"; exit 1; fi
 
 REPORT_STAGE ?= 3_place
 

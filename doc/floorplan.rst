@@ -509,3 +509,17 @@ What is checked
 utilization at the floorplan, macro rows, orientations and channel widths, overlap, the
 keep-outs, pin edges, routing and supply layers, and that every flop is a scan flop with SE
 on ``scan_en``. The chains are not stitched yet, so it does not trace them.
+
+For the spare cells it prints the count by kind and checks:
+
+- that they are at least 1% of the instances;
+- that every group has its planned mix, with the logic inputs and the gate's ENA on the
+  group's tie and dont_touch on the logic cells and ties only;
+- that every spare flop is a scan flop clocked through its own group's gate from ``pix_clk``
+  (``fab_clk`` in the ECO groups), with SE on ``scan_en``;
+- that every cell is within 20 um of a group's centre. A cell that global placement left
+  over a macro counts at the nearest point of the rows;
+- that each ECO group's centre is within 5 um of the centre of its registers.
+
+``make check-floorplan-fault`` also removes the group nearest the core's centre from a copy of
+the database (``tests/faults/spare_group.tcl``) and requires the check to fail on its reach.

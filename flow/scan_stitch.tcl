@@ -292,7 +292,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $chains_file
 
 set lengths {}
+set spares {}
 foreach flops $chains {
     lappend lengths [llength $flops]
+    set count 0
+    foreach inst $flops {
+        if {[string match spare_* [$inst getName]]} {
+            incr count
+        }
+    }
+    lappend spares $count
 }
 utl::info FLW 923 "Stitched [llength $chains] scan chains of $lengths flops."
+utl::info FLW 994 "[tcl::mathop::+ {*}$spares] spare flops in the chains, by chain $spares."

@@ -1,3 +1,4 @@
+import math
 import re
 import sys
 
@@ -169,6 +170,161 @@ for inst in block.getInsts():
         plain_flops.append(inst.getName())
 check(scan_flops > 0 and not plain_flops, f"{scan_flops} scan flops, {len(plain_flops)} other flops {plain_flops[:3]}")
 check(not loose, f"{len(loose)} scan flops without scan_en on SE or a net on SI {loose[:3]}")
+
+# SPARE CELLS
+SPARE_REACH = 20.0
+SPARE_SHARE = 0.01
+ECO_GROUP_REACH = 5.0
+SPARE_KINDS = {"inverter": "INV", "buffer": "BUF", "nand2": "NAND2", "nor2": "NOR2", "and2": "AND2", "or2": "OR2",
+               "ao21": "AO21", "oa21": "OA21", "xor2": "XOR2", "gate": "ICG", "flop": "SDFH", "tie": "TIELO"}
+GROUP_MIX = {kind: 1 for kind in SPARE_KINDS}
+GROUP_MIX["flop"] = 2
+ECO_GROUPS = {
+    "regs": (("regs/",), {}),
+    "status": (("config_sync/status_pictures", "config_sync/status_errors"), {"nor2": 48, "buffer": 4}),
+}
+spare_name = re.compile(r"^spare_(c\d+_r\d+|" + "|".join(ECO_GROUPS) + r")_(" + "|".join(SPARE_KINDS) + r")_(\d+)$")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def mean(points):
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+# The port that a clock pin is driven from, through buffers and clock gates, with the gates.
+def clock_source(iterm):
+    gates = []
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None, gates
+        if net.getBTerms():
+            return net.getBTerms()[0].getName(), gates
+        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+        if len(drivers) != 1:
+            return None, gates
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            gates.append(inst)
+            net = inst.findITerm("CLK").getNet()
+        elif master.startswith(("BUF", "HB")):
+            net = [pin for pin in inst.getITerms() if pin.isInputSignal()][0].getNet()
+        else:
+            return None, gates
+    return None, gates
+
+
+groups = {}
+for inst in block.getInsts():
+    match = spare_name.match(inst.getName())
+    if match:
+        groups.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(inst)
+spares = [inst for kinds in groups.values() for insts in kinds.values() for inst in insts]
+instances = len(block.getInsts())
+by_kind = {kind: sum(len(kinds.get(kind, [])) for kinds in groups.values()) for kind in SPARE_KINDS}
+print("spare cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in by_kind.items()))
+check(len(spares) >= SPARE_SHARE * instances,
+      f"{len(spares)} spare cells in {len(groups)} groups, {100 * len(spares) / instances:.2f}% of {instances} "
+      f"instances (at least {100 * SPARE_SHARE:.0f}%)")
+
+wrong_mix = []
+wrong_master = []
+wrong_ties = []
+wrong_touch = []
+wrong_clock = []
+for group, kinds in sorted(groups.items()):
+    mix = dict(GROUP_MIX)
+    for kind, extra in ECO_GROUPS.get(group, ((), {}))[1].items():
+        mix[kind] += extra
+    if {kind: len(insts) for kind, insts in kinds.items()} != mix:
+        wrong_mix.append(group)
+        continue
+    tie_net = kinds["tie"][0].findITerm("L").getNet()
+    for kind, insts in kinds.items():
+        for inst in insts:
+            if not inst.getMaster().getName().startswith(SPARE_KINDS[kind]):
+                wrong_master.append(inst.getName())
+            if inst.isDoNotTouch() != (kind not in ("flop", "gate")):
+                wrong_touch.append(inst.getName())
+            tied = {"flop": ["D"], "gate": ["ENA"], "tie": []}.get(
+                kind, [pin.getMTerm().getName() for pin in inst.getITerms() if pin.isInputSignal()])
+            if any(inst.findITerm(pin).getNet() is None or inst.findITerm(pin).getNet().getName() != tie_net.getName()
+                   for pin in tied):
+                wrong_ties.append(inst.getName())
+    gate = kinds["gate"][0]
+    clock = "fab_clk" if group in ECO_GROUPS else "pix_clk"
+    gate_port, gate_gates = clock_source(gate.findITerm("CLK"))
+    if gate_port != clock or gate_gates or not reaches_scan_enable(gate.findITerm("SE").getNet()):
+        wrong_clock.append(gate.getName())
+    # The tree stage copies a gate whose flops lie in two regions of its grid (_split_N).
+    for flop in kinds["flop"]:
+        port, gates = clock_source(flop.findITerm("CLK"))
+        if (port != clock or len(gates) != 1
+                or not re.fullmatch(re.escape(gate.getName()) + r"(_split_\d+)?", gates[0].getName())
+                or not reaches_scan_enable(flop.findITerm("SE").getNet())):
+            wrong_clock.append(flop.getName())
+check(not wrong_mix, f"{len(groups) - len(wrong_mix)} of {len(groups)} spare groups with their planned mix "
+      f"{wrong_mix[:4]}")
+check(not wrong_master, f"{len(wrong_master)} spare cells of another kind than their name {wrong_master[:3]}")
+check(not wrong_ties, f"{len(wrong_ties)} spare cells with a logic input, flop D or gate ENA off their group's tie "
+      f"{wrong_ties[:3]}")
+check(not wrong_touch, f"{len(wrong_touch)} spare cells with dont_touch other than on logic and ties {wrong_touch[:3]}")
+check(not wrong_clock, f"{len(wrong_clock)} spare flops or gates not clocked from their clock through their "
+      f"group's gate with SE on scan_en {wrong_clock[:3]}")
+
+# Every cell counts at the nearest point of the rows, where legalization puts a cell that
+# global placement left over a macro.
+row_blocks = []
+for x0, x1, y0, y1 in sorted((row.getBBox().xMin(), row.getBBox().xMax(), row.getBBox().yMin(), row.getBBox().yMax())
+                             for row in block.getRows()):
+    if row_blocks and row_blocks[-1][0] == x0 and row_blocks[-1][2] == x1 and row_blocks[-1][3] == y0:
+        row_blocks[-1][3] = y1
+    else:
+        row_blocks.append([x0, y0, x1, y1])
+row_blocks = [[value / dbu for value in box] for box in row_blocks]
+
+
+def on_rows(x, y):
+    best = None
+    for x0, y0, x1, y1 in row_blocks:
+        px, py = min(max(x, x0), x1), min(max(y, y0), y1)
+        distance = (px - x) ** 2 + (py - y) ** 2
+        if best is None or distance < best[0]:
+            best = (distance, px, py)
+    return best[1], best[2]
+
+
+group_centres = {group: mean([centre(inst) for insts in kinds.values() for inst in insts])
+                 for group, kinds in groups.items()}
+worst = (0.0, None, None)
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        continue
+    x, y = on_rows(*centre(inst))
+    distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in group_centres.items()) \
+        if group_centres else (math.inf, None)
+    if distance > worst[0] or worst[1] is None:
+        worst = (distance, inst.getName(), group)
+check(worst[0] <= SPARE_REACH, f"every cell within {worst[0]:.1f} um of a spare group's centre, the farthest "
+      f"{worst[1]} from {worst[2]} (limit {SPARE_REACH:.0f} um)")
+
+for group, (prefixes, extra) in ECO_GROUPS.items():
+    registers = [centre(inst) for inst in block.getInsts()
+                 if inst.getName().startswith(prefixes) and inst.getMaster().getName().startswith("SDFH")]
+    if group not in groups or not registers:
+        check(False, f"spare group {group} and its registers ({len(registers)} flops)")
+        continue
+    gx, gy = group_centres[group]
+    rx, ry = mean(registers)
+    contents = ", ".join(f"{kind} {len(insts)}" for kind, insts in sorted(groups[group].items()))
+    check(math.hypot(gx - rx, gy - ry) <= ECO_GROUP_REACH,
+          f"spare group {group} at ({gx:.1f}, {gy:.1f}) um, {math.hypot(gx - rx, gy - ry):.1f} um from the centre "
+          f"of its {len(registers)} registers at ({rx:.1f}, {ry:.1f}) um: {contents}")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan targets hold")
 sys.exit(1 if failures else 0)

@@ -49,12 +49,12 @@ done > "$work/cells.v"
 
 # CHAIN LENGTHS AND INVERSIONS
 # Every SDFH inverts, because SI is taken from the previous QN. A lockup latch would not.
-# Any other cell in a chain stops the check.
-python3 - "$chains" "$netlist" > "$work/chains.args" <<'EOF' || fail "the chain list does not match the netlist"
+# Any other cell in a chain stops the check, and so does a spare flop outside the chains.
+python3 - "$chains" "$netlist" "$work/chains.args" <<'EOF' || fail "the chain list does not match the netlist"
 import re
 import sys
 
-chains_path, netlist_path = sys.argv[1:3]
+chains_path, netlist_path, args_path = sys.argv[1:4]
 masters = {}
 instance = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(")
 with open(netlist_path) as netlist:
@@ -75,11 +75,14 @@ with open(chains_path) as listing:
 problems = []
 if sorted(chains) != list(range(16)):
     problems.append(f"chains {sorted(chains)} listed, 0 to 15 expected")
+arguments = []
+chained_spares = []
 for chain, flops in sorted(chains.items()):
     flops.sort()
     if [position for position, _ in flops] != list(range(len(flops))):
         problems.append(f"chain {chain}: positions are not 0 to {len(flops) - 1}")
     inversions = 0
+    spares = 0
     for _, name in flops:
         master = masters.get(name)
         if master is None:
@@ -88,7 +91,19 @@ for chain, flops in sorted(chains.items()):
             inversions += 1
         elif not master.startswith("DLL"):
             problems.append(f"chain {chain}: {name} is a {master}")
-    print(f"+length{chain}={len(flops)} +inverts{chain}={inversions % 2}")
+        if name.startswith("spare_"):
+            spares += 1
+    chained_spares.append(spares)
+    arguments.append(f"+length{chain}={len(flops)} +inverts{chain}={inversions % 2}")
+with open(args_path, "w") as args:
+    args.write(" ".join(arguments) + "\n")
+
+# SPARE FLOPS
+spare_flops = [name for name, master in masters.items()
+               if re.match(r"spare_.+_flop_\d+$", name) and master.startswith("SDFH")]
+print(f"spare flops in the chains: {sum(chained_spares)} of {len(spare_flops)} in the netlist, by chain {chained_spares}")
+if sum(chained_spares) != len(spare_flops):
+    problems.append(f"{len(spare_flops) - sum(chained_spares)} spare flops are not in the chains")
 for problem in problems[:20]:
     print(problem, file=sys.stderr)
 sys.exit(1 if problems else 0)
