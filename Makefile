@@ -34,7 +34,7 @@ NETLIST_INPUTS := $(wildcard rtl/*.sv)
 CONSTRAINT_INPUTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(addprefix flow/,pins.tcl floorplan_hook.tcl scan_swap.tcl check_constraints.tcl macros.tcl \
 	check_macros.tcl pdn.tcl check_grid.tcl layer_rc.tcl)
-PLACE_INPUTS :=
+PLACE_INPUTS := flow/spares.tcl
 
 # Yosys reads only the clock period from the constraints.
 $(STAMPS)/netlist: FORCE
@@ -50,6 +50,9 @@ $(STAMPS)/floorplan: FORCE
 $(STAMPS)/place: FORCE
 	$(call write_stamp,$(PLACE_INPUTS),$(call config_section,PLACEMENT))
 
+$(STAMPS)/repair: FORCE
+	$(call write_stamp,,$(call config_section,REPAIR))
+
 # STAGES
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/netlist
 	@test -n "$(wildcard rtl/funen_mci.sv)" || { echo "rtl/funen_mci.sv is missing"; exit 1; }
@@ -64,12 +67,16 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(STAMPS)/constraints
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
+# Spare cells are added after global placement, on the grid that flow/spares.tcl derives, and
+# detailed placement legalizes them with the rest.
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mv $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_no_spares.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_3_spares
 
 # Setup repair runs once the cells are legal, and its database becomes the placed one that the
 # clock tree reads. Hold buffers at the port registers come from the same step.
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/repair
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
@@ -96,7 +103,8 @@ CHECK_ODB ?= $(EARLY_ODB)
 check-floorplan: $(CHECK_ODB)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(CHECK_ODB) flow/config.mk
 
-# The check must fail on a settings copy with one value wrong.
+# The check must fail on a settings copy with one value wrong, and on a database copy that has
+# lost one spare group.
 check-floorplan-fault: $(CHECK_ODB)
 	@mkdir -p $(BUILD)/fault
 	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M8/' flow/config.mk > $(BUILD)/fault/config.mk
@@ -104,6 +112,15 @@ check-floorplan-fault: $(CHECK_ODB)
 		$(BUILD)/fault/config.mk; then \
 		echo "check_floorplan.py passed a wrong setting"; exit 1; \
 	else echo "check_floorplan.py failed on the wrong setting, as it must"; fi
+	DATABASE=$(CHECK_ODB) FAULT_DATABASE=$(BUILD)/fault/spares.odb $(OPENROAD) -exit -no_splash -threads 1 \
+		tests/faults/spare_group.tcl
+	@if $(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS)/2_floorplan.odb $(BUILD)/fault/spares.odb \
+		flow/config.mk > $(BUILD)/fault/spares.log 2>&1; then \
+		echo "check_floorplan.py passed a database without a spare group"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/fault/spares.log
+	@if grep -q '^FAIL every cell within' $(BUILD)/fault/spares.log; then \
+		echo "check_floorplan.py failed on the database without a spare group, as it must"; \
+	else echo "check_floorplan.py failed on the database without a spare group, but not on its reach"; exit 1; fi
 
 REPORT_STAGE ?= 3_place
 
