@@ -51,8 +51,15 @@ proc net_driver_point {net} {
     return {}
 }
 
-proc nearest_spare {kind point} {
-    global spares used
+# Spare kinds by the function names of the patch
+set spare_kinds {INV inverter BUF buffer NAND2 nand2 NOR2 nor2 AND2 and2 OR2 or2 AO21 ao21 OA21 oa21 XOR2 xor2}
+
+proc nearest_spare {function point} {
+    global spares used spare_kinds
+    if {![dict exists $spare_kinds $function]} {
+        utl::error FLW 997 "No spare kind serves the function $function."
+    }
+    set kind [dict get $spare_kinds $function]
     if {![dict exists $spares $kind]} {
         utl::error FLW 997 "No spare of kind $kind in the base."
     }
@@ -169,7 +176,7 @@ foreach cell $cells {
     if {[dict exists $endpoint_of $key]} {
         lappend points {*}[endpoint_points [dict get $endpoint_of $key]]
     }
-    set spare [nearest_spare [string tolower $kind] [centroid $points]]
+    set spare [nearest_spare $kind [centroid $points]]
     dict set spare_of $key $spare
     puts [format "patch %-24s %-5s on %s" $key $kind [$spare getName]]
 }
@@ -288,7 +295,7 @@ dict for {net_name loads} $new_loads {
     set size [expr {([llength $ordered] + $clusters - 1) / $clusters}]
     for {set start 0} {$start < [llength $ordered]} {incr start $size} {
         set group [lrange $ordered $start [expr {$start + $size - 1}]]
-        set buffer [nearest_spare buf [centroid [lmap iterm $group {pin_point $iterm}]]]
+        set buffer [nearest_spare BUF [centroid [lmap iterm $group {pin_point $iterm}]]]
         set buffered [odb::dbNet_create $block "eco_buffer_$buffers"]
         reconnect [$buffer findITerm A] $net
         reconnect [$buffer findITerm Y] $buffered
