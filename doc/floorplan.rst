@@ -388,7 +388,13 @@ The flops and the gate are not dont_touch, because the clock tree is built throu
 gate's ENA is held low, so the spare flops take no clock in functional mode and draw no clock
 power. Its SE is on ``scan_en``, as the design's own gates are, so shift clocks the flops.
 The scan stitch takes them into the chains with the other flops, and the scan enable tree
-buffers their SE pins.
+buffers their SE pins. The tree takes each spare gate on ``pix_clk`` like any other gate: it
+gets a register buffer and hangs on the nearest leaf. The timer takes a gate with ENA and
+``scan_en`` both held low for a constant and finds no clock at its flops, so the tree stage
+takes the spare gates' ENA off the tie while it sizes and balances the tree, orders the chains
+and repairs hold. The hold repair then sees the spare flops' scan links too. The ENA goes back
+on the tie at the end of the stage, and the clock tree check leaves the spare flops out of its
+sinks.
 
 Count and grid
 ~~~~~~~~~~~~~~
@@ -501,6 +507,39 @@ NOR2x1, which leaves 8 for corrections, and 4 more BUFx2, at most 10 loads a buf
      - 13
      - 65
      - 754
+
+Placed groups
+~~~~~~~~~~~~~
+
+The figures below are from ``make place``, ``make scan`` and ``make cts``, with the estimate of
+the placement's parasitics for the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Spare cells in ``3_place.odb``
+     - 754 of 66,942 instances (1.13%)
+   * - Farthest cell from a group's centre after detailed placement
+     - 17.6 um
+   * - Largest move of a group's centre in detailed placement
+     - 0.6 um
+   * - Farthest spare cell from its own group's centre
+     - 3.4 um (``spare_status``, 65 cells)
+   * - ``spare_regs`` from the centre of its registers
+     - 0.4 um, at (30.1, 43.2) um
+   * - ``spare_status`` from the centre of its registers
+     - 0.2 um, at (22.0, 44.0) um
+   * - Spare flops in the chains
+     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain)
+   * - Spare gates copied by the tree stage
+     - 3, whose two flops lie in two regions of the tree's grid
+   * - Pixel clock insertion and skew after the tree
+     - 348.4 ps and 68.6 ps (345.4 ps and 67.9 ps without spares)
+
+Both ECO groups stand in the west region beside the AHB pins, next to the registers they
+serve.
 
 What is checked
 ---------------
