@@ -80,7 +80,9 @@ proc nearest_spare {function point} {
     if {$best eq ""} {
         utl::error FLW 997 "Every spare of kind $kind is used."
     }
+    # A used spare is logic like any other, so it loses the dont_touch that kept it whole.
     dict set used [$best getName] 1
+    $best setDoNotTouch false
     return $best
 }
 
