@@ -325,9 +325,6 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 utl::info FLW 999 "Mapped [llength $cells] patch cells and $buffers buffers onto spares; $detached old drivers detached; [dict size $touched] nets touched, $rewired of them had wires."
 
-set touched_file [open $eco_results/eco_nets.txt w]
-puts $touched_file [join [lsort [dict keys $touched]] \n]
-close $touched_file
 
 # DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
@@ -338,7 +335,39 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# The router can stop on a pin without an access point on a net that the patch did not touch
+# (DRT-1231), as on this base at fill_next/write_word[230]'s SE. Such a net loses its wires
+# too, and the route runs again.
+set access_reroutes {}
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0 || $attempt > 6} {
+        error $message
+    }
+    global_route -start_incremental
+    foreach {line pin_name} $pins {
+        regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name
+        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend access_reroutes [$net getName]
+        utl::info FLW 999 "Pin $pin_name has no access point; its net [$net getName] is routed again."
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+# Nets routed again for pin access count as touched.
+set touched_file [open $eco_results/eco_nets.txt w]
+puts $touched_file [join [lsort -unique [concat [dict keys $touched] $access_reroutes]] \n]
+close $touched_file
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 998 "Nets are left unrouted after the ECO's detailed route."
