@@ -139,7 +139,7 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - medium
      - An extra bench counts for coverage and mutants outside a release but not at one. A mutant of a new gate enable (a dropped reset term) killed only by an extra bench would fail the release's mutants check, or pass it without a test.
      - The locked testbench was shown against the change's failure cases before the change entered a pass. It catches 9 of the 12, and the other three (reset terms of ``ahb_hrdata``, of the STATUS and ERRORS copies and of the pixel side's configuration) are caught by the extra bench ``tests/bench/funen_mci_reset_tb.sv``. The locked testbench's miss stays in ``signoff/pending`` until the lock takes that test.
-     - ``signoff run --only design,bench,coverage,mutants`` with no extra bench, all passing; ``tests/gates/run.sh``, 12 of 12 caught, 9 by the locked testbench.
+     - ``signoff run --only design,bench,coverage,mutants`` with no extra bench, all passing; ``tests/gates/run.sh``, 12 of 12 caught, 9 by the locked testbench in release 1.1. In release 1.2 the two tests are runs of the main testbench and it catches all 12 (finding E1).
    * - P4
      - medium
      - 72,275 - (5,408 - 2,500) = 69,367 instances at the hold buffer cap, over an instance target of 69,000 before the new gates are counted.
@@ -154,4 +154,45 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - medium
      - Clock gates on the status and configuration registers. A gate whose enable leaves out its register's synchronous reset term keeps the old value through a reset: ``ahb_hrdata`` after a fabric reset, the STATUS and ERRORS copies in their first 10 ns after one, and the pixel side's configuration across a pixel reset held inside a fabric reset. An enable that misses a load condition loses a write, or leaves the gate shut after a reset.
      - Each gate's enable is its register's whole load condition, the reset term included (``mci_regs``, ``mci_config_sync``). The crossings keep their schemes, the held configuration word and the status snapshot, with each gate's enable taken from the same synchronized handshake that qualified the load before.
-     - ``tests/gates/run.sh`` (12 planted failure cases); the extra bench's ``test=fabric_clear`` and ``test=nested_reset``; sign-off's ``crossings``, ``rtl`` and ``equiv`` (runs ``route_seventh``, ``route_tenth``, ``release_1_1``).
+     - ``tests/gates/run.sh`` (12 planted failure cases); the reset tests ``fabric_clear`` and ``nested_reset``, an extra bench in release 1.1 and part of ``test=fabric_reset`` and ``test=registers`` from release 1.2; sign-off's ``crossings``, ``rtl`` and ``equiv`` (runs ``route_seventh``, ``route_tenth``, ``release_1_1``).
+
+Release 1.2
+-----------
+
+Findings E1 to E5 came from reading the job of release 1.2 (spare cells in the base, and ECO 1 on them as a metal-only change) against the requirements, release 1.1 and the sign-off command's documentation before the work started, and they shaped it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - design.json already lists 12 bench runs, the most that sign-off's bench allows. The two reset tests as runs of their own make 14, and ECO 1's test a 15th, so ``design`` fails in CI and in both sign-offs.
+     - ``fabric_clear`` is part of ``test=fabric_reset`` and ``nested_reset`` part of ``test=registers``, and ECO 1's test is part of ``test=pixel_reset`` in the patched testbench, so both configurations keep 12 runs.
+     - ``signoff run --only design,bench,coverage,mutants`` on both configurations, all passing; 12 runs in 2.2 s of simulation (2.5 s patched), the bench check 27 s with compilation; ``tests/gates/run.sh``, 12 of 12 caught by the main testbench.
+   * - E2
+     - high
+     - Spare flops with tied inputs are either SDFH, which the stitch counts against the flops reached from the clocks (FLW-921 stops the scan stage), or plain flops, which the floorplan check fails and which sit outside full scan. An ECO that clocks a new flop adds a sink that a kept clock tree refuses.
+     - Spare flops are scan flops in the chains with D tied, clocked through their group's clock gate from ``pix_clk`` (``fab_clk`` in the groups beside ``mci_regs`` and the status copy), with SE on the scan enable tree. The gate's ENA is tied low, so the flops take no clock in functional mode, and its SE is on ``scan_en``, so shift reaches them. The tree stage takes ENA off the tie while it sizes, balances and repairs, so the timer sees the spare flops' scan links. An ECO rewires D and Q, and the gate's ENA, only.
+     - ``make check-floorplan`` (754 spare cells in 54 groups, every flop clocked through its group's gate), the stitch's count of 108 spare flops in the chains, ``make scan-shift`` through all 16 chains, and the power ratios with the spares (run ``route_eleventh``).
+   * - E3
+     - high
+     - After ``pix_rst_n`` falls, the fabric side shows PIXEL_RESET at edge F and the first read that shows it samples at F + 1, while the status copy gets a zero snapshot only 2 to 3 fabric periods later. A test that reads later in the reset passes on release 1.1, and a fix that clears the copy while PIXEL_RESET is shown clears it one edge late and passes such a test in half the phases.
+     - ECO 1 masks STATUS.PICTURES and the ERRORS counts with the synchronized pixel running flag in the same cycle in which PIXEL_RESET is shown (``eco/rtl.patch``, 40 NOR2 gates of the copy's QN and the pixel reset flag). The group beside the status copy holds 49 NOR2 and 5 buffers for it. The test polls STATUS back to back through two pixel resets in mid-traffic, with PICTURES at least 1 and one mismatch on each port, one reset for each phase of the hazard.
+     - ``test=pixel_reset`` of the patched testbench fails on release 1.1's RTL (PICTURES 2 in the first read that shows PIXEL_RESET) and on the one-edge-late patch (``eco/faults/one_edge_late.patch``, caught in one of the two phases), and passes on the patched RTL; gate simulation of the patched testbench fails on the base's final layout and passes on the ECO's (run ``route_eleventh``, faults of ``signoff/funen_mci_eco1.toml``).
+   * - E4
+     - medium
+     - The base variant's ``6_final.odb`` comes before the threshold-voltage ECO, so a [frozen] start there fails ``base_layers`` and an ECO started there drops the swaps, and an ECO written as variant ``eco`` overwrites its own start.
+     - The [frozen] start is the threshold-voltage ECO's final database (variant ``eco``), and ECO 1 writes the variant ``eco_status``, which the ECO configuration's files, views, pictures, own checks and faults name.
+     - ``signoff run signoff/funen_mci_eco1.toml``: ``frozen`` passes with ``base_layers`` and ``clock_tree`` kept, and 0 cells added, removed, moved or resized (run ``route_eleventh``).
+   * - E5
+     - medium
+     - The ECO configuration names copies that make writes under ``build/``, which is empty in a clean clone, and CI's function leg runs no make step, so ``design`` fails there, and coverage and mutants of the patched RTL never run in CI.
+     - CI's leg ``eco1`` runs ``make eco1-sources`` and then ``signoff run signoff/funen_mci_eco1.toml --only lock,design,bench,coverage,mutants``, beside the base's function leg.
+     - ``.ci/run`` on a clean clone (run ``route_eleventh``).
+

@@ -273,13 +273,81 @@ cells cut from 6,829 to 1,237, and the scan flops moved to RVT (runs
 (run `route_fifth <../runs/route_fifth.rst>`__) missed both clock caps and is not in the flow.
 Half load keeps 1.4 points of margin under its limit, and 0.4 under release 1.1's target.
 
+Release 1.2, under way
+----------------------
+
+Release 1.2 puts spare cells into the base and makes ECO 1 on them as a metal-only change
+(run `route_eleventh <../runs/route_eleventh.rst>`__). The main testbench now holds the reset
+tests, ``fabric_clear`` in ``test=fabric_reset`` and ``nested_reset`` in ``test=registers``,
+with 12 runs, and catches all 12 failure cases of the status and configuration clock gates
+(``tests/gates/run.sh``). The extra bench is gone, and release 1.1's open item with it.
+
+The eleventh pass built the base with 754 spare cells (1.13% of 66,942 placed instances,
+every standard cell within 17.6 um of a group) and ECO 1 on it. ECO 1 is 40 NOR2 gates and 3
+buffers on the spares beside the status copy registers, and the ECO's sign-off passes
+``frozen`` with 0 cells added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 target
+     - Eleventh pass, base
+     - Release 1.1
+   * - Sign-off
+     - SIGNOFF PASS on the base and ECO 1
+     - FAIL on ``equiv`` and ``constrained`` (spare flops) in both, ``rebuilt`` in ECO 1's
+     - PASS
+   * - Instances after the ECO
+     - at most 69,500
+     - 66,574
+     - 65,630
+   * - Hold cells (on scan links)
+     - at most 2,500 (1,000)
+     - 1,216 (121)
+     - 1,237 (118)
+   * - Standard-cell power at full load, SS
+     - at most 28.5 mW
+     - 29.35 mW
+     - 28.03 mW
+   * - Idle and half load, share of full load
+     - at most 12.5% and 59.0%
+     - 14.0% and 59.4%
+     - 12.1% and 58.6%
+   * - Worst cell slew at SS
+     - at most 300 ps
+     - 289.7 ps
+     - 306.3 ps
+   * - Setup and hold in sign-off
+     - met
+     - +8.3 ps and +5.9 ps
+     - +5.0 ps and +8.4 ps
+   * - Pixel clock insertion and skew, tree's database and routed
+     - 350 ps and 80 ps
+     - 348.4 and 68.6 ps, 305.4 and 70.2 ps
+     - 345.4 and 67.9 ps, 300.0 and 66.1 ps
+   * - Port register skew
+     - 42.1 ps
+     - 24.0 ps
+     - 32.4 ps
+   * - Main testbench
+     - 12 runs, 12 of 12 gate failure cases
+     - 12 runs, 12 of 12
+     - 12 runs, 9 of 12
+
 Open items
 ----------
 
-One item stands in ``signoff/pending``:
+The items of release 1.2 stand in ``signoff/pending``:
 
-- The locked testbench misses 3 of the 12 failure cases of the status and configuration clock
-  gates, which the extra bench catches. The lock has not taken that test.
+- ``equiv`` leaves 35 of the 108 spare scan flops undecided, and ``constrained`` finds 35 scan
+  inputs in func and 43 in shift unconstrained, in both configurations. The spare flops' clock
+  gates hold ENA on a tie, so in functional mode the flops take no clock and keep their own
+  state, and each chain link out of one has no launching clock.
+- The base misses release 1.2's power targets: 29.35 mW at full load, idle at 14.0% and half
+  load at 59.4%. Clock power rose by 1.31 mW and leakage by 0.25 mW (SLVT 4.2% of cells,
+  against 2.4%) over release 1.1.
+- ECO 1's views are not committed, so its ``rebuilt`` check compares release 1.1's.
 
 Known weaknesses
 ----------------
@@ -293,18 +361,21 @@ Known weaknesses
   reset. The interface note requires the upstream to keep its ports within seven pictures.
 - The restart state after a pixel reset (dropping, held, running) is written out twice, in
   ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
-- STATUS keeps the old PICTURES count while the pixel domain is in reset. The interface note
-  does not say what it reads then, and no test checks it.
+- In release 1.1, STATUS keeps the old PICTURES count while the pixel domain is in reset, for
+  up to about 10 ns. ECO 1 of release 1.2 masks it, and the patched testbench checks it.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays). The
   four-state check therefore elaborates the RTL through Yosys first, which makes its X
   behaviour that of Yosys's mux trees.
-- The locked testbench misses 3 of the 12 failure cases of the status and configuration clock
-  gates (a lost reset term on ``ahb_hrdata``, on the STATUS and ERRORS copies and on the pixel
-  side's configuration). The extra bench ``tests/bench/funen_mci_reset_tb.sv`` catches them,
-  but a release judges the locked testbench alone, so the miss stands in ``signoff/pending``
-  until the lock takes the test (``tests/gates/run.sh``). The extra bench's nested reset case
-  rests on a reading of the interface note, which allows each reset alone at any time but does
-  not state the order of overlapping releases.
+- Release 1.1's locked testbench missed 3 of the 12 failure cases of the status and
+  configuration clock gates, which an extra bench caught. In release 1.2 the main testbench
+  holds those tests. Its nested reset case rests on a reading of the interface note, which
+  allows each reset alone at any time but does not state the order of overlapping releases.
+- ECO 1's detailed route stopped once on a pin without an access point on a net that the
+  patch did not touch (DRT-1231), after it had taken every wire out of the database, so the
+  second route rerouted 34,399 nets. The ECO should route from a database written before the
+  route, so that a retry starts from the base's wires.
+- The tree stage sized 55 of the 57 spare clock gates up to ICGx5 LVT (from ICGx1 RVT), which the
+  ECO cannot undo.
 - The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It
   matters only for a stripe of four rows or fewer that ends in that cycle.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this

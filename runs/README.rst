@@ -351,3 +351,17 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,309 um2 of standard cells after the ECO
+   * - ``route_eleventh``
+     - the base of release 1.2 with 754 spare cells and ECO 1 on it (variant ``eco_status``),
+       ``make signoff`` in the working checkout; ``SIGNOFF FAIL`` on ``equiv`` and
+       ``constrained`` (spare flops held off in functional mode) in both configurations and on
+       ``rebuilt`` in the ECO's; ``frozen`` passes with 0 cells changed; power over release
+       1.2's targets; every own check passing
+     - +0.68 ps after the global route stage's repair, +8.3 ps after the ECO and in sign-off
+     - -30.3 ps, 2 endpoints, before the ECO
+     - +10.9 ps after the tree; +4.8 ps after the ECO, +5.9 ps in sign-off
+     - 0 (834,185 um)
+     - 0 router violations in the base and in ECO 1; sign-off's routing, LVS and DRC find
+       nothing
+     - 10,360 um2 of standard cells after the ECO
+

@@ -8,7 +8,9 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 ## Release
 
-Release 1.1 is commit 3eb3c39, signed off at every target of the specification and of the release. A clean clone built by `make global-route` and `make signoff` with an empty build folder gave `SIGNOFF PASS funen_mci: 30 passed` with every committed view rebuilt byte for byte. `signoff run --release` on the same build then gave `SIGNOFF PASS funen_mci: 31 passed`, with 9 of 9 planted faults and 21 of 21 recorded figures (run [release_1_1]). The later commits add the release's record, `make grt-repeat` and `scripts/grt_steps.tcl`, and change no stage's input.
+Release 1.1 is commit 3eb3c39, signed off at every target of the specification and of the release. A clean clone built by `make global-route` and `make signoff` with an empty build folder gave `SIGNOFF PASS funen_mci: 30 passed` with every committed view rebuilt byte for byte. `signoff run --release` on the same build then gave `SIGNOFF PASS funen_mci: 31 passed`, with 9 of 9 planted faults and 21 of 21 recorded figures (run [release_1_1]). The committed views under `views/` are release 1.1's.
+
+Release 1.2 is under way and not signed off. It puts 754 spare cells into the base and makes ECO 1 (STATUS and ERRORS read 0 from the first read that shows PIXEL_RESET) as a metal-only change on them. The eleventh pass built both with `make signoff` (run [route_eleventh]). ECO 1 kept every cell and place of the base (`frozen` passes, 0 cells added, removed, moved or resized), and its test fails on release 1.1's RTL, on a one-edge-late patch and on the base's layout. Both configurations fail sign-off on the spare flops, whose clock gates are held off in functional mode (`equiv` undecided on 35 of them, 35 scan inputs unconstrained), and the base misses release 1.2's power targets. The misses stand in `signoff/pending`.
 
 The release history, the comparison with release 1.0 and the known weaknesses are in [Releases](doc/releases.rst).
 
@@ -42,34 +44,39 @@ The figures are release 1.1's, from its release build. Timing figures that invol
 
 ## Closed and open
 
-Every target above is met, and every own check passes. The RTL, testbench, model, flow, ECO and hand-off views are complete, and the text views are committed under `views/`.
+Every target above is met by release 1.1, and every own check passes on it. The main testbench now holds the reset tests, and catches all 12 failure cases of the status and configuration clock gates (`tests/gates/run.sh`), so release 1.1's one open item is closed.
 
-Open:
-- The locked testbench misses 3 of the 12 failure cases of the status and configuration clock gates. The extra bench `tests/bench/funen_mci_reset_tb.sv` catches them, but the lock has not taken that test (`signoff/pending`).
-- Among the known weaknesses, CI takes 14 to 30.5 minutes by machine against its aim of 20, sign-off's DRC draws 90 of the die's 450 windows, and half load is 1.4 points under its limit. The full list is in [Releases](doc/releases.rst), section Known weaknesses.
+Open, all in release 1.2 (run [route_eleventh], `signoff/pending`):
+- `equiv` and `constrained` fail on the spare flops in both configurations, and `rebuilt` in the ECO's until its views are committed.
+- The base takes 29.35 mW at full load, with idle at 14.0% and half load at 59.4% of it, against release 1.2's 28.5 mW, 12.5% and 59.0%.
+- ECO 1's detailed route rerouted 34,399 nets, because the router's first attempt stopped on a pin of an untouched net after it had taken the wires out of the database.
+- Among the known weaknesses, sign-off's DRC draws 90 of the die's 450 windows. The full list is in [Releases](doc/releases.rst), section Known weaknesses.
 
 ## Building and testing
 
 The project needs these tools on the build machine:
 - OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, KLayout, Verilator and Icarus Verilog
-- Python 3 with pytest (CI installs pytest, PyYAML, make, time and gawk itself)
+- Python 3 with pytest (CI installs pytest, PyYAML, make, time, gawk and patch itself)
 - the sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off
 
-`bash .ci/run` is the CI test. Its three legs run side by side, each with a log in `build/ci/legs`:
+`bash .ci/run` is the CI test (12 min 56 s on a clean clone of 0dd583e). Its four legs run side by side, each with a log in `build/ci/legs`:
 - `make ci-flow` through global placement, then `make early check-floorplan check-floorplan-fault` on the placed database
 - `python3 -m pytest -q model`, then `signoff run signoff/funen_mci.toml --only lock,design,bench,coverage,mutants`
+- `make eco1-sources`, then `signoff run signoff/funen_mci_eco1.toml --only lock,design,bench,coverage,mutants` on ECO 1's patched copies
 - `scripts/xcheck.sh`, then `scripts/xcheck.sh --fault`, which must fail
 
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, placement and setup repair into `build/flow` |
 | `make cts`, `make global-route`, `make route`, `make final`, `make eco`, `make views` | scan, clock tree, global routing (one thread, `GRT_CORES`), detailed routing (fourteen threads, `ROUTE_CORES`), GDS, the ECO and the hand-off views, in `build/flow_back` and `build/views` |
-| `make signoff` | everything from a clean checkout to the views, then `signoff run`, the own checks, path reports, view test and pictures (2 h 3 min for release 1.1) |
+| `make eco1-sources`, `make eco1-netlist`, `make eco-status` | ECO 1: the patched copies under `build/eco1`, their synthesis, and the metal-only ECO on the base's spares (variant `eco_status`) |
+| `make signoff` | everything from a clean checkout to the base and ECO 1 and the views, then `signoff run` on both configurations, the own checks on both final databases, path reports, view test and pictures (2 h 3 min for release 1.1) |
 | `make utilization`, `make clock-check`, `make power`, `make scan-shift`, `make hold-buffers`, `make xcheck`, `make check-floorplan` | the project's own checks |
 | `make grt-repeat` | the global route stage twice on one tree database, failing unless both databases and routing guides are equal byte for byte (`GRT_CORES=4` is its planted fault) |
 | `make views-test`, `make paths`, `make pictures` | the view test, path reports and pictures |
-| `tests/gates/run.sh` | the clock gates' failure cases, and which testbench catches each |
+| `tests/gates/run.sh` | the clock gates' failure cases, each of which the main testbench must catch |
 
 `build/` is never committed, and every result is rebuilt from the committed files.
 
 [release_1_1]: runs/release_1_1.rst
+[route_eleventh]: runs/route_eleventh.rst
