@@ -129,16 +129,27 @@ the fix is listed under what failed below.
 Sign-off
 --------
 
-``make signoff`` ran both configurations side by side, 04:45 to about 05:30, with the own
+``make signoff`` ran both configurations side by side, 04:45 to 05:37, with the own
 checks on the base's final database and then on the ECO's beside them::
 
    SIGNOFF FAIL funen_mci (not signed off): 27 passed; failed: equiv, constrained; not applicable: frozen, antenna, rebuilt, levels, record
+
+and for ECO 1::
+
+   SIGNOFF FAIL funen_mci_eco1 (not signed off): 28 passed; failed: equiv, constrained, rebuilt; not applicable: antenna, levels, record
 
 The ECO's configuration failed the same two checks and ``rebuilt``, and passed ``frozen``
 (``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` kept),
 ``goals`` (0 cells added, removed, moved or resized; ``nets_rerouted = 31302``), ``equiv`` on
 every point but the spare flops, ``rtl``, ``gatesim`` with the patched testbench, ``bench``,
-``coverage`` and ``mutants`` on the patched RTL. The failures, as sign-off printed them::
+``coverage`` and ``mutants`` on the patched RTL, with setup +6.8 ps and hold +5.2 ps. Its three
+planted faults were all caught by the ECO's test, in ``test=pixel_reset``::
+
+   eco1_release_rtl    caught by bench:run/test=pixel_reset,seed=5: ERROR: 8310.317 ns pixel reset 1: STATUS 0x00020003 in the first read that shows PIXEL_RESET, expected PICTURES 0 (2 before the reset)
+   eco1_one_edge_late  caught by bench:run/test=pixel_reset,seed=5: the same line
+   eco1_base_layout    caught by gatesim:final/test=pixel_reset,seed=5: fails from seed1, seed2, seed3, ones: the same line
+
+The failures, as sign-off printed them::
 
    ERROR equiv        5 of 6 items passed, 411 s
            error registers: 35 of 11313 registers' next states are undecided: spare_c01_r04_flop_0, spare_c01_r11_flop_0, spare_c02_r06_flop_0, spare_c03_r05_flop_1, spare_c03_r06_flop_0 and 30 more
