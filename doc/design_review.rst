@@ -194,5 +194,5 @@ Findings E1 to E5 came from reading the job of release 1.2 (spare cells in the b
      - medium
      - The ECO configuration names copies that make writes under ``build/``, which is empty in a clean clone, and CI's function leg runs no make step, so ``design`` fails there, and coverage and mutants of the patched RTL never run in CI.
      - CI's leg ``eco1`` runs ``make eco1-sources`` and then ``signoff run signoff/funen_mci_eco1.toml --only lock,design,bench,coverage,mutants``, beside the base's function leg.
-     - ``.ci/run`` on a clean clone (run ``route_eleventh``).
+     - ``.ci/run`` on clean clones of 0dd583e and f4bfe36: CI PASS in 12 min 56 s and 15 min 44 s, the ECO's leg 1 min 24 s (run ``route_eleventh``).
 

@@ -59,7 +59,7 @@ The project needs these tools on the build machine:
 - Python 3 with pytest (CI installs pytest, PyYAML, make, time, gawk and patch itself)
 - the sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off
 
-`bash .ci/run` is the CI test (12 min 56 s on a clean clone of 0dd583e). Its four legs run side by side, each with a log in `build/ci/legs`:
+`bash .ci/run` is the CI test (12 min 56 s and 15 min 44 s on clean clones of 0dd583e and f4bfe36). Its four legs run side by side, each with a log in `build/ci/legs`:
 - `make ci-flow` through global placement, then `make early check-floorplan check-floorplan-fault` on the placed database
 - `python3 -m pytest -q model`, then `signoff run signoff/funen_mci.toml --only lock,design,bench,coverage,mutants`
 - `make eco1-sources`, then `signoff run signoff/funen_mci_eco1.toml --only lock,design,bench,coverage,mutants` on ECO 1's patched copies
