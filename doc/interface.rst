@@ -146,11 +146,11 @@ Each fill port carries one source frame: ``fill_prev`` the previous one and ``fi
    * - 255
      - Start of picture, set on the first word of stripe 0
 
-The block counts words itself and compares the three position fields with its count. A mismatch increments the port's count in the ERRORS register. The word is still written where the block's own count puts it.
+The block counts words itself and compares the three position fields with its count. A mismatch increments the port's count in the ERRORS register when the word is written to the window, which can be long after it is accepted. The word is still written where the block's own count puts it.
 
 The upstream numbers its pictures modulo 16 and sends the same number on the start-of-picture word of both fill ports and on the first candidate beat of the picture. Outside the restart after a pixel reset, the block expects the number to rise by one from picture to picture, and a start with another number counts as a mismatch.
 
-A word can be accepted well ahead of use. The block holds 16 row pairs of each frame and overwrites a row pair only once no issued or waiting group needs it. ``fill_*_ready`` stays low while the port's buffer is full. The two ports are independent, but a group needs the rows of both frames, and each write cycle writes one word from each port that has one ready. A fill engine that keeps the two frames within a few words of each other gets full throughput.
+A word can be accepted well ahead of use. The block holds 16 row pairs of each frame and overwrites a row pair only once no issued or waiting group needs it. ``fill_*_ready`` stays low while the port's buffer is full. The two ports are independent, but a group needs the rows of both frames, and each write cycle writes one word from each port that has one ready. A fill engine that keeps the two frames within a few words of each other gets full throughput. Each stripe uses only the words sent with it.
 
 Candidate port
 --------------
@@ -189,7 +189,7 @@ Each beat carries the four pixels of one group, pixel ``i`` (from the west) in b
 Latency and throughput
 ----------------------
 
-With ``out_ready`` high, a group's beat is valid at most 18 cycles after the group's first cache read. The first cache read of a group needs its rows in both frames. A fill word accepted at an edge ``n`` can be read by a group at the earliest in the cycle that begins at edge ``n + 3``. So, when the last word that a group needs is accepted at edge ``n`` and nothing else holds the group back, its beat is valid by edge ``n + 21``.
+With ``out_ready`` high, a group's beat is valid at most 18 cycles after the group's first cache read. The first cache read of a group needs its rows in both frames. A fill word accepted at an edge ``n`` can be read by a group at the earliest in the cycle that begins at edge ``n + 3``. So, when the last word that a group needs is accepted at edge ``n`` and nothing else holds the group back (a write cycle for a later word does, since it goes first whenever both ports have a writable word), ``out_valid`` is high in the cycle that begins at edge ``n + 21`` at the latest.
 
 In steady state inside a stripe, each row pair of the window takes 120 read cycles (30 groups of four) and 16 write cycles, which gives ``120 / 136 = 0.882`` pixels a cycle. A stripe start adds a preload of 14 row pairs. The block reaches this rate when the fill ports offer a word of each frame in every write cycle, the candidate port keeps the next block row's beats ready and ``out_ready`` is high.
 
@@ -249,7 +249,7 @@ The register port is an AHB-Lite slave with a 12-bit byte address. All registers
 
 Unlisted offsets read 0 and ignore writes, and so do COMMIT on a read and the read-only registers on a write, all with an OKAY response. Unused bits read 0. Values outside the stated ranges are reserved. The mismatch counts wrap at 256, and a word or beat with several wrong fields counts once.
 
-GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING. The pixel side takes the held copy at its next picture start, and PENDING then falls. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic. A commit reaches the pixel side within 20 ns of the end of its data phase, so software commits the configuration of a picture at least 20 ns before the first candidate beat of that picture is offered, and with no traffic PENDING stays set until that beat arrives. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side about every 10 ns, and read 0 for about 10 ns after a fabric reset.
+GEOMETRY, PHASE, THRESHOLD and the penalties are software's copy. A write to COMMIT copies them into a held copy and raises PENDING, which a read in the next transfer shows. The pixel side takes the held copy at its next picture start, and PENDING falls within 10 ns, before the picture's first beat leaves. A picture starts once the last group of the previous picture has left the pipeline and the first candidate beat of the new picture has been accepted. After a pixel reset the pixel side takes the held copy as soon as it is offered, without waiting for traffic. A commit reaches the pixel side within 20 ns of the end of its data phase, so software commits the configuration of a picture at least 20 ns before the first candidate beat of that picture is offered, and with no traffic PENDING stays set until that beat arrives. So every group of a picture uses one configuration. The held copy does not change while PENDING is set. PICTURES counts the pictures that the pixel side has started, modulo 65536, so that software can commit one picture ahead. STATUS and ERRORS are sampled from the pixel side at least every 8 ns, so a read shows a change within 20 ns, and they read 0 for up to 12 ns after the fabric domain leaves reset. The counts of one read are one sample.
 
 Transfers
 ~~~~~~~~~
@@ -267,7 +267,7 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and `
      - None
    * - Write of a word
      - OKAY with no wait state
-     - The register changes at the edge that ends the data phase plus one. A read in the next transfer returns the new value
+     - The register changes at the edge that ends the data phase plus one. A read in the next transfer returns the new value. A COMMIT in the next transfer includes the new value
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not zero
      - ERROR
      - None
@@ -283,23 +283,23 @@ An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and bot
 Resets
 ------
 
-Each reset port is asynchronous and is synchronized inside the block, so the registers of a domain are cleared at the fourth edge of its own clock after its reset pin falls, and work again from the fourth edge after the pin rises. Either reset may be asserted alone, at any time. A reset must stay low for at least 32 ns with both clocks running. After a shorter one, PENDING can stay set for about 20 ns, and a write to COMMIT in that time gets ERROR.
+Each reset port is asynchronous and is synchronized inside the block, so the registers of a domain are cleared at the fourth edge of its own clock after its reset pin falls, and work again from the fourth edge after the pin rises, so a transfer at that edge is taken. Either reset may be asserted alone, at any time. A reset must stay low for at least 32 ns with both clocks running. After a shorter one, PENDING can stay set until the next picture starts, and a write to COMMIT until then gets ERROR.
 
 Pixel reset
 ~~~~~~~~~~~
 
 - ``fill_prev_ready``, ``fill_next_ready``, ``cand_ready`` and ``out_valid`` go low at the third ``pix_clk`` edge after ``pix_rst_n`` falls, one edge before the rest of the pixel domain is cleared, so no transfer is accepted by logic in reset. They stay low until the pixel domain has left reset.
 - All pixel-side state is cleared: the windows, the queue, the pipeline, the output buffer, the active configuration, the picture count and the mismatch counts. Beats in flight are lost.
-- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. The block holds that word or beat until all three ports have one, and compares their picture numbers. A port whose number is 1 to 7 behind another port's (modulo 16) drops that picture as well and waits for its next start. Once the three numbers are equal, the held words and beat are taken as the first of a new picture. Numbers exactly 8 apart leave the ports waiting, so the upstream must keep its three ports within seven pictures of each other. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
+- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. Dropped transfers are not checked. The block holds that word or beat until all three ports have one, and compares their picture numbers. A port whose number is 1 to 7 behind another port's (modulo 16) drops that picture as well and waits for its next start. Once the three numbers are equal, the held words and beat are taken as the first of a new picture. Numbers exactly 8 apart leave the ports waiting, so the upstream must keep its three ports within seven pictures of each other. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
 - The pixel side asks the fabric side for a fresh copy of the held configuration and starts no group until it has it. ``out_valid`` stays low until the first beat of the new picture.
-- The fabric side keeps its registers. STATUS shows PIXEL_RESET while the pixel domain is in reset, and PENDING from the reset until the fresh copy has been taken. A write to COMMIT in that time gets ERROR.
-- From the first read of STATUS that shows PIXEL_RESET, and in every read after it, STATUS.PICTURES and the three ERRORS counts are those since the pixel reset. They read 0 while PIXEL_RESET is shown and until the pixel side's fresh counts are sampled, and the counts sampled after it never include pictures or mismatches from before the reset. This is ECO 1 of release 1.2. Release 1.1 returned the counts from before the reset in the first reads that showed PIXEL_RESET, for up to about 10 ns, until a sample taken in the reset reached the fabric side.
+- The fabric side keeps its registers. STATUS shows PIXEL_RESET while the pixel domain is in reset, and PENDING from the reset until the fresh copy has been taken. It falls within 30 ns after ``pix_rst_n`` rises. A write to COMMIT in that time gets ERROR.
+- From the edge at which PIXEL_RESET is first shown, every read of STATUS or ERRORS returns PICTURES and the three counts since the pixel reset. They read 0 while PIXEL_RESET is shown and until the pixel side's fresh counts are sampled, and the counts sampled after it never include pictures or mismatches from before the reset.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``fab_rst_n`` is low and no transfer is selected.
-- The registers return to their reset values, and a commit that was pending is withdrawn, unless the pixel side takes it in the few cycles before it sees the reset. Which of the two happens depends on the crossing. A transfer while the fabric domain is still in reset gets the ERROR response. The first transfer after the domain has left reset is served normally.
+- The registers return to their reset values, and a commit that was pending is withdrawn, unless the pixel side takes it in the few cycles before it sees the reset. Which of the two happens depends on the crossing. A transfer while the fabric domain is still in reset gets the ERROR response. A transfer whose address phase is at the first, second or third edge after the pin falls gets OKAY, and a read among them whose wait state ends at the clearing edge returns 0. The first transfer after the domain has left reset is served normally.
 - The pixel side keeps its active configuration and goes on with its picture. It is not given the reset values unless it later asks for a copy after a pixel reset.
 
 Where requests meet
