@@ -183,7 +183,6 @@ clean-flow:
 # OWN CHECKS
 # The back end (flow/backend.make) builds the clock tree, routing and ECO in build/flow_back, and
 # the ECO's database is the final one.
-# FINAL_VARIANT=eco_status runs them on ECO 1's database (flow/eco1.make).
 BACK_BASE := $(CURDIR)/build/flow_back/results/asap7/funen_mci/base
 FINAL_VARIANT ?= eco
 BACK_ECO := $(CURDIR)/build/flow_back/results/asap7/funen_mci/$(FINAL_VARIANT)
@@ -235,4 +234,3 @@ known-risk:
 		scripts/known_risk.tcl
 
 include flow/backend.make
-include flow/eco1.make

@@ -9,7 +9,7 @@ SIGNOFF_OUT ?= build/signoff/full
 BACK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BACK_CONFIG) \
 	WORK_HOME=$(BACK) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: scan cts global-route route final eco views views-test signoff grt-repeat
+.PHONY: scan cts global-route route final eco views views-test signoff grt-repeat own-checks
 
 # STAGE INPUTS
 # As in the front end, each stage reruns when the content of its scripts or of its section of
@@ -115,24 +115,54 @@ grt-repeat: $(BACK_RESULTS)/4_cts.odb
 	done; \
 	if [ $$status -ne 0 ]; then echo "GRT REPEAT FAIL"; exit 1; fi; echo "GRT REPEAT PASS"
 
+# OWN CHECKS
+# The project's own checks on one final database, with their reports kept under
+# build/own/OWN_NAME. They run one database at a time, since the checks share their folders.
+OWN_CHECKS ?= xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers paths
+OWN_NAME ?= $(FINAL_VARIANT)
+
+own-checks:
+	rm -rf build/own/$(OWN_NAME)
+	mkdir -p build/own/$(OWN_NAME)
+	status=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/own/$(OWN_NAME)/own_checks.log 2>&1 || status=1; \
+	for folder in power paths pictures scan xcheck views_test hold_buffers.log; do \
+		test -e build/$$folder && cp -r build/$$folder build/own/$(OWN_NAME)/; \
+	done; \
+	echo "own checks on $(OWN_NAME): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )" >> build/own/$(OWN_NAME)/own_checks.log; \
+	exit $$status
+
+# SIGN-OFF
+# make signoff builds the design and the views, and runs the sign-off command beside the own
+# checks on the final database, the view test and the pictures. Every check runs even when an
+# earlier one fails.
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_NAME=base OWN_CHECKS="$(OWN_CHECKS) views-test pictures" & own=$$!; \
+	signoff run signoff/funen_mci.toml -j 8 --record --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 || status=1; \
+	wait $$own || status=1; \
+	cat build/own/base/own_checks.log build/signoff_base.log; \
+	mkdir -p $(VIEWS) && cp build/own/base/power/idle.rpt build/own/base/power/half.rpt build/own/base/power/full.rpt $(VIEWS)/ || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
-# The views are ECO 1's (flow/eco1.make). Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
+# The views are the threshold-voltage ECO's. Liberty is written in a session of its own for each corner, as funen_mci_CORNER.lib and
 # funen_mci_CORNER_min.lib for min analysis. The kit's extraction rules have one process corner,
 # so the final report's SPEF serves every corner.
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
 
-views: eco-status
+views: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(STATUS_RESULTS)/6_final.odb \
-		VIEW_SPEF=$(STATUS_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
+		VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+		VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/funen_mci_func.sdc \
 		$(OPENROAD) -exit -no_splash -threads 2 scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
 	VIEW_DIR=$(VIEWS) VIEW_SDC=constraints/funen_mci_func.sdc INTEGRATION_SDC=$(VIEWS)/funen_mci.sdc \
 		$(OPENROAD) -exit -no_splash -no_init scripts/integration_sdc.tcl > $(VIEWS)/integration_sdc.log 2>&1
-	cp $(STATUS_RESULTS)/6_final.gds $(VIEWS)/funen_mci.gds
-	cp $(STATUS_RESULTS)/6_final.spef $(VIEWS)/funen_mci.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/funen_mci.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/funen_mci.spef
 
 # VIEW TEST
 # A top with a register at every port of the block, timed at SS and FF through the Liberty

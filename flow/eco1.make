@@ -1,6 +1,8 @@
 # ECO 1
-# The base is frozen: its RTL and scripts stay as they are, and the stages above rebuild its
-# database. ECO 1 changes the RTL by eco/rtl.patch and the testbench by eco/tb.patch, both
+# A metal-only change of release 1.2's base, which the present RTL carries itself. The Makefile
+# does not include this file. It runs, with the patches in eco/, as part of make signoff at
+# commit 6ea2ac7, whose sources the patches apply to. The base is frozen: its RTL and scripts
+# stay as they are, and the stages above rebuild its database. ECO 1 changes the RTL by eco/rtl.patch and the testbench by eco/tb.patch, both
 # applied to copies under build/eco1/src, which build/eco1/design.json names. Its layout is a metal-only change on the base's
 # spare cells, made by scripts on the base's final database (variant eco). Its result is the
 # flow variant eco_status.
@@ -72,38 +74,3 @@ $(STATUS_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO1)/patch.tsv $(ST
 		$(STATUS_RESULTS)/eco_nets.txt $(STATUS_RESULTS)/eco_nets_report.txt
 
 eco-status: $(STATUS_RESULTS)/6_final.gds
-
-# OWN CHECKS
-# The project's own checks on one final database, with their reports kept under
-# build/own/OWN_NAME. They run one database at a time, since the checks share their folders.
-OWN_CHECKS ?= xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers paths
-OWN_NAME ?= $(FINAL_VARIANT)
-
-own-checks:
-	rm -rf build/own/$(OWN_NAME)
-	mkdir -p build/own/$(OWN_NAME)
-	status=0; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/own/$(OWN_NAME)/own_checks.log 2>&1 || status=1; \
-	for folder in power paths pictures scan xcheck views_test hold_buffers.log; do \
-		test -e build/$$folder && cp -r build/$$folder build/own/$(OWN_NAME)/; \
-	done; \
-	echo "own checks on $(OWN_NAME): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )" >> build/own/$(OWN_NAME)/own_checks.log; \
-	exit $$status
-
-# SIGN-OFF
-# make signoff builds the base and ECO 1, and runs the sign-off command on both configurations
-# side by side, each recording its own rows of runs/signoff.csv. Beside them run the own checks
-# on the base's final database and then on the ECO's, which also get the view test and the
-# pictures. Every check runs even when an earlier one fails.
-signoff: views
-	status=0; \
-	( $(MAKE) --no-print-directory own-checks FINAL_VARIANT=eco OWN_NAME=base; s1=$$?; \
-	  $(MAKE) --no-print-directory own-checks FINAL_VARIANT=eco_status OWN_NAME=eco1 \
-		OWN_CHECKS="$(OWN_CHECKS) views-test pictures"; s2=$$?; exit $$((s1 | s2)) ) & own=$$!; \
-	signoff run signoff/funen_mci.toml -j 6 --record --out $(SIGNOFF_OUT) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run signoff/funen_mci_eco1.toml -j 6 --record --out build/signoff/eco1 > build/signoff_eco1.log 2>&1 || status=1; \
-	wait $$base || status=1; \
-	wait $$own || status=1; \
-	cat build/own/base/own_checks.log build/own/eco1/own_checks.log build/signoff_base.log build/signoff_eco1.log; \
-	mkdir -p $(VIEWS) && cp build/own/eco1/power/idle.rpt build/own/eco1/power/half.rpt build/own/eco1/power/full.rpt $(VIEWS)/ || status=1; \
-	exit $$status

@@ -2,10 +2,9 @@ include = ["signoff/funen_mci.limits.toml", "signoff/funen_mci_common.toml"]
 design = "design.json"
 patience = 4
 
-# The base of release 1.2, spare cells included. Its final layout is the threshold-voltage
-# ECO's. -D variant=base judges the routed layout before it, and -D variant=base -D
-# stage=4_cts the clock tree's database, for the checks that need no wires. ECO 1 and the
-# hand-off views are in funen_mci_eco1.toml.
+# The final layout is the threshold-voltage ECO's. -D variant=base judges the routed layout
+# before it, and -D variant=base -D stage=4_cts the clock tree's database, for the checks that
+# need no wires.
 [vars]
 variant = "eco"
 stage = "6_final"
@@ -81,3 +80,29 @@ command = "make known-risk"
 says = "is not driven by a clock gate"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.odb", "build/flow_back/results/asap7/funen_mci/eco/6_final.spef"]
 release = true
+
+# A copy whose views were written before the derated arcs fails clean too, and the fault is then
+# not judged.
+[[fault]]
+name = "setup_arc_early"
+build = "tclsh tests/views/setup_arc_early.tcl build/views/funen_mci_slow.lib build/views/funen_mci_slow.lib"
+command = "make views-test"
+says = "ports optimistic by more than 1.0 ps, up to"
+needs = ["build/views/funen_mci.v", "build/views/funen_mci.spef", "build/views/funen_mci_slow.lib",
+    "build/views/funen_mci_slow_min.lib", "build/views/funen_mci_fast.lib", "build/views/funen_mci_fast_min.lib",
+    "build/views/clock_latency_slow.txt", "build/views/clock_latency_fast.txt"]
+release = true
+
+# HAND-OFF VIEWS
+# The committed text views must equal the ones that make views writes from the final database.
+[[rebuilt]]
+committed = "views/funen_mci_*.lib"
+built = "build/views/funen_mci_*.lib"
+
+[[rebuilt]]
+committed = "views/funen_mci.lef"
+built = "build/views/funen_mci.lef"
+
+[[rebuilt]]
+committed = "views/funen_mci.sdc"
+built = "build/views/funen_mci.sdc"
