@@ -154,6 +154,7 @@ module funen_mci (
   logic         restart_take;
   logic         prev_drop;
   logic         next_drop;
+  logic         picture_start;
 
   mci_fill_port fill_prev (
     .clk           (pix_clk),
@@ -165,6 +166,7 @@ module funen_mci (
     .in_data       (fill_prev_data),
     .stripes       (stripes),
     .row_pairs     (rows[11:1]),
+    .picture_start (picture_start),
     .head_valid    (prev_head_valid),
     .head_opens    (prev_head_opens),
     .head_closes   (prev_head_closes),
@@ -189,6 +191,7 @@ module funen_mci (
     .in_data       (fill_next_data),
     .stripes       (stripes),
     .row_pairs     (rows[11:1]),
+    .picture_start (picture_start),
     .head_valid    (next_head_valid),
     .head_opens    (next_head_opens),
     .head_closes   (next_head_closes),
@@ -279,6 +282,7 @@ module funen_mci (
     .entry            (entry),
     .release_table    (release_table),
     .picture_tag      (picture_tag),
+    .picture_start    (picture_start),
     .picture_waiting  (picture_waiting),
     .candidate        (candidate),
     .issue            (issue),

@@ -9,6 +9,7 @@ module mci_fill_port (
   input  logic [255:0] in_data,
   input  logic [6:0]   stripes,
   input  logic [10:0]  row_pairs,       // ROWS / 2
+  input  logic         picture_start,   // a picture starts, with its configuration active
   output logic         head_valid,      // a word waits for a write cycle
   output logic         head_opens,      // that word starts a row pair
   output logic         head_closes,     // that word ends a row pair
@@ -51,6 +52,7 @@ module mci_fill_port (
   // SKID BUFFER
   logic         dropping;
   logic         running;
+  logic         settle;
   logic         port_valid;
   logic         port_keep;
   logic         skid_valid;
@@ -65,7 +67,7 @@ module mci_fill_port (
   // The valid pin reaches only a plain flip-flop. An accept is seen one cycle later as valid_pin & ready_last.
   assign port_valid = (valid_pin & ready_last) | port_hold;
   assign port_keep  = port_valid & (~dropping | port_word[255]);
-  assign head_valid = running & (skid_valid | port_valid);
+  assign head_valid = running & (skid_valid | port_valid) & ~picture_start & ~settle;
   assign head_word  = skid_valid ? skid_word : port_word;
 
   assign skid_load       = port_keep & (skid_valid ? write_grant : ~write_grant);
@@ -158,10 +160,28 @@ module mci_fill_port (
   (* keep *) logic [10:0] pair_after;
   (* keep *) logic [6:0]  stripe_after;
   logic        mismatch_written;
+  logic        started;         // the counted picture has started
+  logic        ahead;           // row pair 15 of a picture that has not started
+  logic        pair_zero;
+  logic        stripe_mismatch;
+  logic        picture_mismatch;
+  logic [4:0]  ahead_same;      // mismatches of row pair 15 as row pair 15 of stripe 0
+  logic [4:0]  ahead_stripe;    // as row pair 0 of stripe 1
+  logic [4:0]  ahead_picture;   // as row pair 0 of the next picture
+  logic [4:0]  ahead_mismatches;
+  logic        two_rows;
+  logic        four_rows;
+  logic        wrap;
+  logic        wrap_picture;
+  logic [10:0] wrap_pair;
 
   // The start word carries the picture number where the other words carry the word column.
-  assign field    = picture_first ? picture : column;
-  assign mismatch = head_word[255] != picture_first || head_word[254:244] != pair || head_word[243:240] != field;
+  assign field            = picture_first ? picture : column;
+  assign mismatch         = head_word[255] != picture_first || head_word[254:244] != pair || head_word[243:240] != field;
+  assign pair_zero        = head_word[254:244] == 11'd0;
+  assign stripe_mismatch  = head_word[255] || !pair_zero || head_word[243:240] != column;
+  assign picture_mismatch = head_word[255] != (column == 4'd0) || !pair_zero
+                         || head_word[243:240] != (column == 4'd0 ? picture + 4'd1 : column);
 
   assign head_opens    = column == 4'd0;
   assign head_closes   = column == 4'd15;
@@ -171,6 +191,7 @@ module mci_fill_port (
   // The write grant arrives late, so it only selects finished values. The end flags are registered for
   // both outcomes and follow the geometry one cycle late, the advanced counts are kept nets that
   // synthesis cannot merge the grant into, and a mismatch is counted one cycle after its write.
+  assign ahead             = !started && pair == 11'd15;
   assign advance           = write_grant & head_closes;
   assign picture_end       = advance & pair_last & stripe_last;
   assign pair_after        = pair_last ? 11'd0 : pair + 11'd1;
@@ -179,6 +200,46 @@ module mci_fill_port (
   assign stripe_last_now   = stripe == stripes - 7'd1;
   assign pair_last_after   = !pair_last && pair == row_pairs + 11'd12;
   assign stripe_last_after = !pair_last ? stripe_last_now : stripe_last ? stripes == 7'd1 : stripe == stripes - 7'd2;
+
+  // AHEAD OF THE START
+  // Words of a picture can be written before it starts, while the configuration still holds the
+  // previous picture's geometry. Until the start the count runs on in stripe 0 without an end. Row
+  // pairs 0 to 14 are the same for every geometry, and the window takes 16 row pairs, so only the
+  // words of row pair 15 are judged three ways and counted when the start decides which way holds.
+  // At the start the position moves to where the new geometry puts it, and writes wait for two
+  // cycles, until the end flags follow.
+  assign two_rows         = row_pairs == 11'd1;
+  assign four_rows        = row_pairs == 11'd2;
+  assign wrap             = (two_rows && pair >= 11'd15) || (four_rows && pair == 11'd16);
+  assign wrap_picture     = wrap && stripes == 7'd1;
+  assign wrap_pair        = {10'b0, two_rows & pair[4]};
+  assign ahead_mismatches = !two_rows ? ahead_same : stripes == 7'd1 ? ahead_picture : ahead_stripe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started       <= 1'b0;
+      settle        <= 1'b0;
+      ahead_same    <= 5'd0;
+      ahead_stripe  <= 5'd0;
+      ahead_picture <= 5'd0;
+    end else begin
+      settle <= picture_start;
+      if (picture_start) begin
+        started <= !wrap_picture;
+      end else if (picture_end) begin
+        started <= 1'b0;
+      end
+      if (settle) begin
+        ahead_same    <= 5'd0;
+        ahead_stripe  <= 5'd0;
+        ahead_picture <= 5'd0;
+      end else if (write_grant && ahead) begin
+        ahead_same    <= ahead_same + {4'b0, mismatch};
+        ahead_stripe  <= ahead_stripe + {4'b0, stripe_mismatch};
+        ahead_picture <= ahead_picture + {4'b0, picture_mismatch};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,25 +254,32 @@ module mci_fill_port (
       picture_first    <= 1'b1;
       picture          <= 4'd0;
     end else begin
-      pair_last        <= advance ? pair_last_after : pair_last_now;
+      pair_last        <= (started | picture_start) & (advance ? pair_last_after : pair_last_now);
       stripe_last      <= advance ? stripe_last_after : stripe_last_now;
-      mismatch_written <= write_grant & mismatch;
-      if (mismatch_written) begin
+      mismatch_written <= write_grant & mismatch & ~ahead;
+      if (settle) begin
+        mismatches <= mismatches + {3'b0, ahead_mismatches};
+      end else if (mismatch_written) begin
         mismatches <= mismatches + 8'd1;
       end
       if (write_grant) begin
         column        <= column + 4'd1;
         picture_first <= head_closes & pair_last & stripe_last;
+      end else if (picture_start && wrap_picture) begin
+        picture_first <= wrap_pair == 11'd0 && column == 4'd0;
       end
       if (start_seen) begin
         picture <= port_word[243:240];
-      end else if (picture_end) begin
+      end else if (picture_end || (picture_start && wrap_picture)) begin
         picture <= picture + 4'd1;
       end
       if (advance) begin
         slot   <= slot + 4'd1;
         pair   <= pair_after;
         stripe <= stripe_after;
+      end else if (picture_start && wrap) begin
+        pair   <= wrap_pair;
+        stripe <= {6'b0, !wrap_picture};
       end
     end
   end

@@ -25,6 +25,7 @@ module mci_sequencer (
   output logic [1:0]  entry,
   output logic        release_table,
   output logic        picture_tag,
+  output logic        picture_start,
   input  logic        picture_waiting,  // the next picture's first beat is queued
   output logic [1:0]  candidate,
   output logic        issue,
@@ -86,8 +87,9 @@ module mci_sequencer (
   logic           drained;
   logic           last_issue;
 
-  assign drained  = state == WAIT && in_flight == 4'd0 && candidate == 2'd0;
-  assign cfg_take = drained && cfg_offer && (!cfg_have || picture_waiting);
+  assign drained       = state == WAIT && in_flight == 4'd0 && candidate == 2'd0;
+  assign picture_start = state == START;
+  assign cfg_take      = drained && cfg_offer && (!cfg_have || picture_waiting);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
