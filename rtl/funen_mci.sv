@@ -148,8 +148,10 @@ module funen_mci (
   logic [5:0]   next_write_address;
   logic [239:0] next_write_word;
   logic         prev_held;
+  logic         prev_blocked;
   logic [3:0]   prev_picture;
   logic         next_held;
+  logic         next_blocked;
   logic [3:0]   next_picture;
   logic         restart_take;
   logic         prev_drop;
@@ -175,6 +177,7 @@ module funen_mci (
     .write_address (prev_write_address),
     .write_word    (prev_write_word),
     .held          (prev_held),
+    .blocked       (prev_blocked),
     .picture       (prev_picture),
     .restart_take  (restart_take),
     .restart_drop  (prev_drop),
@@ -200,6 +203,7 @@ module funen_mci (
     .write_address (next_write_address),
     .write_word    (next_write_word),
     .held          (next_held),
+    .blocked       (next_blocked),
     .picture       (next_picture),
     .restart_take  (restart_take),
     .restart_drop  (next_drop),
@@ -291,8 +295,10 @@ module funen_mci (
     .out_write        (out_write),
     .pictures         (pictures),
     .prev_held        (prev_held),
+    .prev_blocked     (prev_blocked),
     .prev_picture     (prev_picture),
     .next_held        (next_held),
+    .next_blocked     (next_blocked),
     .next_picture     (next_picture),
     .cand_held        (cand_held),
     .cand_picture     (cand_picture),

@@ -17,8 +17,9 @@ module mci_fill_port (
   output logic [1:0]   write_bank,
   output logic [5:0]   write_address,
   output logic [239:0] write_word,
-  output logic         held,            // a start word waits for the restart compare
-  output logic [3:0]   picture,         // picture number of that word, then of the current picture
+  output logic         held,            // the port counts a picture that waits for the restart compare
+  output logic         blocked,         // a start of a later picture waits at the head while held
+  output logic [3:0]   picture,         // picture number of the held picture, then of the current picture
   input  logic         restart_take,
   input  logic         restart_drop,
   output logic [7:0]   mismatches
@@ -51,10 +52,12 @@ module mci_fill_port (
 
   // SKID BUFFER
   logic         dropping;
-  logic         running;
   logic         settle;
+  logic         picture_first;
   logic         port_valid;
-  logic         port_keep;
+  logic         head_present;
+  logic         discard;
+  logic         consume;
   logic         skid_valid;
   logic         skid_load;
   logic         skid_clk;
@@ -65,14 +68,17 @@ module mci_fill_port (
   logic [1:0]   occupancy_next;
 
   // The valid pin reaches only a plain flip-flop. An accept is seen one cycle later as valid_pin & ready_last.
-  assign port_valid = (valid_pin & ready_last) | port_hold;
-  assign port_keep  = port_valid & (~dropping | port_word[255]);
-  assign head_valid = running & (skid_valid | port_valid) & ~picture_start & ~settle;
-  assign head_word  = skid_valid ? skid_word : port_word;
+  assign port_valid   = (valid_pin & ready_last) | port_hold;
+  assign head_present = skid_valid | port_valid;
+  assign head_word    = skid_valid ? skid_word : port_word;
+  assign blocked      = held & head_present & head_word[255] & ~picture_first;
+  assign head_valid   = ~dropping & head_present & ~picture_start & ~settle & ~blocked;
 
-  assign skid_load       = port_keep & (skid_valid ? write_grant : ~write_grant);
-  assign skid_valid_next = skid_load | (skid_valid & ~write_grant);
-  assign port_hold_next  = port_keep & skid_valid & ~write_grant;
+  // The head leaves by a write or by a discard.
+  assign consume         = write_grant | discard;
+  assign skid_load       = port_valid & (skid_valid ? consume : ~consume);
+  assign skid_valid_next = skid_load | (skid_valid & ~consume);
+  assign port_hold_next  = port_valid & skid_valid & ~consume;
 
   // Ready assumes that a word arrives whenever ready is high, which keeps the valid pin out of it.
   assign occupancy_next = {1'b0, skid_valid_next} + {1'b0, port_hold_next} + {1'b0, in_ready};
@@ -88,8 +94,6 @@ module mci_fill_port (
     skid_word <= port_word;
   end
 
-  // A drop discards both buffered words. A fill picture has at least 240 words, so both belong to the
-  // dropped picture.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_last <= 1'b0;
@@ -97,32 +101,34 @@ module mci_fill_port (
       skid_valid <= 1'b0;
     end else begin
       ready_last <= in_ready;
-      port_hold  <= port_hold_next & ~restart_drop;
-      skid_valid <= skid_valid_next & ~restart_drop;
+      port_hold  <= port_hold_next;
+      skid_valid <= skid_valid_next;
     end
   end
 
   // RESTART
-  // After a reset the port drops words up to a start of picture, then holds that word until the
-  // sequencer has compared the picture numbers of the three ports.
+  // After a reset the port discards words at its head up to a start of picture. It then counts and
+  // writes that picture while the sequencer waits for the other ports, and stops at a start of a later
+  // picture, which a drop must keep. A fill picture can be a single start word ahead of the next one
+  // in the buffer, so words are judged at the head. A drop discards the held start if it has not been
+  // written, and the rest of the dropped picture as it reaches the head.
   logic start_seen;
   logic picture_end;
 
-  assign start_seen = dropping && port_valid && port_word[255];
+  assign start_seen = dropping && head_present && head_word[255];
+  assign discard    = (dropping && !head_word[255]) || (restart_drop && picture_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= 1'b1;
       held     <= 1'b0;
-      running  <= 1'b0;
     end else begin
       if (start_seen) begin
         dropping <= 1'b0;
         held     <= 1'b1;
       end
       if (restart_take) begin
-        held    <= 1'b0;
-        running <= 1'b1;
+        held <= 1'b0;
       end
       if (restart_drop) begin
         held     <= 1'b0;
@@ -149,7 +155,6 @@ module mci_fill_port (
   logic [3:0]  slot;
   logic        pair_last;
   logic        stripe_last;
-  logic        picture_first;
   logic [3:0]  field;
   logic        mismatch;
   logic        advance;
@@ -229,7 +234,7 @@ module mci_fill_port (
       end else if (picture_end) begin
         started <= 1'b0;
       end
-      if (settle) begin
+      if (settle || restart_drop) begin
         ahead_same    <= 5'd0;
         ahead_stripe  <= 5'd0;
         ahead_picture <= 5'd0;
@@ -262,18 +267,25 @@ module mci_fill_port (
       end else if (mismatch_written) begin
         mismatches <= mismatches + 8'd1;
       end
-      if (write_grant) begin
+      if (restart_drop) begin
+        column        <= 4'd0;
+        picture_first <= 1'b1;
+      end else if (write_grant) begin
         column        <= column + 4'd1;
         picture_first <= head_closes & pair_last & stripe_last;
       end else if (picture_start && wrap_picture) begin
         picture_first <= wrap_pair == 11'd0 && column == 4'd0;
       end
       if (start_seen) begin
-        picture <= port_word[243:240];
+        picture <= head_word[243:240];
       end else if (picture_end || (picture_start && wrap_picture)) begin
         picture <= picture + 4'd1;
       end
-      if (advance) begin
+      if (restart_drop) begin
+        slot   <= 4'd0;
+        pair   <= 11'd0;
+        stripe <= 7'd0;
+      end else if (advance) begin
         slot   <= slot + 4'd1;
         pair   <= pair_after;
         stripe <= stripe_after;

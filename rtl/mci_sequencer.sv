@@ -34,8 +34,10 @@ module mci_sequencer (
   input  logic        out_write,
   output logic [15:0] pictures,
   input  logic        prev_held,
+  input  logic        prev_blocked,
   input  logic [3:0]  prev_picture,
   input  logic        next_held,
+  input  logic        next_blocked,
   input  logic [3:0]  next_picture,
   input  logic        cand_held,
   input  logic [3:0]  cand_picture,
@@ -47,17 +49,28 @@ module mci_sequencer (
 
   // RESTART COMPARE
   // Once every port holds a start, a port whose number is 1 to 7 behind another one drops its picture,
-  // and equal numbers end the restart. The decision is registered and blocks the next compare, because
-  // the ports leave their held state only at the edge after it.
+  // and equal numbers end the restart. A fill port that holds a picture and can take no more of it (a
+  // full window or a later start at its head) drops it while the other fill port has no start, since
+  // that port is then past this picture's start and the fill engine may hold it back. A decision is
+  // registered and blocks the next one, because the ports leave their held state only at the edge
+  // after it.
   function automatic logic behind(input logic [3:0] own, input logic [3:0] other);
     logic [3:0] distance;
     distance = other - own;
     return distance != 4'd0 && !distance[3];
   endfunction
 
+  logic deciding;
   logic compare;
+  logic prev_full;
+  logic next_full;
+  logic prev_room;
+  logic next_room;
 
-  assign compare = prev_held && next_held && cand_held && !(restart_take || prev_drop || next_drop || cand_drop);
+  assign deciding  = !(restart_take || prev_drop || next_drop || cand_drop);
+  assign compare   = deciding && prev_held && next_held && cand_held;
+  assign prev_full = prev_held && (prev_blocked || !prev_room);
+  assign next_full = next_held && (next_blocked || !next_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,8 +80,10 @@ module mci_sequencer (
       cand_drop    <= 1'b0;
     end else begin
       restart_take <= compare && prev_picture == next_picture && next_picture == cand_picture;
-      prev_drop    <= compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture));
-      next_drop    <= compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture));
+      prev_drop    <= (compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture)))
+                   || (deciding && prev_full && !next_held);
+      next_drop    <= (compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture)))
+                   || (deciding && next_full && !prev_held);
       cand_drop    <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
     end
   end
@@ -118,14 +133,13 @@ module mci_sequencer (
   end
 
   // WINDOW ACCOUNT
-  // Complete row pairs held in each window, counted from the first one that the next group needs.
+  // Complete row pairs held in each window, counted from the first one that the next group needs. A
+  // drop, which only a restart makes, empties the port's window.
   logic [4:0] prev_complete;
   logic [4:0] next_complete;
   logic [4:0] prev_complete_next;
   logic [4:0] next_complete_next;
   logic [4:0] advance;
-  logic       prev_room;
-  logic       next_room;
   logic       rows_held;
 
   always_ff @(posedge clk) begin
@@ -136,10 +150,10 @@ module mci_sequencer (
       next_room     <= 1'b1;
       rows_held     <= 1'b0;
     end else begin
-      prev_complete <= prev_complete_next;
-      next_complete <= next_complete_next;
-      prev_room     <= prev_complete_next < 5'd16;
-      next_room     <= next_complete_next < 5'd16;
+      prev_complete <= prev_drop ? 5'd0 : prev_complete_next;
+      next_complete <= next_drop ? 5'd0 : next_complete_next;
+      prev_room     <= prev_drop || prev_complete_next < 5'd16;
+      next_room     <= next_drop || next_complete_next < 5'd16;
       rows_held     <= prev_complete_next >= 5'd14 && next_complete_next >= 5'd14;
     end
   end
