@@ -148,12 +148,15 @@ module funen_mci (
   logic [5:0]   next_write_address;
   logic [239:0] next_write_word;
   logic         prev_held;
+  logic         prev_blocked;
   logic [3:0]   prev_picture;
   logic         next_held;
+  logic         next_blocked;
   logic [3:0]   next_picture;
   logic         restart_take;
   logic         prev_drop;
   logic         next_drop;
+  logic         picture_start;
 
   mci_fill_port fill_prev (
     .clk           (pix_clk),
@@ -165,6 +168,7 @@ module funen_mci (
     .in_data       (fill_prev_data),
     .stripes       (stripes),
     .row_pairs     (rows[11:1]),
+    .picture_start (picture_start),
     .head_valid    (prev_head_valid),
     .head_opens    (prev_head_opens),
     .head_closes   (prev_head_closes),
@@ -173,6 +177,7 @@ module funen_mci (
     .write_address (prev_write_address),
     .write_word    (prev_write_word),
     .held          (prev_held),
+    .blocked       (prev_blocked),
     .picture       (prev_picture),
     .restart_take  (restart_take),
     .restart_drop  (prev_drop),
@@ -189,6 +194,7 @@ module funen_mci (
     .in_data       (fill_next_data),
     .stripes       (stripes),
     .row_pairs     (rows[11:1]),
+    .picture_start (picture_start),
     .head_valid    (next_head_valid),
     .head_opens    (next_head_opens),
     .head_closes   (next_head_closes),
@@ -197,6 +203,7 @@ module funen_mci (
     .write_address (next_write_address),
     .write_word    (next_write_word),
     .held          (next_held),
+    .blocked       (next_blocked),
     .picture       (next_picture),
     .restart_take  (restart_take),
     .restart_drop  (next_drop),
@@ -279,6 +286,7 @@ module funen_mci (
     .entry            (entry),
     .release_table    (release_table),
     .picture_tag      (picture_tag),
+    .picture_start    (picture_start),
     .picture_waiting  (picture_waiting),
     .candidate        (candidate),
     .issue            (issue),
@@ -287,8 +295,10 @@ module funen_mci (
     .out_write        (out_write),
     .pictures         (pictures),
     .prev_held        (prev_held),
+    .prev_blocked     (prev_blocked),
     .prev_picture     (prev_picture),
     .next_held        (next_held),
+    .next_blocked     (next_blocked),
     .next_picture     (next_picture),
     .cand_held        (cand_held),
     .cand_picture     (cand_picture),
