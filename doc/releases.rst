@@ -376,8 +376,6 @@ Known weaknesses
   route, so that a retry starts from the base's wires.
 - The tree stage sized 55 of the 57 spare clock gates up to ICGx5 LVT (from ICGx1 RVT), which the
   ECO cannot undo.
-- The fill port sees a change of ROWS or STRIPES one cycle after the configuration is taken. It
-  matters only for a stripe of four rows or fewer that ends in that cycle.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
   machine while it was shared with other runs. Commit a207b2c took 30 min 34 s and 0c1a44b
   took 25 min 52 s. On the machine of 22 December 2026, clean clones of 2ab974c and 4d3b908
