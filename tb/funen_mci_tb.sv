@@ -388,6 +388,8 @@ module funen_mci_tb;
   int port_accepted [3];
   int port_fire_edge [3];
   int port_fire_index [3];
+  bit fill_lockstep = 0;         // a fill port offers only while at most 16 words ahead of the other
+  bit cand_after_fill = 0;       // a picture's first beat waits for its start word on both fill ports
 
   bit out_force_ready = 0;       // out_ready high in the next cycle
   int out_ready_percent = 100;
@@ -448,6 +450,28 @@ module funen_mci_tb;
     return p == PREV ? fill_prev_ready : p == NEXT ? fill_next_ready : cand_ready;
   endfunction
 
+  // Fill words accepted up to the last edge since the lockstep began, booked before either
+  // driver acts
+  int fill_taken [2];
+  int fill_origin [2] = '{0, 0};
+
+  task automatic start_lockstep();
+    for (int f = 0; f < 2; f++) fill_origin[f] = port_accepted[f] + int'(port_fired[f]);
+    fill_lockstep = 1;
+  endtask
+
+  function automatic int fill_lead(int p);
+    return fill_taken[p] - fill_taken[1 - p];
+  endfunction
+
+  // Candidate upstream in step with the fill engine
+  function automatic bit cand_waits(int index);
+    int number;
+    if (!cand_after_fill || !cand_stream[index][31]) return 0;
+    number = picture_of(CAND, index);
+    return port_index[PREV] <= picture_fill_start[number] || port_index[NEXT] <= picture_fill_start[number];
+  endfunction
+
   // A paced fill port runs freely through the 14 preload row pairs of each stripe.
   function automatic bit paced(int p);
     if (port_pace_rate[p] == 0) return 0;
@@ -474,7 +498,8 @@ module funen_mci_tb;
 
     if (port_pace_rate[p] != 0 && port_pace_credit[p] < 65536) port_pace_credit[p] += port_pace_rate[p];
 
-    if (!port_valid[p] && !port_suppress[p] && port_index[p] < stream_size(p) && port_index[p] != port_hold_at[p]) begin
+    if (!port_valid[p] && !port_suppress[p] && port_index[p] < stream_size(p) && port_index[p] != port_hold_at[p]
+        && (p == CAND ? !cand_waits(port_index[p]) : !fill_lockstep || fill_lead(p) <= 16)) begin
       if (!paced(p) || port_pace_credit[p] >= 65536) begin
         if (port_force[p] || $urandom_range(99) < port_valid_percent[p]) begin
           port_valid[p] = 1;
@@ -616,6 +641,7 @@ module funen_mci_tb;
 
   always @(negedge pix_clk) begin
     check_pixel_reset_outputs();
+    for (int f = 0; f < 2; f++) fill_taken[f] = port_accepted[f] + int'(port_fired[f]) - fill_origin[f];
     drive_port(PREV);
     drive_port(NEXT);
     drive_port(CAND);
@@ -2100,6 +2126,165 @@ module funen_mci_tb;
     check_errors(0);
   endtask
 
+  // PIXEL RESET WITH FILL PORTS IN LOCKSTEP
+
+  // First picture whose start a port meets at or after the entry at index
+  function automatic int next_start(int port, int index);
+    foreach (pictures[n]) if ((port == CAND ? picture_cand_start[n] : picture_fill_start[n]) >= index) return n;
+    return pictures.size();
+  endfunction
+
+  function automatic int last_transfer_edge();
+    int last;
+    last = beat_index > 0 ? beat_accept_edge[beat_index - 1] : 0;
+    for (int p = 0; p < 3; p++) if (port_fire_edge[p] > last) last = port_fire_edge[p];
+    return last;
+  endfunction
+
+  // Pixel reset with the upstream running on. Once the ports have stopped, the restart picture
+  // is the latest of the three next starts, since the ports that are behind drop up to it.
+  task automatic pixel_reset_running(int hold_cycles, output int restart);
+    pix_rst_n = 0;
+    pixel_fall_edge = edge_count;
+    pixel_cycles(4);
+    restart = 0;
+    for (int p = 0; p < 3; p++) if (next_start(p, port_index[p]) > restart) restart = next_start(p, port_index[p]);
+    if (restart + 1 >= pictures.size()) fail($sformatf("restart picture %0d is beyond the stream", restart));
+    else sb_jump_target = picture_out_start[restart];
+    pixel_cycles(hold_cycles - 4);
+    pix_rst_n = 1;
+    pixel_rise_edge = edge_count;
+  endtask
+
+  // Bounded wait for every beat of the restart picture. A hang ends the run here.
+  task automatic wait_restart_out(string name, int restart, int cycles);
+    int end_beat;
+    end_beat = picture_out_start[restart + 1];
+    wait_beats_within(end_beat, cycles);
+    if (beat_index < end_beat) begin
+      fail($sformatf("%s: %0d of %0d beats of restart picture %0d within %0d cycles, last transfer at edge %0d, now %0d; %s, %s, %s",
+                     name, beat_index - picture_out_start[restart], end_beat - picture_out_start[restart], restart, cycles,
+                     last_transfer_edge(), edge_count, port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+    end
+  endtask
+
+  // Pixel reset two edges after fill_prev took the start word of a picture u whose start word
+  // fill_next has not yet been offered. The candidate upstream has either been held back to
+  // picture u + 1 or has run ahead freely. Ten one-group pictures of ROWS 2 from power-up.
+  task automatic lockstep_split(string name, bit cand_free);
+    picture_t p;
+    int first;
+    int u;
+    int restart;
+    int accept_edge;
+    p = with_penalties(make_picture(1, 1, 2, 30, 2500, CONTENT_MOTION, VECTORS_MOTION, 181), 0, 10, 20, 30);
+    start_up(p);
+    start_lockstep();
+    first = pictures.size();
+    for (int i = 0; i < 10; i++) begin
+      p.seed = 181 + 10 * cand_free + i;
+      add_picture(p);
+    end
+    if (!cand_free) port_hold_at[CAND] = picture_cand_start[first + 4];
+    wait_beats_within(picture_out_start[first + 2], 8000);
+    if (beat_index < picture_out_start[first + 2]) begin
+      fail($sformatf("%s: the first two pictures did not come out", name));
+      finish_run();
+    end
+    u = next_start(NEXT, port_index[NEXT] + 1);
+    if (next_start(PREV, port_index[PREV] + 1) > u) u = next_start(PREV, port_index[PREV] + 1);
+    port_hold_at[NEXT] = picture_fill_start[u];
+    if (!cand_free) port_hold_at[CAND] = picture_cand_start[u + 1];
+    for (int i = 0; i < 8000 && port_fire_index[PREV] < picture_fill_start[u]; i++) @(step_done);
+    if (port_fire_index[PREV] != picture_fill_start[u]) begin
+      fail($sformatf("%s: fill_prev did not take the start word of picture %0d alone", name, u));
+      finish_run();
+    end
+    accept_edge = port_fire_edge[PREV];
+    @(step_done);
+    clear_beat_record();
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        port_hold_at[NEXT] = -1;
+        port_hold_at[CAND] = -1;
+      end
+    join
+    $display("%s: start of picture %0d on fill_prev at edge %0d, reset at edge %0d, restart on picture %0d, %s, %s, %s",
+             name, u, accept_edge, pixel_fall_edge, restart, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (pixel_fall_edge != accept_edge + 1 || port_index[NEXT] != picture_fill_start[u]
+        || (!cand_free && restart != u + 1))
+      fail($sformatf("%s: the ports did not stand as intended at the reset", name));
+    wait_restart_out(name, restart, 6000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+    end
+    check_status({"after ", name}, 0, 0, pictures.size() - restart);
+  endtask
+
+  // A fill engine that keeps fill_prev and fill_next within 16 accepted words of each other.
+  // (e) Resets between the start words of the two fill ports, each from power-up. (f) Resets
+  // at random times in ordinary traffic, every second one near the start word of a picture.
+  // fill_next is offered words less often, so that it trails fill_prev by up to 16 words, and
+  // the candidate upstream keeps in step with the fill engine.
+  task automatic test_pixel_reset_lockstep();
+    picture_t p;
+    int first;
+    int restart;
+    int seed;
+    int span;
+    int target;
+
+    // (e) Between the start words of the two fill ports
+    set_valid_percent(100, 100, 100);
+    lockstep_split("variant e1", 0);
+    lockstep_split("variant e2", 1);
+
+    // (f) Resets at random times in ordinary traffic
+    if (!$value$plusargs("seed=%d", seed)) seed = 191;
+    void'($urandom(seed));
+    p = with_penalties(make_picture(1, 10, 20, 44, 2200, CONTENT_MOTION, VECTORS_MOTION, 191), 0, 15, 10, 25);
+    configure(p);
+    commit_before_traffic();
+    first = pictures.size();
+    for (int i = 0; i < 20; i++) begin
+      p.seed = 191 + i;
+      add_picture(p);
+    end
+    port_valid_percent[NEXT] = 80;
+    cand_after_fill = 1;
+    span = 24 * 16 + 4 * 20 * 10;
+    wait_beats(picture_out_start[first + 1]);
+    for (int k = 0; k < 6; k++) begin
+      string name;
+      name = $sformatf("variant f%0d", k);
+      if (k % 2 == 0) pixel_cycles($urandom_range(span - 1));
+      else begin
+        target = picture_fill_start[next_start(PREV, port_index[PREV] + 1)];
+        for (int i = 0; i < 4000 && port_index[PREV] < target - 4; i++) @(step_done);
+        pixel_cycles($urandom_range(24));
+      end
+      clear_beat_record();
+      pixel_reset_running(48, restart);
+      $display("%s: reset at edge %0d, restart on picture %0d, %s, %s, %s", name, pixel_fall_edge, restart,
+               port_position(PREV), port_position(NEXT), port_position(CAND));
+      wait_restart_out(name, restart, 8000);
+    end
+    wait_beats_within(expected_stream.size(), 30000);
+    if (beat_index < expected_stream.size()) begin
+      fail("variant f: the pictures after the last reset did not all come out");
+      finish_run();
+    end
+    check_errors(0);
+    fill_lockstep = 0;
+    cand_after_fill = 0;
+  endtask
+
   // MAIN
 
   initial begin
@@ -2133,7 +2318,11 @@ module funen_mci_tb;
       "nested_reset": test_nested_reset();
       "case": test_case_file();
       "geometry": test_geometry();
-      "pixel_reset_boundary": test_pixel_reset_boundary();
+      "pixel_reset_boundary": begin
+        test_pixel_reset_boundary();
+        test_pixel_reset_lockstep();
+      end
+      "pixel_reset_lockstep": test_pixel_reset_lockstep();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
