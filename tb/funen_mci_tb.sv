@@ -1526,6 +1526,118 @@ module funen_mci_tb;
     check_errors({8'd0, 8'd3, 8'd2, 8'd3});
   endtask
 
+  // FILL WORDS AHEAD OF THEIR PICTURE
+
+  // Pictures of changing geometry with both fill ports offering a word in every cycle, so that
+  // the window takes the next picture's words while the one before it runs. Each picture's
+  // configuration is committed during the picture before it, once STATUS shows that picture
+  // started with PENDING clear, or with drained set, in the gap after its last beat. The
+  // candidate upstream offers a picture's first beat 0.2 to 2.2 us after the last beat of the
+  // picture before has left. Every word and beat is correct, so ERRORS must stay 0.
+  // Mismatch counts added since base, each modulo 256
+  function automatic logic [31:0] counts_since(logic [31:0] base, logic [31:0] now);
+    logic [31:0] added;
+    added = 0;
+    for (int f = 0; f < 3; f++) added[8 * f +: 8] = now[8 * f +: 8] - base[8 * f +: 8];
+    return added;
+  endfunction
+
+  task automatic run_early_fill(string name, picture_t list [$], bit drained);
+    int first;
+    int number;
+    int gap;
+    int gap_start;
+    int taken;
+    logic [31:0] status;
+    logic [31:0] counts;
+    logic [31:0] base;
+    if (pictures.size() == 0) start_up(list[0]);
+    else begin
+      pixel_reset_alone(48, -1);
+      wait_pending_clear({name, ", after the pixel reset"});
+      configure(list[0]);
+      commit_before_traffic();
+    end
+    fabric_cycles(10);
+    ahb.read(ERRORS, base);
+    first = pictures.size();
+    foreach (list[i]) add_picture(list[i]);
+    port_hold_at[CAND] = picture_cand_start[first + 1];
+    for (int i = 1; i < list.size(); i++) begin
+      number = first + i;
+      gap = $urandom_range(2613, 238);
+      if (!drained) begin
+        status = 0;
+        for (int k = 0; k < 2000; k++) begin
+          read_status(status);
+          if (status[31:16] == 16'(i) && !status[0]) break;
+        end
+        if (status[31:16] != 16'(i) || status[0]) begin
+          fail($sformatf("%s: STATUS 0x%08h, picture %0d did not start", name, status, number - 1));
+          finish_run();
+        end
+        configure(list[i]);
+        commit();
+      end
+      wait_beats_within(picture_out_start[number], 20000);
+      if (beat_index < picture_out_start[number]) begin
+        fail($sformatf("%s: picture %0d did not come out", name, number - 1));
+        finish_run();
+      end
+      gap_start = edge_count;
+      if (drained) begin
+        configure(list[i]);
+        commit_before_traffic();
+      end
+      while (edge_count - gap_start < gap) @(step_done);
+      ahb.read(ERRORS, counts);
+      taken = port_index[PREV] - picture_fill_start[number];
+      $display("%s: picture %0d, %0d stripes %0d groups %0d rows after %0d rows, %0d of its fill words taken before its first beat",
+               name, number, list[i].stripes, list[i].groups, list[i].rows, list[i - 1].rows, taken);
+      if (counts != base)
+        fail($sformatf("%s: ERRORS 0x%08h before the first beat of picture %0d, 0x%06h added, expected none", name,
+                       counts, number, counts_since(base, counts)));
+      if (taken < 14 * 16) fail($sformatf("%s: only %0d fill words of picture %0d were taken early", name, taken, number));
+      port_hold_at[CAND] = number + 1 < pictures.size() ? picture_cand_start[number + 1] : -1;
+    end
+    wait_beats_within(expected_stream.size(), 20000);
+    fabric_cycles(40);
+    ahb.read(ERRORS, counts);
+    if (counts != base)
+      fail($sformatf("%s: ERRORS 0x%08h after the last picture, 0x%06h added, expected none", name, counts,
+                     counts_since(base, counts)));
+  endtask
+
+  task automatic test_early_fill();
+    picture_t list [$];
+    picture_t p;
+    int stripes [8] = '{1, 3, 2, 1, 3, 2, 1, 3};
+    int groups [8] = '{5, 6, 4, 7, 3, 5, 6, 2};
+    int rows [8] = '{64, 2, 4, 2, 6, 4, 30, 2};
+    set_valid_percent(100, 100, 100);
+
+    // ROWS 64 to 2, then through eight geometries
+    foreach (rows[i]) begin
+      p = with_penalties(make_picture(stripes[i], groups[i], rows[i], 8 * i + 5, 2000 + 100 * i, CONTENT_MOTION,
+                                      VECTORS_MOTION, 161 + i), 0, 5 * i, 10, 20);
+      list.push_back(p);
+    end
+    run_early_fill("early fill", list, 0);
+
+    // Commit in the gap after the last beat
+    list.delete();
+    list.push_back(make_picture(1, 5, 64, 12, 2500, CONTENT_MOTION, VECTORS_MOTION, 171));
+    list.push_back(make_picture(3, 6, 2, 50, 2500, CONTENT_MOTION, VECTORS_MOTION, 172));
+    run_early_fill("early fill, drained commit", list, 1);
+
+    // ROWS 2 throughout, STRIPES 3 to 1
+    list.delete();
+    list.push_back(make_picture(3, 4, 2, 20, 2500, CONTENT_MOTION, VECTORS_MOTION, 173));
+    list.push_back(make_picture(1, 4, 2, 40, 2500, CONTENT_MOTION, VECTORS_MOTION, 174));
+    list.push_back(make_picture(3, 4, 2, 60, 2500, CONTENT_MOTION, VECTORS_MOTION, 175));
+    run_early_fill("early fill, ROWS 2", list, 0);
+  endtask
+
   // FABRIC RESET WITH A COMMIT PENDING
 
   // Fabric reset alone while a commit is pending and the next picture is about to start,
@@ -2167,6 +2279,8 @@ module funen_mci_tb;
                      last_transfer_edge(), edge_count, port_position(PREV), port_position(NEXT), port_position(CAND)));
       finish_run();
     end
+    $display("%s: picture %0d out by edge %0d, %0d edges after the reset pin rose", name, restart, edge_count,
+             edge_count - pixel_rise_edge);
   endtask
 
   // Pixel reset two edges after fill_prev took the start word of a picture u whose start word
@@ -2317,7 +2431,11 @@ module funen_mci_tb;
       end
       "nested_reset": test_nested_reset();
       "case": test_case_file();
-      "geometry": test_geometry();
+      "geometry": begin
+        test_geometry();
+        test_early_fill();
+      end
+      "early_fill": test_early_fill();
       "pixel_reset_boundary": begin
         test_pixel_reset_boundary();
         test_pixel_reset_lockstep();
