@@ -149,9 +149,11 @@ module funen_mci (
   logic [239:0] next_write_word;
   logic         prev_held;
   logic         prev_blocked;
+  logic         prev_starved;
   logic [3:0]   prev_picture;
   logic         next_held;
   logic         next_blocked;
+  logic         next_starved;
   logic [3:0]   next_picture;
   logic         restart_take;
   logic         prev_drop;
@@ -178,6 +180,7 @@ module funen_mci (
     .write_word    (prev_write_word),
     .held          (prev_held),
     .blocked       (prev_blocked),
+    .starved       (prev_starved),
     .picture       (prev_picture),
     .restart_take  (restart_take),
     .restart_drop  (prev_drop),
@@ -204,6 +207,7 @@ module funen_mci (
     .write_word    (next_write_word),
     .held          (next_held),
     .blocked       (next_blocked),
+    .starved       (next_starved),
     .picture       (next_picture),
     .restart_take  (restart_take),
     .restart_drop  (next_drop),
@@ -296,9 +300,11 @@ module funen_mci (
     .pictures         (pictures),
     .prev_held        (prev_held),
     .prev_blocked     (prev_blocked),
+    .prev_starved     (prev_starved),
     .prev_picture     (prev_picture),
     .next_held        (next_held),
     .next_blocked     (next_blocked),
+    .next_starved     (next_starved),
     .next_picture     (next_picture),
     .cand_held        (cand_held),
     .cand_picture     (cand_picture),

@@ -19,6 +19,7 @@ module mci_fill_port (
   output logic [239:0] write_word,
   output logic         held,            // the port counts a picture that waits for the restart compare
   output logic         blocked,         // a start of a later picture waits at the head while held
+  output logic         starved,         // dropping with no word offered for 255 cycles
   output logic [3:0]   picture,         // picture number of the held picture, then of the current picture
   input  logic         restart_take,
   input  logic         restart_drop,
@@ -112,10 +113,12 @@ module mci_fill_port (
   // picture, which a drop must keep. A fill picture can be a single start word ahead of the next one
   // in the buffer, so words are judged at the head. A drop discards the held start if it has not been
   // written, and the rest of the dropped picture as it reaches the head.
-  logic start_seen;
-  logic picture_end;
+  logic       start_seen;
+  logic       picture_end;
+  logic [7:0] idle_cycles;
 
   assign start_seen = dropping && head_present && head_word[255];
+  assign starved    = idle_cycles == 8'd255;
   assign discard    = (dropping && !head_word[255]) || (restart_drop && picture_first);
 
   always_ff @(posedge clk) begin
@@ -134,6 +137,16 @@ module mci_fill_port (
         held     <= 1'b0;
         dropping <= 1'b1;
       end
+    end
+  end
+
+  // A fill engine that keeps its ports together stops offering to a dropping port once the other
+  // port can take no more, so a long pause while dropping lets the other port drop its picture.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !dropping || valid_pin) begin
+      idle_cycles <= 8'd0;
+    end else if (!starved) begin
+      idle_cycles <= idle_cycles + 8'd1;
     end
   end
 

@@ -35,9 +35,11 @@ module mci_sequencer (
   output logic [15:0] pictures,
   input  logic        prev_held,
   input  logic        prev_blocked,
+  input  logic        prev_starved,
   input  logic [3:0]  prev_picture,
   input  logic        next_held,
   input  logic        next_blocked,
+  input  logic        next_starved,
   input  logic [3:0]  next_picture,
   input  logic        cand_held,
   input  logic [3:0]  cand_picture,
@@ -50,10 +52,11 @@ module mci_sequencer (
   // RESTART COMPARE
   // Once every port holds a start, a port whose number is 1 to 7 behind another one drops its picture,
   // and equal numbers end the restart. A fill port that holds a picture and can take no more of it (a
-  // full window or a later start at its head) drops it while the other fill port has no start, since
-  // that port is then past this picture's start and the fill engine may hold it back. A decision is
-  // registered and blocks the next one, because the ports leave their held state only at the edge
-  // after it.
+  // full window or a later start at its head) drops it once the other fill port, still without a
+  // start, has been offered no word for 255 cycles. A fill engine that keeps its ports together holds
+  // that port back past this picture's start, and an engine that lets it run brings it to the start.
+  // A decision is registered and blocks the next one, because the ports leave their held state only
+  // at the edge after it.
   function automatic logic behind(input logic [3:0] own, input logic [3:0] other);
     logic [3:0] distance;
     distance = other - own;
@@ -81,9 +84,9 @@ module mci_sequencer (
     end else begin
       restart_take <= compare && prev_picture == next_picture && next_picture == cand_picture;
       prev_drop    <= (compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture)))
-                   || (deciding && prev_full && !next_held);
+                   || (deciding && prev_full && !next_held && next_starved);
       next_drop    <= (compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture)))
-                   || (deciding && next_full && !prev_held);
+                   || (deciding && next_full && !prev_held && prev_starved);
       cand_drop    <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
     end
   end

@@ -2399,6 +2399,42 @@ module funen_mci_tb;
     cand_after_fill = 0;
   endtask
 
+  // Pixel reset with fill_next far behind fill_prev: fill_next is held 300 words before the
+  // start of picture 2 while fill_prev runs until its window is full, and the candidate port
+  // waits at picture 2. After the reset fill_next stalls for 200 cycles more. Picture 2 is the
+  // first that all three ports show, so the restart must be on it.
+  task automatic test_pixel_reset_skew();
+    picture_t p;
+    int restart;
+    int first;
+    p = make_picture(1, 10, 20, 44, 2200, CONTENT_MOTION, VECTORS_MOTION, 221);
+    start_up(p);
+    first = pictures.size();
+    for (int i = 0; i < 24; i++) begin
+      p.seed = 221 + i;
+      add_picture(p);
+    end
+    port_hold_at[NEXT] = picture_fill_start[first + 2] - 300;
+    port_hold_at[CAND] = picture_cand_start[first + 2];
+    for (int i = 0; i < 20000 && port_index[NEXT] < port_hold_at[NEXT]; i++) @(step_done);
+    pixel_cycles(3000);
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        port_hold_at[CAND] = -1;
+      end
+    join
+    $display("skew: reset at edge %0d, restart on picture %0d, %s, %s, %s", pixel_fall_edge, restart,
+             port_position(PREV), port_position(NEXT), port_position(CAND));
+    if (restart != first + 2) fail("skew: the ports did not stand as intended at the reset");
+    pixel_cycles(200);
+    port_hold_at[NEXT] = -1;
+    wait_restart_out("skew", restart, 30000);
+    wait_beats_within(expected_stream.size(), 60000);
+    if (beat_index < expected_stream.size()) fail("skew: the pictures after the restart did not all come out");
+  endtask
+
   // MAIN
 
   initial begin
@@ -2416,6 +2452,7 @@ module funen_mci_tb;
       "pixel_reset": begin
         test_pixel_reset();
         test_pixel_reset_counts();
+        test_pixel_reset_skew();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
       "fabric_reset": begin
