@@ -15,19 +15,6 @@
 # the gate, a gate that is off stops its buffers too.
 set block [ord::get_db_block]
 
-# SPARE GATES
-# A spare gate's ENA is held low by its group's tie cell (spares.tcl), and functional mode
-# holds scan_en low, so the timer sees a constant on the gate's output and no clock at its
-# flops, while the tree is sized and balanced, the chains ordered and hold repaired from clock
-# arrivals. Each spare gate's ENA is therefore taken off the tie until the tree stage has
-# repaired timing (cts_post.tcl), and the spare gates are split, hung on the leaves and
-# trimmed like the others.
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_.+_gate_[0-9]+$} [$inst getName]]} {
-        [$inst findITerm ENA] disconnect
-    }
-}
-
 set clock_gate_sinks_max 16
 set clock_cluster_span_um 25.0
 set copy_buffers_max 6

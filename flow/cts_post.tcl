@@ -35,19 +35,6 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement -verbose
 
-# SPARE GATES
-# Each spare gate's ENA goes back on its group's tie (clock_gate_split.tcl). Until now the
-# timer has clocked the spare flops as in shift, so the chain order and hold repair have
-# seen their scan links.
-set spare_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_(.+)_gate_[0-9]+(_split_[0-9]+)?$} [$inst getName] -> group]} {
-        [$inst findITerm ENA] connect [[ord::get_db_block] findNet spare_${group}_tie]
-        incr spare_gates
-    }
-}
-utl::info FLW 993 "$spare_gates spare clock gates back on their groups' ties."
-
 estimate_parasitics -placement
 utl::info FLW 933 "Setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps, TNS [format %.0f [sta::total_negative_slack -max -corner slow]] ps at the slow corner"
 utl::info FLW 934 "Hold WNS [format %.1f [sta::worst_slack -min -corner fast]] ps, TNS [format %.0f [sta::total_negative_slack -min -corner fast]] ps at the fast corner"

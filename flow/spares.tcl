@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GROUP MIX
 # Kind, master and count. RVT at the smallest drive that DONT_USE_CELLS allows, and the flop
-# that the scan swap makes. The gate comes before the flops that it clocks.
+# that the scan swap makes.
 set group_mix {
     inverter INVx1_ASAP7_75t_R 1
     buffer BUFx2_ASAP7_75t_R 1
@@ -29,33 +29,22 @@ foreach {kind master_name count} [concat $group_mix {tie TIELOx1_ASAP7_75t_R 1}]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
 # CLOCK AND ENABLE NETS
-set gate_enables [dict create]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm SE] getNet]
-        if {$net ne "NULL"} {
-            dict set gate_enables [$net getName] $net
-        }
-    }
-}
-if {[dict size $gate_enables] != 1} {
-    utl::error FLW 989 "The design's clock gates take SE from [dict size $gate_enables] nets, where one was expected."
-}
-set gate_enable [lindex [dict values $gate_enables] 0]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set pixel_clock [[$block findBTerm pix_clk] getNet]
 set fabric_clock [[$block findBTerm fab_clk] getNet]
 
 # SPARE GROUP
-# A TIELO holds every spare input low. The gate's ENA is on it, so the flops take no clock in
-# functional mode, and its SE is on the design gates' enable, so that shift clocks them. The
-# flops are left as the scan swap leaves every flop (SE on scan_en, SI held low), so that the
-# scan stitch and the scan enable tree take them in with the others. The tie and the logic
-# cells are collected for dont_touch. The flops and the gate stay free of it, because the clock
-# tree is built through them.
+# A TIELO holds every spare input low, the clock gate's CLK, ENA and SE too, so the gate is a
+# spare like the logic cells. The flops sit on the group's clock net and join the free
+# registers in the tree. Behind a gate with ENA tied they were untimed in both modes, because
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1, or both at 0,
+# and they kept their own state in functional mode. The flops are left as the scan swap
+# leaves every flop (SE on scan_en, SI held low), so that the scan stitch and the scan enable
+# tree take them in with the others. The tie, the gate and the logic cells are collected for
+# dont_touch. The flops stay free of it, because the clock tree is built to them.
 set untouchable {}
 proc spare_group {group x y clock_net mix} {
-    global block db tie_master gate_enable scan_enable untouchable
+    global block db tie_master scan_enable untouchable
     set tie [odb::dbInst_create $block $tie_master spare_${group}_tie_0]
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
     [$tie findITerm L] connect $tie_net
@@ -69,16 +58,8 @@ proc spare_group {group x y clock_net mix} {
             set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_${kind}_$index]
             lappend insts $inst
             switch $kind {
-                gate {
-                    [$inst findITerm CLK] connect $clock_net
-                    [$inst findITerm ENA] connect $tie_net
-                    [$inst findITerm SE] connect $gate_enable
-                    set gated_net [odb::dbNet_create $block spare_${group}_clock]
-                    $gated_net setSigType CLOCK
-                    [$inst findITerm GCLK] connect $gated_net
-                }
                 flop {
-                    [$inst findITerm CLK] connect $gated_net
+                    [$inst findITerm CLK] connect $clock_net
                     [$inst findITerm D] connect $tie_net
                     [$inst findITerm SI] connect $tie_net
                     [$inst findITerm SE] connect $scan_enable

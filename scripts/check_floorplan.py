@@ -249,33 +249,27 @@ for group, kinds in sorted(groups.items()):
         for inst in insts:
             if not inst.getMaster().getName().startswith(SPARE_KINDS[kind]):
                 wrong_master.append(inst.getName())
-            if inst.isDoNotTouch() != (kind not in ("flop", "gate")):
+            if inst.isDoNotTouch() != (kind != "flop"):
                 wrong_touch.append(inst.getName())
-            tied = {"flop": ["D"], "gate": ["ENA"], "tie": []}.get(
+            tied = {"flop": ["D"], "tie": []}.get(
                 kind, [pin.getMTerm().getName() for pin in inst.getITerms() if pin.isInputSignal()])
             if any(inst.findITerm(pin).getNet() is None or inst.findITerm(pin).getNet().getName() != tie_net.getName()
                    for pin in tied):
                 wrong_ties.append(inst.getName())
-    gate = kinds["gate"][0]
     clock = "fab_clk" if group in ECO_GROUPS else "pix_clk"
-    gate_port, gate_gates = clock_source(gate.findITerm("CLK"))
-    if gate_port != clock or gate_gates or not reaches_scan_enable(gate.findITerm("SE").getNet()):
-        wrong_clock.append(gate.getName())
-    # The tree stage copies a gate whose flops lie in two regions of its grid (_split_N).
     for flop in kinds["flop"]:
         port, gates = clock_source(flop.findITerm("CLK"))
-        if (port != clock or len(gates) != 1
-                or not re.fullmatch(re.escape(gate.getName()) + r"(_split_\d+)?", gates[0].getName())
-                or not reaches_scan_enable(flop.findITerm("SE").getNet())):
+        if port != clock or gates or not reaches_scan_enable(flop.findITerm("SE").getNet()):
             wrong_clock.append(flop.getName())
 check(not wrong_mix, f"{len(groups) - len(wrong_mix)} of {len(groups)} spare groups with their planned mix "
       f"{wrong_mix[:4]}")
 check(not wrong_master, f"{len(wrong_master)} spare cells of another kind than their name {wrong_master[:3]}")
-check(not wrong_ties, f"{len(wrong_ties)} spare cells with a logic input, flop D or gate ENA off their group's tie "
-      f"{wrong_ties[:3]}")
-check(not wrong_touch, f"{len(wrong_touch)} spare cells with dont_touch other than on logic and ties {wrong_touch[:3]}")
-check(not wrong_clock, f"{len(wrong_clock)} spare flops or gates not clocked from their clock through their "
-      f"group's gate with SE on scan_en {wrong_clock[:3]}")
+check(not wrong_ties, f"{len(wrong_ties)} spare cells with a logic or clock gate input, or flop D, off their group's "
+      f"tie {wrong_ties[:3]}")
+check(not wrong_touch, f"{len(wrong_touch)} spare cells with dont_touch other than on logic, gates and ties "
+      f"{wrong_touch[:3]}")
+check(not wrong_clock, f"{len(wrong_clock)} spare flops not clocked from their clock without a clock gate, "
+      f"with SE on scan_en {wrong_clock[:3]}")
 
 # Every cell counts at the nearest point of the rows, where legalization puts a cell that
 # global placement left over a macro.

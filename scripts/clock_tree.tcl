@@ -41,8 +41,7 @@ if {$spef ne ""} {
 
 # SINKS
 # Names are kept beside the pin objects, because a name with brackets is a pattern to get_pins.
-# A spare flop's gate has ENA on a tie, so in functional mode its clock pin is constant and has
-# no arrival. Such pins are left out, and any other register with a constant clock fails.
+# A register with a constant clock has no arrival, so it fails here rather than in the walk.
 set sink_set [dict create]
 set held {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock"] {
@@ -52,9 +51,8 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] 
     }
     dict set sink_set [get_full_name $pin] $pin
 }
-set held_others [lsearch -all -inline -not -glob $held spare_*]
-if {[llength $held_others] > 0} {
-    fail "[llength $held_others] registers on $clock have a constant clock, the first [lindex $held_others 0]"
+if {[llength $held] > 0} {
+    fail "[llength $held] registers on $clock have a constant clock, the first [lindex $held 0]"
 }
 set macros [get_cells -quiet -hierarchical -filter "ref_name==fakeram7_64x256"]
 set macro_pins [get_pins -quiet -of_objects $macros -filter "name==clk"]
@@ -178,7 +176,7 @@ set spread [expr {$insertion - [lindex $early_first 0 2]}]
 
 puts "database        $database"
 puts "parasitics      $parasitics"
-puts "clock           $clock, [dict size $sink_set] sinks ([llength $macro_pins] macros), [llength $held] spare flops held off"
+puts "clock           $clock, [dict size $sink_set] sinks ([llength $macro_pins] macros)"
 puts "tree            $buffers buffers and inverters"
 puts [format "insertion delay %.1f ps (late), limit %.1f ps" $insertion $insertion_limit]
 puts [format "mean arrival    %.1f ps (late)" $mean]
