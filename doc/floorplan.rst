@@ -344,7 +344,7 @@ Spare cells
 The base layers carry spare cells, so that later functional changes can be made as metal-only
 ECOs. ``flow/spares.tcl`` adds them after global placement, in groups on a grid over the
 standard-cell rows, and detailed placement legalizes them with the rest. Each group has one
-cell of each common function and its own tie and clock gate.
+cell of each common function, a clock gate, two scan flops and its own tie.
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +368,11 @@ cell of each common function and its own tie and clock gate.
    * - ``flop``
      - ``SDFHx1``
      - 2
-     - D on the tie, CLK from the group's gate, SE and SI as every scan flop
+     - D on the tie, CLK on the group's clock, SE and SI as every scan flop
    * - ``gate``
      - ``ICGx1``
      - 1
-     - CLK on the group's clock, ENA on the tie, SE on ``scan_en``
+     - CLK, ENA and SE on the group's tie
    * - ``tie``
      - ``TIELOx1``
      - 1
@@ -381,20 +381,23 @@ cell of each common function and its own tie and clock gate.
 Every cell is RVT (``_ASAP7_75t_R``) at the smallest drive that ``DONT_USE_CELLS`` allows, and
 the flop is the scan flop that the scan swap makes. The cells are named
 ``spare_<group>_<kind>_<n>``, for example ``spare_c03_r05_nor2_0``, so scripts find a group and
-a kind by name. The logic cells and the tie are dont_touch, so no repair removes or resizes
-them, and their outputs stay open.
+a kind by name. The logic cells, the clock gate and the tie are dont_touch, so no repair
+removes or resizes them, and their outputs stay open.
 
-The flops and the gate are not dont_touch, because the clock tree is built through them. The
-gate's ENA is held low, so the spare flops take no clock in functional mode and draw no clock
-power. Its SE is on ``scan_en``, as the design's own gates are, so shift clocks the flops.
-The scan stitch takes them into the chains with the other flops, and the scan enable tree
-buffers their SE pins. The tree takes each spare gate on ``pix_clk`` like any other gate: it
-gets a register buffer and hangs on the nearest leaf. The timer takes a gate with ENA and
-``scan_en`` both held low for a constant and finds no clock at its flops, so the tree stage
-takes the spare gates' ENA off the tie while it sizes and balances the tree, orders the chains
-and repairs hold. The hold repair then sees the spare flops' scan links too. The ENA goes back
-on the tie at the end of the stage, and the clock tree check leaves the spare flops out of its
-sinks.
+The flops are not dont_touch, because the clock tree is built to them. They sit on the
+group's clock net, so the tree takes them in with the free registers of their domain, and they
+are clocked in both modes. In functional mode each loads its tied D on every edge, so its
+state is known, and its scan link to the next flop in the chain is timed for setup and hold
+by the tree stage, the global route repair, the threshold-voltage ECO and sign-off. The scan
+stitch takes them into the chains with the other flops, and the scan enable tree buffers
+their SE pins.
+
+The spare flops are not placed behind the spare gate, because OpenSTA passes no rising edge
+through an ICG whose ENA or SE is held at 1, or both at 0. A ``when`` condition on one of its
+CLK to GCLK arcs is then true, which disables the one arc that carries the rising edge, and a
+gate with ENA on a TIELO is moreover taken as a constant 0 in both modes. Flops behind such a gate had no clock in either mode, and their scan
+links were left untimed (``runs/route_eleventh.rst``). A metal-only ECO that needs a gated
+register can take the spare gate and move a spare flop behind it.
 
 Count and grid
 ~~~~~~~~~~~~~~
@@ -520,23 +523,24 @@ the placement's parasitics for the tree.
    * - Item
      - Value
    * - Spare cells in ``3_place.odb``
-     - 754 of 66,942 instances (1.13%)
+     - 754 of 66,822 instances (1.13%)
    * - Farthest cell from a group's centre after detailed placement
      - 17.6 um
    * - Largest move of a group's centre in detailed placement
-     - 0.6 um
+     - 0.4 um
    * - Farthest spare cell from its own group's centre
-     - 3.4 um (``spare_status``, 65 cells)
+     - 3.3 um (``spare_status``, 65 cells)
    * - ``spare_regs`` from the centre of its registers
-     - 0.4 um, at (30.1, 43.2) um
+     - 0.2 um, at (27.4, 40.5) um
    * - ``spare_status`` from the centre of its registers
-     - 0.2 um, at (22.0, 44.0) um
+     - 0.1 um, at (22.5, 43.6) um
    * - Spare flops in the chains
-     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain)
-   * - Spare gates copied by the tree stage
-     - 3, whose two flops lie in two regions of the tree's grid
+     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 6 8 8 6 6 4
+       6 12 10 4 4
+   * - Spare flops' clock arrival after the tree (SS, late)
+     - 156.7 to 339.0 ps, the four on ``fab_clk`` earliest
    * - Pixel clock insertion and skew after the tree
-     - 348.4 ps and 68.6 ps (345.4 ps and 67.9 ps without spares)
+     - 345.4 ps and 65.9 ps (345.4 ps and 67.9 ps without spares)
 
 Both ECO groups stand in the west region beside the AHB pins, next to the registers they
 serve.
