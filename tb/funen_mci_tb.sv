@@ -1501,6 +1501,9 @@ module funen_mci_tb;
   task automatic test_geometry();
     picture_t list [$];
     picture_t p;
+    int number;
+    logic [31:0] base;
+    logic [31:0] counts;
     p = with_penalties(make_picture(3, 3, 66, 28, 1800, CONTENT_MOTION, VECTORS_MOTION, 61), 0, 0, 0, 0);
     list.push_back(p);
     p = with_penalties(make_picture(2, 13, 6, 52, 2200, CONTENT_MOTION, VECTORS_MOTION, 62), 8, 0, 4, 2);
@@ -1524,6 +1527,27 @@ module funen_mci_tb;
     cand_stream[picture_cand_start[3] + 1][22:16] = 7'd1;
     wait_all_beats();
     check_errors({8'd0, 8'd3, 8'd2, 8'd3});
+
+    // A start flag in mid-picture on fill_prev, long after the restart that followed the
+    // power-on reset. The word is counted once and written where the count puts it, and bit 255 holds
+    // no pixel, so every beat stays exact.
+    ahb.read(ERRORS, base);
+    number = pictures.size();
+    p.seed = 73;
+    add_picture(p);
+    fill_stream[PREV][fill_index(number, 1, 9, 6)][255] = 1'b1;
+    wait_beats_within(expected_stream.size(), 20000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("start flag in mid-picture on fill_prev: %0d of %0d beats of picture %0d within 20000 cycles; %s, %s",
+                     beat_index - picture_out_start[number], expected_stream.size() - picture_out_start[number], number,
+                     port_position(PREV), port_position(NEXT)));
+      finish_run();
+    end
+    fabric_cycles(40);
+    ahb.read(ERRORS, counts);
+    if (counts_since(base, counts) != 32'h0000_0001)
+      fail($sformatf("start flag in mid-picture on fill_prev: ERRORS 0x%08h, 0x%06h added, expected 0x000001", counts,
+                     counts_since(base, counts)));
   endtask
 
   // FILL WORDS AHEAD OF THEIR PICTURE
