@@ -2459,6 +2459,66 @@ module funen_mci_tb;
     if (beat_index < expected_stream.size()) fail("skew: the pictures after the restart did not all come out");
   endtask
 
+  // Pixel reset with both fill ports and the candidate port waiting at the start of picture
+  // u. After the reset fill_prev takes the start and four more words of u and fill_next is
+  // offered nothing, both for 600 cycles. fill_prev still has room for u, so it must keep
+  // the picture through fill_next's long pause, and the restart must be on u.
+  task automatic test_pixel_reset_starve();
+    picture_t p;
+    int first;
+    int u;
+    int restart;
+    int taken;
+    p = make_picture(1, 10, 20, 36, 2400, CONTENT_MOTION, VECTORS_MOTION, 251);
+    configure(p);
+    commit_before_traffic();
+    first = pictures.size();
+    for (int i = 0; i < 4; i++) begin
+      p.seed = 251 + i;
+      add_picture(p);
+    end
+    u = first + 1;
+    port_hold_at[PREV] = picture_fill_start[u];
+    port_hold_at[NEXT] = picture_fill_start[u];
+    port_hold_at[CAND] = picture_cand_start[u];
+    for (int i = 0; i < 20000 && (port_index[PREV] < picture_fill_start[u] || port_index[NEXT] < picture_fill_start[u]
+                                  || beat_index < picture_out_start[first] + 40); i++) @(step_done);
+    if (port_index[PREV] != picture_fill_start[u] || port_index[NEXT] != picture_fill_start[u]) begin
+      fail($sformatf("starve: the fill ports did not reach the start of picture %0d; %s, %s", u, port_position(PREV),
+                     port_position(NEXT)));
+      finish_run();
+    end
+    clear_beat_record();
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        port_hold_at[PREV] = picture_fill_start[u] + 5;
+        port_hold_at[CAND] = -1;
+      end
+    join
+    if (restart != u) fail($sformatf("starve: restart picture %0d at the reset, expected %0d", restart, u));
+    capture_first_beat = 1;
+    taken = port_accepted[NEXT];
+    for (int i = 0; i < 2000 && port_fire_index[PREV] < picture_fill_start[u] + 4; i++) @(step_done);
+    pixel_cycles(600);
+    $display("starve: reset at edge %0d, fill_next offered nothing for 600 cycles, %s, %s, %s", pixel_fall_edge,
+             port_position(PREV), port_position(NEXT), port_position(CAND));
+    if (port_fire_index[PREV] != picture_fill_start[u] + 4 || port_accepted[NEXT] != taken)
+      fail("starve: the fill ports did not stand as intended in the pause");
+    port_hold_at[PREV] = -1;
+    port_hold_at[NEXT] = -1;
+    wait_beats_within(picture_out_start[u] + 1, 8000);
+    if (captured_index >= 0 && captured_beat !== expected_stream[picture_out_start[u]]) begin
+      if (captured_beat === expected_stream[picture_out_start[u + 1]])
+        fail($sformatf("starve: restart on picture %0d, expected %0d, the first that all three ports show", u + 1, u));
+      else fail($sformatf("starve: the first beat after the reset is not that of picture %0d", u));
+    end
+    wait_restart_out("starve", u, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) fail("starve: the pictures after the restart did not all come out");
+  endtask
+
   // MAIN
 
   initial begin
@@ -2477,6 +2537,7 @@ module funen_mci_tb;
         test_pixel_reset();
         test_pixel_reset_counts();
         test_pixel_reset_skew();
+        test_pixel_reset_starve();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
       "fabric_reset": begin
