@@ -464,18 +464,18 @@ A group is named by the column and row of its centre among all the centres (``c0
 ECO groups
 ~~~~~~~~~~
 
-Two more groups stand beside the fabric-domain registers that the first ECO changes. Their
-gates and flops are on ``fab_clk``, and each stands at the centre of its registers, found by
-name after global placement.
+Two more groups stand beside the fabric-domain registers that software sees. Their flops are
+on ``fab_clk``, and each stands at the centre of its registers, found by name after global
+placement.
 
 - ``spare_regs`` stands at the centre of the 167 flops of ``mci_regs`` (``regs/*``).
 - ``spare_status`` stands at the centre of the 40 status copy registers of
   ``mci_config_sync``. The netlist names them after the module's outputs
   (``config_sync/status_pictures[*]`` and ``config_sync/status_errors[*]``).
 
-The first ECO masks each of the 40 status bits by a NOR2 of the copy flop's QN and the
-inverted pixel running flag, and buffers that flag's net. So ``spare_status`` holds 48 more
-NOR2x1, which leaves 8 for corrections, and 4 more BUFx2, at most 10 loads a buffer.
+A change that gates the 40 status bits, such as the mask by the pixel running flag that the
+RTL now carries, takes a NOR2 for each bit and a buffer for every 10 loads of the gating net.
+So ``spare_status`` holds 48 more NOR2x1, which leaves 8 for corrections, and 4 more BUFx2.
 
 .. list-table::
    :header-rows: 1
