@@ -556,10 +556,10 @@ on ``scan_en``. The chains are not stitched yet, so it does not trace them.
 For the spare cells it prints the count by kind and checks:
 
 - that they are at least 1% of the instances;
-- that every group has its planned mix, with the logic inputs and the gate's ENA on the
-  group's tie and dont_touch on the logic cells and ties only;
-- that every spare flop is a scan flop clocked through its own group's gate from ``pix_clk``
-  (``fab_clk`` in the ECO groups), with SE on ``scan_en``;
+- that every group has its planned mix, with the logic inputs and the gate's CLK, ENA and SE
+  on the group's tie, and dont_touch on the logic cells, the gate and the tie only;
+- that every spare flop is a scan flop clocked from ``pix_clk`` (``fab_clk`` in the ECO
+  groups) with no gate in between, and with SE on ``scan_en``;
 - that every cell is within 20 um of a group's centre. A cell that global placement left
   over a macro counts at the nearest point of the rows;
 - that each ECO group's centre is within 5 um of the centre of its registers.

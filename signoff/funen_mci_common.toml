@@ -131,7 +131,7 @@ reason = "held configuration, frozen while a request is pending and copied only 
 [[crossing]]
 scheme = "qualified"
 from = ["config_sync.snapshot_pix"]
-to = ["config_sync.status_errors", "config_sync.status_pictures"]
+to = ["config_sync.status_errors_fab", "config_sync.status_pictures_fab"]
 reason = "status snapshot, taken in the cycle in which the acknowledge toggles and copied only once the acknowledge synchroniser shows the toggle"
 
 # RETIMED
