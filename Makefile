@@ -145,7 +145,9 @@ placement-image: $(IMAGE_ODB)
 	$(OPENROAD) -python -exit scripts/placement_data.py $(IMAGE_ODB) $(BUILD)/placement.json
 	$(PYTHON_EXE) scripts/placement_image.py $(BUILD)/placement.json $(IMAGE)
 
-# The routed layout from the GDS, without the power grid on M8 and M9.
+# The routed layout from the GDS, without the power grid on M8 and M9. The final variant is set
+# before any rule names it, because make expands a rule's prerequisites as it reads them.
+FINAL_VARIANT ?= eco
 GDS_IMAGE_SOURCE ?= $(CURDIR)/build/flow_back/results/asap7/funen_mci/$(FINAL_VARIANT)/6_final.gds
 
 gds-image: $(GDS_IMAGE_SOURCE)
@@ -184,7 +186,6 @@ clean-flow:
 # The back end (flow/backend.make) builds the clock tree, routing and ECO in build/flow_back, and
 # the ECO's database is the final one.
 BACK_BASE := $(CURDIR)/build/flow_back/results/asap7/funen_mci/base
-FINAL_VARIANT ?= eco
 BACK_ECO := $(CURDIR)/build/flow_back/results/asap7/funen_mci/$(FINAL_VARIANT)
 CTS_ODB ?= $(BACK_BASE)/4_cts.odb
 FINAL_ODB ?= $(BACK_ECO)/6_final.odb

@@ -365,3 +365,15 @@ Area is the standard-cell area at the stage named.
        nothing
      - 10,360 um2 of standard cells after the ECO
 
+   * - ``route_twelfth``
+     - the mended RTL (fill ports' restart and early-word geometry, status mask) with the spare
+       flops on the free clock, ``make signoff`` in the working checkout;
+       ``SIGNOFF OPEN``, 30 passed, ``faults`` open on ``macro_turned`` (the spare group beside
+       ``mci_regs`` 5.1 um from its registers); the tree database's insertion 353.9 ps over its
+       cap; every other own check passing
+     - +1.95 ps after the global route stage's repair, +10.1 ps in sign-off
+     - 0.0 ps after the tree stage
+     - +11.7 ps after the tree; +6.2 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,402 um2 of standard cells after the ECO
