@@ -273,64 +273,91 @@ cells cut from 6,829 to 1,237, and the scan flops moved to RVT (runs
 (run `route_fifth <../runs/route_fifth.rst>`__) missed both clock caps and is not in the flow.
 Half load keeps 1.4 points of margin under its limit, and 0.4 under release 1.1's target.
 
-Release 1.2, under way
-----------------------
+After release 1.1
+-----------------
 
-Release 1.2 puts spare cells into the base and makes ECO 1 on them as a metal-only change
-(run `route_eleventh <../runs/route_eleventh.rst>`__). The main testbench now holds the reset
-tests, ``fabric_clear`` in ``test=fabric_reset`` and ``nested_reset`` in ``test=registers``,
-with 12 runs, and catches all 12 failure cases of the status and configuration clock gates
-(``tests/gates/run.sh``). The extra bench is gone, and release 1.1's open item with it.
+Release 1.2 was to put spare cells into the base and make ECO 1 (STATUS.PICTURES and the
+ERRORS counts read 0 from the edge at which PIXEL_RESET is shown) as a metal-only change on
+them. The eleventh pass did both (run `route_eleventh <../runs/route_eleventh.rst>`__): ECO 1
+kept every cell and place of the base, and both configurations failed sign-off on the spare
+flops, whose clock gates were held off. Its scripts, patches and sign-off configuration
+(``flow/eco1.make``, ``scripts/eco_patch.py``, ``scripts/eco_spares.tcl``,
+``scripts/eco_nets.py``, ``eco/`` and ``signoff/funen_mci_eco1.toml``) stay in the tree and run
+at commit 6ea2ac7, by ``make signoff`` there. The main testbench holds the reset tests, with
+12 runs, and catches all 12 failure cases of the status and configuration clock gates
+(``tests/gates/run.sh``).
 
-The eleventh pass built the base with 754 spare cells (1.13% of 66,942 placed instances,
-every standard cell within 17.6 um of a group) and ECO 1 on it. ECO 1 is 40 NOR2 gates and 3
-buffers on the spares beside the status copy registers, and the ECO's sign-off passes
-``frozen`` with 0 cells added, removed, moved or resized.
+Two functional bugs were then found, and the block was laid out again from mended RTL in the
+twelfth pass (run `route_twelfth <../runs/route_twelfth.rst>`__), which carries ECO 1's mask
+in ``mci_config_sync`` itself:
+
+- A pixel reset between the start words of the two fill ports hung the block when the fill
+  engine kept its ports within a few words of each other. A fill port now takes its held
+  picture into the window while the others catch up, and drops it when it can take no more
+  and the other fill port has had no offer for 255 cycles.
+- Fill words of a picture written before it started were judged with the previous picture's
+  geometry, and ERRORS counted false mismatches. The fill port now counts such words without
+  an end and settles them with the picture's own geometry at its start.
+
+The spare flops now hang on the free clock tree, and ``equiv`` and ``constrained`` pass. The
+twelfth pass gives ``SIGNOFF OPEN`` with 30 checks passing, so it is not signed off, and is
+not a release.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 target
-     - Eleventh pass, base
+     - Target
+     - Twelfth pass
+     - Eleventh pass
      - Release 1.1
    * - Sign-off
-     - SIGNOFF PASS on the base and ECO 1
-     - FAIL on ``equiv`` and ``constrained`` (spare flops) in both, ``rebuilt`` in ECO 1's
+     - SIGNOFF PASS
+     - OPEN on ``faults`` (``macro_turned`` not judged)
+     - FAIL on ``equiv`` and ``constrained``
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 66,911
      - 66,574
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,190 (95)
      - 1,216 (121)
      - 1,237 (118)
    * - Standard-cell power at full load, SS
-     - at most 28.5 mW
+     - at most 28.5 mW (release 1.2)
+     - 28.40 mW
      - 29.35 mW
      - 28.03 mW
    * - Idle and half load, share of full load
-     - at most 12.5% and 59.0%
+     - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 13.5% and 59.2%
      - 14.0% and 59.4%
      - 12.1% and 58.6%
    * - Worst cell slew at SS
-     - at most 300 ps
+     - at most 300 ps (release 1.2)
+     - 276.5 ps
      - 289.7 ps
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +10.1 ps and +6.2 ps
      - +8.3 ps and +5.9 ps
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 353.9 and 70.3 ps, 311.3 and 71.9 ps
      - 348.4 and 68.6 ps, 305.4 and 70.2 ps
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 31.3 ps
      - 24.0 ps
      - 32.4 ps
    * - Main testbench
+     - 12 runs
      - 12 runs, 12 of 12 gate failure cases
      - 12 runs, 12 of 12
      - 12 runs, 9 of 12
@@ -338,16 +365,15 @@ buffers on the spares beside the status copy registers, and the ECO's sign-off p
 Open items
 ----------
 
-The items of release 1.2 stand in ``signoff/pending``:
+The open items stand in ``signoff/pending``:
 
-- ``equiv`` leaves 35 of the 108 spare scan flops undecided, and ``constrained`` finds 35 scan
-  inputs in func and 43 in shift unconstrained, in both configurations. The spare flops' clock
-  gates hold ENA on a tie, so in functional mode the flops take no clock and keep their own
-  state, and each chain link out of one has no launching clock.
-- The base misses release 1.2's power targets: 29.35 mW at full load, idle at 14.0% and half
-  load at 59.4%. Clock power rose by 1.31 mW and leakage by 0.25 mW (SLVT 4.2% of cells,
-  against 2.4%) over release 1.1.
-- ECO 1's views are not committed, so its ``rebuilt`` check compares release 1.1's.
+- ``make check-floorplan`` fails on the placed database, because the spare group beside
+  ``mci_regs`` stands 5.1 um from its registers' centre against 5 um. Its registers' centre
+  moved by 4.6 um between global placement, where the group is placed, and the end of
+  placement. Sign-off's fault ``macro_turned`` is therefore not judged.
+- The tree database's latest register is at 353.9 ps, over the 350 ps cap of ``make
+  clock-check``. The routed database passes.
+- Idle and half load miss release 1.2's targets of 12.5% and 59.0%.
 
 Known weaknesses
 ----------------
@@ -362,20 +388,24 @@ Known weaknesses
 - The restart state after a pixel reset (dropping, held, running) is written out twice, in
   ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
 - In release 1.1, STATUS keeps the old PICTURES count while the pixel domain is in reset, for
-  up to about 10 ns. ECO 1 of release 1.2 masks it, and the patched testbench checks it.
+  up to about 10 ns. The present RTL masks it.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays). The
   four-state check therefore elaborates the RTL through Yosys first, which makes its X
   behaviour that of Yosys's mux trees.
 - Release 1.1's locked testbench missed 3 of the 12 failure cases of the status and
-  configuration clock gates, which an extra bench caught. In release 1.2 the main testbench
-  holds those tests. Its nested reset case rests on a reading of the interface note, which
+  configuration clock gates, which an extra bench caught. The main testbench now holds those
+  tests. Its nested reset case rests on a reading of the interface note, which
   allows each reset alone at any time but does not state the order of overlapping releases.
-- ECO 1's detailed route stopped once on a pin without an access point on a net that the
-  patch did not touch (DRT-1231), after it had taken every wire out of the database, so the
-  second route rerouted 34,399 nets. The ECO should route from a database written before the
-  route, so that a retry starts from the base's wires.
-- The tree stage sized 55 of the 57 spare clock gates up to ICGx5 LVT (from ICGx1 RVT), which the
-  ECO cannot undo.
+- ECO 1's detailed route (at commit 6ea2ac7) stopped once on a pin without an access point on
+  a net that the patch did not touch (DRT-1231), after it had taken every wire out of the
+  database, so the second route rerouted 34,399 nets. A later metal-only ECO should route from
+  a database written before the route, so that a retry starts from the base's wires.
+- The restart after a pixel reset completes for a fill engine that keeps its ports together
+  and for one that lets them run, but a fill port drops its held picture once the other has had
+  no offer for 255 cycles while the first can take no more. An engine that pauses a port that
+  long at such a moment restarts on a later picture than the first that all three ports show.
+- 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
+  most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
   machine while it was shared with other runs. Commit a207b2c took 30 min 34 s and 0c1a44b
   took 25 min 52 s. On the machine of 22 December 2026, clean clones of 2ab974c and 4d3b908
