@@ -3,7 +3,9 @@ Twelfth full pass: the fill ports' restart and geometry mended, spare flops on t
 
 The twelfth pass lays out the block again from mended RTL. It ran on this machine with 15
 cores on 23 December 2026, ``make floorplan``, ``make place`` and then ``make signoff`` in the
-working checkout, whose stage inputs are those of commit 462847f, on an empty build folder.
+working checkout on an empty build folder. Its stage inputs are those of commit 462847f, and
+the sign-off configuration that it read is that of a6e479e, which names the status copy
+registers in the crossing list (they keep their own names now that the RTL masks the outputs).
 The RTL carries three changes against the eleventh pass: the mask of STATUS.PICTURES and the
 ERRORS counts while PIXEL_RESET is shown (made by ECO 1 in the eleventh pass, now in
 ``mci_config_sync`` itself), the fill ports' count of words written ahead of their picture's
