@@ -34,7 +34,7 @@ NETLIST_INPUTS := $(wildcard rtl/*.sv)
 CONSTRAINT_INPUTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(addprefix flow/,pins.tcl floorplan_hook.tcl scan_swap.tcl check_constraints.tcl macros.tcl \
 	check_macros.tcl pdn.tcl check_grid.tcl layer_rc.tcl)
-PLACE_INPUTS := flow/spares.tcl
+SPARE_INPUTS := flow/spares.tcl
 
 # Yosys reads only the clock period from the constraints.
 $(STAMPS)/netlist: FORCE
@@ -48,7 +48,10 @@ $(STAMPS)/floorplan: FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),$(call config_section,FLOORPLAN))
 
 $(STAMPS)/place: FORCE
-	$(call write_stamp,$(PLACE_INPUTS),$(call config_section,PLACEMENT))
+	$(call write_stamp,,$(call config_section,PLACEMENT))
+
+$(STAMPS)/spares: FORCE
+	$(call write_stamp,$(SPARE_INPUTS),true)
 
 $(STAMPS)/repair: FORCE
 	$(call write_stamp,,$(call config_section,REPAIR))
@@ -68,10 +71,13 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
 # Spare cells are added after global placement, on the grid that flow/spares.tcl derives, and
-# detailed placement legalizes them with the rest.
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+# detailed placement legalizes them with the rest; the two ECO groups come laid out and FIRM.
+# The spares are a step of their own, so that a change to them keeps the global placement.
+$(RESULTS)/3_3_place_gp_no_spares.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mv $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_no_spares.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_3_place_gp_no_spares.odb $(STAMPS)/spares
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_3_spares
 
 # Setup repair runs once the cells are legal, and its database becomes the placed one that the

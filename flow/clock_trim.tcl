@@ -103,6 +103,63 @@ proc master_counts {insts} {
 estimate_parasitics -placement
 utl::info FLW 964 "Clock trim: [llength $drivers] gates and group buffers, their registers' mean arrivals [spread $drivers] before."
 
+# STAGE 0: TRUNK AND H LEVELS
+# clock_trunk.tcl builds the trunk and every H stage of BUFx16f. Their nets are long, so on the
+# placement's estimate, with the clock wires as M5, a buffer with a smaller input pin can give
+# the registers an earlier arrival than a larger one (runs/route_thirteenth.rst measures it).
+# So each trunk buffer and each H level above the leaves, from the root down, takes the one
+# size for all its buffers that gives the least mean arrival over the registers below the
+# gates and group buffers. The leaves are sized in stage 2.
+set all_registers {}
+foreach entry $drivers {
+    lappend all_registers {*}[driver_registers $entry]
+}
+set leaf_level 0
+set level_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_trunk_\d+$} $name]} {
+        dict lappend level_insts $name $inst
+    } elseif {[regexp {^clock_branch_(\d+)_\d+$} $name -> level]} {
+        set leaf_level [expr {max($leaf_level, $level)}]
+        dict lappend level_insts "clock_branch_$level" $inst
+    }
+}
+set level_names {}
+foreach name [lsort [dict keys $level_insts]] {
+    if {[string match clock_trunk_* $name]} {
+        lappend level_names $name
+    }
+}
+for {set level 1} {$level < $leaf_level} {incr level} {
+    lappend level_names "clock_branch_$level"
+}
+set level_masters {BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set level_report {}
+foreach name $level_names {
+    if {![dict exists $level_insts $name]} {
+        utl::error FLW 936 "Clock trim: no buffer of level $name."
+    }
+    set insts [dict get $level_insts $name]
+    set best ""
+    foreach master $level_masters {
+        foreach inst $insts {
+            set_master $inst $master
+        }
+        estimate_parasitics -placement
+        set mean [mean_arrival $all_registers]
+        if {$best eq "" || $mean < [lindex $best 1] - 0.05} {
+            set best [list $master $mean]
+        }
+    }
+    foreach inst $insts {
+        set_master $inst [lindex $best 0]
+    }
+    lappend level_report [format "%s %s (%d) %.1f ps" $name [lindex $best 0] [llength $insts] [lindex $best 1]]
+}
+estimate_parasitics -placement
+utl::info FLW 969 "Clock trim: trunk and H levels, mean register arrival after each: [join $level_report {, }]."
+
 # STAGE 1: REGISTER BUFFERS
 set buffers {}
 foreach entry $drivers {

@@ -2,6 +2,17 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_scan_input.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The ECO spare groups were laid out FIRM for placement (spares.tcl); from here they move like
+# any cell, so that the tree's and the repairs' legalization may shift them.
+set unfixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr unfixed
+    }
+}
+utl::info FLW 995 "$unfixed FIRM spare cells made PLACED."
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 

@@ -80,7 +80,116 @@ proc spare_group {group x y clock_net mix} {
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
     }
+    set ::group_insts $insts
     return [llength $insts]
+}
+
+# ECO GROUP LAYOUT
+# An ECO group is laid out here on legal sites, row by row, and made FIRM, so that
+# legalization and repair move the other cells and not the group. The rows nearest the point
+# (x, y) take the cells first; each row takes at most row_width_um, filled outward from x in
+# turn to the right and the left, past fixed cells. A group that detailed placement spreads
+# from one point moves its centre away from its registers where that point lies on a row edge:
+# in the twelfth pass mci_regs' registers had their centre inside a macro halo, 4.6 um below
+# the centre band's first row, and the group legalized above that row ended 5.1 um away.
+proc pack_group {insts x y row_width_um} {
+    global block dbu
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed]} {
+            set box [$inst getBBox]
+            lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+        set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+        lappend rows [list [expr {hypot($px - $x, $py - $y)}] $row]
+    }
+    set half [expr {$row_width_um * $dbu / 2}]
+    set left_to_place $insts
+    foreach entry [lsort -real -index 0 $rows] {
+        if {[llength $left_to_place] == 0} {
+            break
+        }
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set x0 [$box xMin]
+        set row_y [$box yMin]
+        set row_top [$box yMax]
+        set start [expr {$x0 + int((min(max($x, $x0), [$box xMax]) - $x0) / $site) * $site}]
+        set low [expr {max($x0, $start - $half)}]
+        set high [expr {min([$box xMax], $start + $half)}]
+        # Free site spans of the row inside [low, high), fixed cells cut out.
+        set taken {}
+        foreach f $fixed {
+            lassign $f fx0 fy0 fx1 fy1
+            if {$fy0 < $row_top && $fy1 > $row_y && $fx0 < $high && $fx1 > $low} {
+                lappend taken [list $fx0 $fx1]
+            }
+        }
+        set right $start
+        set left $start
+        set side 0
+        set still {}
+        foreach inst $left_to_place {
+            set width [[$inst getMaster] getWidth]
+            set placed 0
+            for {set turn 0} {$turn < 2 && !$placed} {incr turn} {
+                set go_right [expr {($side + $turn) % 2 == 0}]
+                while {1} {
+                    set cx [expr {$go_right ? $right : $left - $width}]
+                    if {$cx < $low || $cx + $width > $high} {
+                        break
+                    }
+                    set clash ""
+                    foreach t $taken {
+                        if {[lindex $t 0] < $cx + $width && [lindex $t 1] > $cx} {
+                            set clash $t
+                            break
+                        }
+                    }
+                    if {$clash eq ""} {
+                        $inst setOrient [$row getOrient]
+                        $inst setLocation $cx $row_y
+                        $inst setPlacementStatus FIRM
+                        lappend taken [list $cx [expr {$cx + $width}]]
+                        if {$go_right} {
+                            set right [expr {$cx + $width}]
+                        } else {
+                            set left $cx
+                        }
+                        set placed 1
+                        break
+                    }
+                    # Step past the fixed cell, back onto the site grid.
+                    if {$go_right} {
+                        set right [expr {$x0 + int(ceil(double([lindex $clash 1] - $x0) / $site)) * $site}]
+                    } else {
+                        set left [expr {$x0 + int(floor(double([lindex $clash 0] - $x0) / $site)) * $site}]
+                    }
+                }
+            }
+            if {$placed} {
+                set side [expr {1 - $side}]
+            } else {
+                lappend still $inst
+            }
+        }
+        foreach inst $insts {
+            if {$inst ni $still && [$inst getPlacementStatus] eq "FIRM"} {
+                set box [$inst getBBox]
+                lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set left_to_place $still
+    }
+    if {[llength $left_to_place] > 0} {
+        utl::error FLW 989 "[llength $left_to_place] cells of an ECO group found no site."
+    }
 }
 
 # STANDARD-CELL BLOCKS
@@ -145,9 +254,10 @@ utl::info FLW 990 [format "%d spare groups on pix_clk over %d standard-cell bloc
     [llength $centres] [llength $blocks] [expr {$spare_radius / $dbu}]]
 
 # ECO GROUPS
-# Two groups on fab_clk for the first ECO: one at the centre of mci_regs' flops, and one at the
-# centre of mci_config_sync's status copy registers, with 48 more NOR2 and 4 more buffers for
-# the ECO's status mask. A centre off the rows moves to the nearest row.
+# Two groups on fab_clk for ECOs on the registers that software sees: one at the centre of
+# mci_regs' flops, and one at the centre of mci_config_sync's status copy registers, with 48
+# more NOR2 and 4 more buffers, enough to gate the 40 status bits. Each group is laid out FIRM
+# on the rows nearest its registers' centre (pack_group); the scan stage makes it PLACED again.
 proc register_centre {patterns} {
     global block blocks
     set x 0
@@ -182,17 +292,26 @@ proc register_centre {patterns} {
             set nearest [list $distance $px $py]
         }
     }
-    return [list {*}[lrange $nearest 1 2] $count]
+    return [list {*}[lrange $nearest 1 2] $count $x $y]
 }
 
 set status_mix [concat $group_mix {nor2 NOR2x1_ASAP7_75t_R 48 buffer BUFx2_ASAP7_75t_R 4}]
 foreach {group patterns mix} [list \
         regs {regs/*} $group_mix \
         status {config_sync/status_pictures* config_sync/status_errors*} $status_mix] {
-    lassign [register_centre $patterns] x y count
+    lassign [register_centre $patterns] x y count raw_x raw_y
     incr spare_cells [spare_group $group $x $y $fabric_clock $mix]
-    utl::info FLW 991 [format "Spare group %s at (%.1f, %.1f) um, the centre of %d flops." \
-        $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $count]
+    pack_group $::group_insts $raw_x $raw_y 10.0
+    set gx 0.0
+    set gy 0.0
+    foreach inst $::group_insts {
+        set box [$inst getBBox]
+        set gx [expr {$gx + ([$box xMin] + [$box xMax]) / 2.0 / [llength $::group_insts]}]
+        set gy [expr {$gy + ([$box yMin] + [$box yMax]) / 2.0 / [llength $::group_insts]}]
+    }
+    utl::info FLW 991 [format "Spare group %s of %d cells, FIRM, centred at (%.1f, %.1f) um, %.1f um from the centre of its %d flops at (%.1f, %.1f) um." \
+        $group [llength $::group_insts] [expr {$gx / $dbu}] [expr {$gy / $dbu}] \
+        [expr {hypot($gx - $raw_x, $gy - $raw_y) / $dbu}] $count [expr {double($raw_x) / $dbu}] [expr {double($raw_y) / $dbu}]]
 }
 
 # DONT_TOUCH
