@@ -291,7 +291,7 @@ Clock tree
 ----------
 
 The pixel clock enters at the southwest corner. A root buffer beside the pin and two
-repeaters (BUFx16f) carry it unbranched north to the centre band and east to the die centre,
+repeaters carry it unbranched north to the centre band and east to the die centre,
 in stages of about 72 and 143 um. These nets have a rule of double width on M6, triple width
 on M7 (the deck forbids even multiples of M7's minimum width) and double spacing on M4 to M7;
 the pin's own net, from the pin to the root buffer, keeps the default rule. From the centre
@@ -311,10 +311,14 @@ registers sit behind register buffers of the same bounds, and those behind group
 the same way. The gates and group buffers each take the nearest grid point, and a leaf buffer
 at the centre of a point's loads drives them (one for each run of at most 24). So every
 register is the same number of cells from the pin: the trunk, the three H stages, a leaf, a
-gate or group buffer, and a register buffer. ``flow/clock_trim.tcl`` then sizes the last three
-stages from the placement's estimate: every register buffer, leaf and gate is measured at each
-candidate size, the register buffers take a common stage delay, and the leaves and then the
-gates and group buffers take the size that brings their registers closest to the mean arrival.
+gate or group buffer, and a register buffer. The trunk and H stages are built of BUFx16f.
+``flow/clock_trim.tcl`` then sizes every stage from the placement's estimate. First each trunk
+buffer and each of the first two H levels, from the root down, takes the one size for all its
+buffers (BUFx10 to BUFx24) that gives the least mean arrival over the registers: the nets are
+long, and a smaller input pin can bring every register earlier. Then every register buffer,
+leaf and gate is measured at each candidate size, the register buffers take a common stage
+delay, and the leaves and then the gates and group buffers take the size that brings their
+registers closest to the mean arrival.
 A gate on a leaf takes a clock edge every cycle even when it is off, with 2.2 fF on its clock
 pin, so one gate a region with buffers behind it (383 gates) draws much less at idle than one
 gate a cluster (944 in the fifth pass). The copies' SE pins get scan enable leaf buffers of
@@ -466,9 +470,16 @@ ECO groups
 
 Two more groups stand beside the fabric-domain registers that software sees. Their flops are
 on ``fab_clk``, and each stands at the centre of its registers, found by name after global
-placement.
+placement. ``flow/spares.tcl`` lays each of these two groups out itself on legal sites, on the
+rows nearest that centre, at most 10 um of a row each, filled outward from the centre's x in
+turn to the right and the left, and makes its cells FIRM, so that detailed placement and the
+placement's repair move the other cells and not the group. The scan stage makes them PLACED
+again. Where the centre lies off the rows, the group stands on the nearest row: the centre of
+``mci_regs``' flops lies in the macro halo 4.6 um below the centre band's first row, so
+``spare_regs`` stands on that row, 4.7 um from the centre after global placement and 4.8 um
+in ``3_place.odb`` (``make check-floorplan``, limit 5 um; ``runs/route_thirteenth.rst``).
 
-- ``spare_regs`` stands at the centre of the 167 flops of ``mci_regs`` (``regs/*``).
+- ``spare_regs`` stands by the centre of the 167 flops of ``mci_regs`` (``regs/*``), on the row nearest it.
 - ``spare_status`` stands at the centre of the 40 status copy registers of
   ``mci_config_sync``. The netlist names them after the module's outputs
   (``config_sync/status_pictures[*]`` and ``config_sync/status_errors[*]``).
@@ -514,8 +525,8 @@ So ``spare_status`` holds 48 more NOR2x1, which leaves 8 for corrections, and 4 
 Placed groups
 ~~~~~~~~~~~~~
 
-The figures below are from ``make place``, ``make scan`` and ``make cts``, with the estimate of
-the placement's parasitics for the tree.
+The figures below are from the thirteenth pass's ``make place``, ``make scan`` and ``make cts``
+(``runs/route_thirteenth.rst``), with the estimate of the placement's parasitics for the tree.
 
 .. list-table::
    :header-rows: 1
@@ -523,24 +534,24 @@ the placement's parasitics for the tree.
    * - Item
      - Value
    * - Spare cells in ``3_place.odb``
-     - 754 of 66,822 instances (1.13%)
+     - 754 of 67,250 instances (1.12%)
    * - Farthest cell from a group's centre after detailed placement
-     - 17.6 um
+     - 17.8 um
    * - Largest move of a group's centre in detailed placement
-     - 0.4 um
+     - 0.5 um (``c09_r06``); the two ECO groups, FIRM, do not move
    * - Farthest spare cell from its own group's centre
-     - 3.3 um (``spare_status``, 65 cells)
+     - 4.8 um (``spare_status``, 65 cells on rows of at most 10 um)
    * - ``spare_regs`` from the centre of its registers
-     - 0.2 um, at (27.4, 40.5) um
+     - 4.8 um, at (37.3, 50.4) um, on the row nearest a centre inside a macro halo
    * - ``spare_status`` from the centre of its registers
-     - 0.1 um, at (22.5, 43.6) um
+     - 0.1 um, at (22.3, 49.8) um
    * - Spare flops in the chains
-     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 6 8 8 6 6 4
-       6 12 10 4 4
+     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 9 9 8 1 6 4
+       6 4 19 4 4
    * - Spare flops' clock arrival after the tree (SS, late)
-     - 156.7 to 339.0 ps, the four on ``fab_clk`` earliest
+     - 165.5 to 342.0 ps, the four on ``fab_clk`` earliest
    * - Pixel clock insertion and skew after the tree
-     - 345.4 ps and 65.9 ps (345.4 ps and 67.9 ps without spares)
+     - 345.7 ps and 68.3 ps
 
 Both ECO groups stand in the west region beside the AHB pins, next to the registers they
 serve.

@@ -300,64 +300,84 @@ in ``mci_config_sync`` itself:
   an end and settles them with the picture's own geometry at its start.
 
 The spare flops now hang on the free clock tree, and ``equiv`` and ``constrained`` pass. The
-twelfth pass gives ``SIGNOFF OPEN`` with 30 checks passing, so it is not signed off, and is
-not a release.
+twelfth pass gave ``SIGNOFF OPEN`` with 30 checks passing: its placed database failed ``make
+check-floorplan`` by the spare group beside ``mci_regs`` (5.1 um from its registers' centre,
+which lies in a macro halo), so sign-off's fault ``macro_turned`` was not judged, and its tree
+database's latest register was 3.9 ps over the 350 ps cap.
+
+The thirteenth pass (run `route_thirteenth <../runs/route_thirteenth.rst>`__) laid the block out
+again from the twelfth pass's global placement, with the two ECO spare groups laid out on the
+rows nearest their registers and held FIRM through placement, and with the trunk and the first
+two H levels of the pixel clock sized for the least mean register arrival (BUFx12f in place of
+BUFx16f). It gives ``SIGNOFF PASS`` with 31 checks passing. It is not a release: release 1.2's idle and half load ratios are
+missed, and no release run was made.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Thirteenth pass
      - Twelfth pass
      - Eleventh pass
      - Release 1.1
    * - Sign-off
      - SIGNOFF PASS
+     - PASS
      - OPEN on ``faults`` (``macro_turned`` not judged)
      - FAIL on ``equiv`` and ``constrained``
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 66,830
      - 66,911
      - 66,574
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,174 (104)
      - 1,190 (95)
      - 1,216 (121)
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
+     - 28.30 mW
      - 28.40 mW
      - 29.35 mW
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 13.3% and 59.1%
      - 13.5% and 59.2%
      - 14.0% and 59.4%
      - 12.1% and 58.6%
    * - Worst cell slew at SS
      - at most 300 ps (release 1.2)
+     - 284.5 ps
      - 276.5 ps
      - 289.7 ps
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +9.5 ps and +6.4 ps
      - +10.1 ps and +6.2 ps
      - +8.3 ps and +5.9 ps
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 345.7 and 68.3 ps, 302.2 and 69.4 ps
      - 353.9 and 70.3 ps, 311.3 and 71.9 ps
      - 348.4 and 68.6 ps, 305.4 and 70.2 ps
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 32.6 ps
      - 31.3 ps
      - 24.0 ps
      - 32.4 ps
    * - Main testbench
      - 12 runs
+     - 12 runs, 12 of 12 gate failure cases
      - 12 runs, 12 of 12 gate failure cases
      - 12 runs, 12 of 12
      - 12 runs, 9 of 12
@@ -367,13 +387,11 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- ``make check-floorplan`` fails on the placed database, because the spare group beside
-  ``mci_regs`` stands 5.1 um from its registers' centre against 5 um. Its registers' centre
-  moved by 4.6 um between global placement, where the group is placed, and the end of
-  placement. Sign-off's fault ``macro_turned`` is therefore not judged.
-- The tree database's latest register is at 353.9 ps, over the 350 ps cap of ``make
-  clock-check``. The routed database passes.
-- Idle and half load miss release 1.2's targets of 12.5% and 59.0%.
+- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (13.3% and 59.1% in the
+  thirteenth pass; the specification's 15% and 60% are met).
+
+The release run (a clean clone, ``make signoff``, ``signoff run --release``) of the main branch
+was not made.
 
 Known weaknesses
 ----------------
@@ -404,6 +422,11 @@ Known weaknesses
   and for one that lets them run, but a fill port drops its held picture once the other has had
   no offer for 255 cycles while the first can take no more. An engine that pauses a port that
   long at such a moment restarts on a later picture than the first that all three ports show.
+- The centre of ``mci_regs``' flops lies in a macro halo, 4.6 um from the nearest row, so
+  ``spare_regs`` keeps only 0.2 um of ``make check-floorplan``'s 5 um from that centre.
+- On the tree's database the latest register keeps 4.3 ps of the 350 ps cap (345.7 ps in the
+  thirteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
+  302.2 ps.
 - 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
   most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this

@@ -377,3 +377,17 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,402 um2 of standard cells after the ECO
+
+   * - ``route_thirteenth``
+     - the twelfth pass's RTL and global placement with the ECO spare groups laid out FIRM on
+       the rows nearest their registers and the trunk and first two H levels sized for the
+       least mean register arrival, ``make place`` and ``make signoff`` in the working
+       checkout; ``SIGNOFF PASS``, 31 passed, after the views were committed; the tree
+       database's insertion 345.7 ps; every own check passing; release 1.2's idle and half
+       load ratios still missed
+     - +1.77 ps after the global route stage's repair, +9.5 ps in sign-off
+     - +0.3 ps after the tree stage
+     - +11.5 ps after the tree; +6.4 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,393 um2 of standard cells after the ECO

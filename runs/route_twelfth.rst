@@ -150,8 +150,9 @@ not judged, because its clean copy fails ``make check-floorplan``::
 
    FAIL spare group regs at (37.5, 50.7) um, 5.1 um from the centre of its 167 registers at (37.1, 45.6) um
 
-``flow/spares.tcl`` places the group at the registers' centre after global placement, (37.1,
-50.2) um, and detailed placement and repair moved that centre by 4.6 um. The views were then
+The registers' centre, (37.1, 45.6) um, lies in a macro halo, so ``flow/spares.tcl`` placed the
+group on the nearest row point, (37.1, 50.2) um, and detailed placement spread it from there
+(``runs/route_thirteenth.rst``). The views were then
 committed, the pending rows narrowed, and the sign-off command run again on the same build
 (``signoff run signoff/funen_mci.toml -j 8 --out build/signoff/full2``)::
 
