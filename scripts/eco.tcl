@@ -4,9 +4,9 @@
 # and the routed wires and the parasitics stay valid. Setup misses at the slow corner take
 # faster cells on their paths; hold misses at the fast corner take slower ones where setup has
 # slack. The pixel tree's two last stages go to LVT first, for leakage, where the clock's
-# spread and the paths allow (scripts/eco_clock_flavour.tcl); SLVT logic and then LVT scan
-# flops go one flavour slower where their slack allows (LEAKAGE RECOVERY). Nothing else is
-# touched.
+# spread and the paths allow (scripts/eco_clock_flavour.tcl); SLVT logic, LVT scan flops and
+# then LVT logic go one flavour slower where their slack allows (LEAKAGE RECOVERY). Nothing else
+# is touched.
 #
 # The second pass's ECO repaired with buffers and sizes, and its detailed route then rerouted
 # every net of the design against the kept wires (1,116,128 violations in its first
@@ -225,9 +225,7 @@ set hold_swaps [swap_rounds hold]
 # specification holds to 15% of full load. Every logic cell whose worst setup slack at SS on
 # all its pins is over leakage_guard_ps goes from SLVT to LVT, and a round that leaves a setup
 # path under leakage_setup_floor_ps or a hold path under zero takes its cells on those paths
-# back. Clock tree cells keep their flavour. A further step of logic to RVT, tried on the fifth
-# pass, left setup and hold misses that no cell of the round lay on, since a slower cell's
-# input load slows its driver on another path.
+# back. Clock tree cells keep their flavour.
 #
 # The scan flops then go from LVT to RVT where their paths allow (flop_guard_ps). At SS the
 # kit's SDFHx1 leaks 1.9 nW in RVT against 12.7 nW in LVT, and its clock pin takes about 5%
@@ -239,11 +237,20 @@ set hold_swaps [swap_rounds hold]
 # guard; its clock pin load is 0.014 fF less, too little to move its neighbours' arrivals.
 # A round's flop whose path then breaks goes back, as above, whether it launches the path or
 # captures it.
+#
+# Last, LVT logic goes to RVT under the same setup guard as SLVT logic (rvt_guard_ps). A first
+# try on the fifth pass left setup and hold misses that no cell of the round lay on, since a
+# slower cell's input pin slows its driver on another path, so in this step a cell also goes
+# back when it loads a net of a broken path. On the thirteenth pass's routed database the step
+# took 13,481 cells to RVT with setup and hold unchanged (+7.6 ps and +6.4 ps), and make power
+# read 27.82 mW at full load, idle 12.8% and half load 59.0%, against 28.30 mW, 13.3% and
+# 59.1% without it (runs/route_thirteenth.rst).
 set leakage_guard_ps 60.0
 set flop_guard_ps 40.0
 set leakage_hold_guard_ps 10.0
 set leakage_setup_floor_ps 10.0
 set leakage_slew_max_ps 180.0
+set rvt_guard_ps 60.0
 
 proc pin_slack {inst kind} {
     set worst ""
@@ -263,12 +270,37 @@ proc clock_cells {block} {
     return [dict merge [clock_flavour::tree_cells $block pix_clk] [clock_flavour::tree_cells $block fab_clk]]
 }
 
-# kind is logic (SLVT logic to LVT) or flops (LVT scan flops to RVT).
+# The loads of every net that drives a data point of the paths: a slower cell's input pin can
+# slow the net's driver on a path that the cell is not on.
+proc path_load_set {path_ends} {
+    set seen [dict create]
+    foreach path_end $path_ends {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                set inst [get_cells -quiet -of_objects $load]
+                if {$inst ne ""} {
+                    dict set seen [sta::sta_to_db_inst $inst] $inst
+                }
+            }
+        }
+    }
+    return $seen
+}
+
+# kind is logic (SLVT logic to LVT), flops (LVT scan flops to RVT) or rvt (LVT logic to RVT).
 proc leakage_rounds {kind} {
     global block rounds_max leakage_setup_floor_ps leakage_guard_ps leakage_hold_guard_ps leakage_slew_max_ps
-    global slvt_count flop_guard_ps
+    global slvt_count flop_guard_ps rvt_guard_ps
     set held [clock_cells $block]
-    set guard_ps [expr {$kind eq "flops" ? $flop_guard_ps : $leakage_guard_ps}]
+    set guard_ps [dict get [dict create flops $flop_guard_ps logic $leakage_guard_ps rvt $rvt_guard_ps] $kind]
     set total 0
     for {set round 1} {$round <= $rounds_max} {incr round} {
         set candidates {}
@@ -285,6 +317,8 @@ proc leakage_rounds {kind} {
             set is_flop [regexp {^(SDF|DFF)} [$master getName]]
             if {$kind eq "flops"} {
                 set target [expr {$is_flop && [string match *_L [$master getName]] ? [flavour_of [$master getName] R] : ""}]
+            } elseif {$kind eq "rvt"} {
+                set target [expr {!$is_flop && [string match *_L [$master getName]] ? [flavour_of [$master getName] R] : ""}]
             } else {
                 set target [expr {!$is_flop && [string match *_SL [$master getName]] ? [swap_target [$master getName] hold] : ""}]
             }
@@ -332,6 +366,9 @@ proc leakage_rounds {kind} {
             set setup_ends [find_timing_paths -path_delay max -corner slow \
                 -slack_max $leakage_setup_floor_ps -group_path_count 2000 -endpoint_path_count 4]
             set on_broken [path_instance_set $setup_ends]
+            if {$kind eq "rvt"} {
+                set on_broken [dict merge $on_broken [path_load_set $setup_ends]]
+            }
             foreach path_end $setup_ends {
                 set end_inst [get_cells -quiet -of_objects [get_property $path_end endpoint]]
                 if {$end_inst ne ""} {
@@ -341,6 +378,9 @@ proc leakage_rounds {kind} {
             set hold_ends [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 2000 \
                 -endpoint_path_count 4]
             set on_broken [dict merge $on_broken [path_instance_set $hold_ends]]
+            if {$kind eq "rvt"} {
+                set on_broken [dict merge $on_broken [path_load_set $hold_ends]]
+            }
             foreach path_end $hold_ends {
                 set end_inst [get_cells -quiet -of_objects [get_property $path_end endpoint]]
                 if {$end_inst ne ""} {
@@ -379,6 +419,8 @@ set leakage_swaps [leakage_rounds logic]
 utl::info FLW 962 "Swapped $leakage_swaps cells from SLVT to LVT for leakage."
 set flop_swaps [leakage_rounds flops]
 utl::info FLW 980 "Swapped $flop_swaps scan flops from LVT to RVT for leakage and clock pin energy."
+set rvt_swaps [leakage_rounds rvt]
+utl::info FLW 932 "Swapped $rvt_swaps logic cells from LVT to RVT for leakage."
 
 # SLEW
 # A pin over its slew limit on the extraction takes its driver one flavour faster (RVT to LVT,
