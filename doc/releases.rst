@@ -309,8 +309,10 @@ The thirteenth pass (run `route_thirteenth <../runs/route_thirteenth.rst>`__) la
 again from the twelfth pass's global placement, with the two ECO spare groups laid out on the
 rows nearest their registers and held FIRM through placement, and with the trunk and the first
 two H levels of the pixel clock sized for the least mean register arrival (BUFx12f in place of
-BUFx16f). It gives ``SIGNOFF PASS`` with 31 checks passing. It is not a release: release 1.2's idle and half load ratios are
-missed, and no release run was made.
+BUFx16f). It gives ``SIGNOFF PASS`` with 31 checks passing. Its threshold-voltage ECO then ran
+again with a last leakage step, LVT logic to RVT, and sign-off passed again; the figures below
+are from that ECO. It is not a release: release 1.2's idle ratio is missed, and no release run
+was made.
 
 .. list-table::
    :header-rows: 1
@@ -341,13 +343,13 @@ missed, and no release run was made.
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
-     - 28.30 mW
+     - 27.82 mW
      - 28.40 mW
      - 29.35 mW
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
-     - 13.3% and 59.1%
+     - 12.8% and 58.97%
      - 13.5% and 59.2%
      - 14.0% and 59.4%
      - 12.1% and 58.6%
@@ -387,8 +389,8 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (13.3% and 59.1% in the
-  thirteenth pass; the specification's 15% and 60% are met).
+- Idle misses release 1.2's target of 12.5% (12.8% in the thirteenth pass; the
+  specification's 15% is met).
 
 The release run (a clean clone, ``make signoff``, ``signoff run --release``) of the main branch
 was not made.

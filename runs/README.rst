@@ -383,8 +383,9 @@ Area is the standard-cell area at the stage named.
        the rows nearest their registers and the trunk and first two H levels sized for the
        least mean register arrival, ``make place`` and ``make signoff`` in the working
        checkout; ``SIGNOFF PASS``, 31 passed, after the views were committed; the tree
-       database's insertion 345.7 ps; every own check passing; release 1.2's idle and half
-       load ratios still missed
+       database's insertion 345.7 ps; every own check passing; the threshold-voltage ECO run
+       again with a step of LVT logic to RVT and signed off again (``SIGNOFF PASS``), full load
+       27.82 mW; release 1.2's idle ratio still missed (12.8%)
      - +1.77 ps after the global route stage's repair, +9.5 ps in sign-off
      - +0.3 ps after the tree stage
      - +11.5 ps after the tree; +6.4 ps after the ECO and in sign-off

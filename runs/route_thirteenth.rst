@@ -241,12 +241,76 @@ against the kit's 320 ps and release 1.2's 300 ps.
 
    Placement by unit, final database.
 
+The leakage step to RVT
+-----------------------
+
+Release 1.2's idle and half load ratios were still missed after the first sign-off. At idle the
+clock tree, the free registers' clock pins and the leakage make the standard cells' power; the
+leakage of combinational cells was 0.52 mW of the 3.75 mW. ``scripts/eco.tcl`` (commit 6ec3c08)
+gained a last leakage step, LVT logic to RVT under the same 60 ps setup guard as the SLVT step.
+A first try of it on the fifth pass had left setup and hold misses that no cell of its round lay
+on, because a slower cell's input pin slows the driver of a net it loads; so a cell of this step
+also goes back when it loads a net of a path that the round broke. Two trials on copies of this
+pass's routed database, outside the build, compared the guard: at 60 ps the round took 14,912
+cells and 1,442 went back (13,481 kept), at 30 ps it took 17,090 and 3,825 went back (13,267
+kept), both with setup and hold unchanged, so the step keeps 60 ps. On the first trial's
+database ``make power`` read 27.82 mW, idle 12.8% and half load 59.0%.
+
+``make views`` then ran the ECO stage again on the routed database (00:20 to 00:34), and ``make
+signoff`` (00:34 to 01:03) with the new views already in ``views/``::
+
+   [INFO FLW-0932] Swapped 13481 logic cells from LVT to RVT for leakage.
+   [INFO FLW-0951] End: setup WNS 7.6 ps (0 endpoints), hold WNS 6.4 ps (0), slew 12, capacitance 0
+
+   SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record
+
+``record`` wrote ``runs/signoff.csv`` in that run. A run with ``--only record`` cannot compare
+it (``error run: the checks that ran gave no figure``), so the whole command ran again on the
+same build (``signoff run signoff/funen_mci.toml -j 8 --out build/signoff/full2``)::
+
+   SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels
+
+with ``record`` matching 21 of 21 figures and ``rebuilt`` all 8 views.
+
+Every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With the RVT step
+     - First sign-off
+   * - Setup and hold (sign-off, both modes, every corner)
+     - +9.5 ps and +6.4 ps
+     - +9.5 ps and +6.4 ps
+   * - Shift mode setup at SS
+     - +585.8 ps
+     - +602.2 ps
+   * - Standard-cell power at SS: full, idle, half (``make power``)
+     - 27.82 mW, 3.56 mW (12.8%), 16.41 mW (58.97%)
+     - 28.30 mW, 3.75 mW (13.3%), 16.74 mW (59.1%)
+   * - Sign-off's leakage and clock power on its workload
+     - 1.40 mW and 6.25 mW
+     - 1.52 mW and 6.25 mW
+   * - Cells by flavour: LVT, RVT, SLVT
+     - 8,955, 56,634, 1,241 (SLVT 1.9%)
+     - 22,436, 43,153, 1,241
+   * - Insertion and skew, routed; worst cell slew at SS; hold cells; view test
+     - unchanged: 302.2 ps and 69.4 ps; 284.5 ps; 1,174 (104); at most 0.3 ps
+     - 302.2 ps and 69.4 ps; 284.5 ps; 1,174 (104); at most 0.3 ps
+
+Full load and half load now meet release 1.2's 28.5 mW and 59.0%; idle, 12.8%, still misses its
+12.5% (the specification's 15% is met). The rest of the idle power is the clock: 2.40 mW of the
+3.56 mW, with 0.75 mW in the flops' clock pins, among them the 88 clock buffers and 104 flops
+of the pixel-clock spares that run free (see the releases note's known weaknesses).
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.2's idle and half load ratios are still missed: 13.3% against 12.5% and 59.1%
-  against 59.0% (full load 28.30 mW meets its 28.5 mW; the specification's 15% and 60% are
-  met). Neither fix of this pass was aimed at power.
+- Release 1.2's idle ratio is still missed: 12.8% against 12.5% with the RVT step (the
+  specification's 15% is met). Full load (27.82 mW) and half load (58.97%) meet release 1.2's
+  targets.
+- The picture files are those of the first sign-off; the RVT step changes no shape.
 - ``spare_regs`` keeps 0.2 um of the 5 um of ``make check-floorplan``; no row lies closer than
   4.6 um to its registers' centre.
 - The tree's latest register keeps 0.3 ps of the late register step's 346 ps bound and 4.3 ps

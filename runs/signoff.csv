@@ -13,8 +13,8 @@ funen_mci,exceptions,16
 funen_mci,hold_slack_ns,0.006413
 funen_mci,max_delays_ns,10.8417
 funen_mci,period_ns,0.84175
-funen_mci,power_mw,82.5931
-funen_mci,setup_slack_ns,0.009514
+funen_mci,power_mw,82.1254
+funen_mci,setup_slack_ns,0.00954
 funen_mci,synth_cells,60173
 funen_mci,timed_endpoints,50509
 funen_mci,wire_length_um,712070

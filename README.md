@@ -10,7 +10,7 @@ Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standa
 
 Release 1.1 is commit 3eb3c39, signed off at every target of the specification and of the release (run [release_1_1]). Its views stay at that commit.
 
-The main branch carries two mends of the fill ports found after release 1.1, the restart after a pixel reset with a fill engine that keeps its ports together, and the position check of fill words taken before their picture starts, with a test for each in the main testbench. It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The thirteenth pass laid it out again from the twelfth pass's global placement (`make place` and `make signoff` with the stage inputs of 8876907, figures below) and gave `SIGNOFF PASS funen_mci: 31 passed`. The committed views under `views/` are the thirteenth pass's. It is not a release: release 1.2's idle and half load ratios are missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7.
+The main branch carries two mends of the fill ports found after release 1.1, the restart after a pixel reset with a fill engine that keeps its ports together, and the position check of fill words taken before their picture starts, with a test for each in the main testbench. It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The thirteenth pass laid it out again from the twelfth pass's global placement (`make place` and `make signoff` with the stage inputs of 8876907) and gave `SIGNOFF PASS funen_mci: 31 passed`; its threshold-voltage ECO then ran again with a leakage step to RVT (scripts of 6ec3c08) and sign-off passed again (figures below). The committed views under `views/` are the thirteenth pass's. It is not a release: release 1.2's idle ratio is missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7.
 
 The release history, the comparisons and the known weaknesses are in [Releases](doc/releases.rst).
 
@@ -25,7 +25,7 @@ The figures are the thirteenth pass's (run [route_thirteenth]). Timing figures t
 | Half load (4K59.94) | 0.419 pixels a cycle offered | 0.419 delivered, bit exact | testbench `test=halfload` |
 | Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | +9.5 ps in sign-off, met at every corner in both modes | [route_thirteenth] |
 | Hold at FF and every corner, 10 ps | no negative slack | +6.4 ps, met at every corner in both modes | [route_thirteenth] |
-| Shift mode at 100 MHz | setup and hold met | met at every corner, setup +602 ps at SS | [route_thirteenth] |
+| Shift mode at 100 MHz | setup and hold met | met at every corner, setup +586 ps at SS | [route_thirteenth] |
 | Pixel clock insertion and skew | 350 ps, 80 ps | 302.2 ps and 69.4 ps routed and extracted after the ECO's clock flavour step; 345.7 ps and 68.3 ps on the tree's database before it | `make clock-check`, [route_thirteenth] |
 | Port register skew | 42.1 ps | 32.6 ps | [route_thirteenth] |
 | Clock pin slew at TT | 60 ps | 25.2 ps | [route_thirteenth] |
@@ -38,7 +38,7 @@ The figures are the thirteenth pass's (run [route_thirteenth]). Timing figures t
 | SLVT share | at most 35% of cells | 1.9% | `make utilization`, [route_thirteenth] |
 | Cells | about 50,000 planned, at most 69,500 after the ECO | 60,173 at synthesis, 66,830 instances after the ECO with the tree, hold cells, scan enable tree and 754 spare cells | [route_thirteenth] |
 | Hold cells | at most 2,500, of which 1,000 on scan links | 1,174, of which 104 on scan links | `make hold-buffers`, [route_thirteenth] |
-| Standard-cell power at SS | idle at most 15% and half load at most 60% of full load (release 1.2: full load at most 28.5 mW, idle 12.5%, half load 59.0%) | 28.30 mW, idle 3.75 mW (13.3%), half load 16.74 mW (59.1%), on the routed netlist with extracted parasitics; release 1.2's idle and half load **missed** | `make power`, [route_thirteenth] |
+| Standard-cell power at SS | idle at most 15% and half load at most 60% of full load (release 1.2: full load at most 28.5 mW, idle 12.5%, half load 59.0%) | 27.82 mW, idle 3.56 mW (12.8%), half load 16.41 mW (58.97%), on the routed netlist with extracted parasitics; release 1.2's idle **missed** | `make power`, [route_thirteenth] |
 | Scan | 16 chains, 15 on pix_clk | 15 chains of 740 or 741 and one of 312 flops, the 108 spare flops included, each shifted with none wrong on the routed database | `make scan-shift`, [route_thirteenth] |
 | Views against flat timing | within 1 ps | at most 0.3 ps optimistic | `make views-test`, [route_thirteenth] |
 
@@ -49,9 +49,10 @@ Closed by the twelfth pass (run [route_twelfth]): both fill port bugs, each with
 Closed by the thirteenth pass (run [route_thirteenth]):
 - `make check-floorplan` passes on the placed database. The two ECO spare groups are laid out on legal sites of the rows nearest their registers' centre and held FIRM through placement, so `spare_regs` stands 4.8 um from the centre of `mci_regs`' flops (limit 5 um; that centre lies in a macro halo, 4.6 um from the nearest row). Sign-off's fault `macro_turned` is judged again, and passes.
 - `make clock-check` passes on the tree's database: 345.7 ps against the 350 ps cap. The clock trim now sizes the trunk buffers and the first two H levels for the least mean register arrival (BUFx12f in place of BUFx16f).
+- Full load and half load meet release 1.2's targets again: the threshold-voltage ECO's last leakage step takes 13,481 LVT logic cells to RVT with setup and hold unchanged.
 
 Open, in `signoff/pending` (run [route_thirteenth]):
-- Idle (13.3%) and half load (59.1%) miss release 1.2's 12.5% and 59.0%. The specification's 15% and 60% are met.
+- Idle (12.8%) misses release 1.2's 12.5%. The specification's 15% is met, and full load (27.82 mW) and half load (58.97%) meet release 1.2's 28.5 mW and 59.0%.
 - The release run (clean clone, `make signoff`, `signoff run --release`) of this design was not made.
 
 ## Building and testing
