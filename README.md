@@ -51,8 +51,8 @@ Closed by the thirteenth pass (run [route_thirteenth]):
 - `make clock-check` passes on the tree's database: 345.7 ps against the 350 ps cap. The clock trim now sizes the trunk buffers and the first two H levels for the least mean register arrival (BUFx12f in place of BUFx16f).
 - Full load and half load meet release 1.2's targets again: the threshold-voltage ECO's last leakage step takes 13,481 LVT logic cells to RVT with setup and hold unchanged.
 
-Open, in `signoff/pending` (run [route_thirteenth]):
-- Idle (12.8%) misses release 1.2's 12.5%. The specification's 15% is met, and full load (27.82 mW) and half load (58.97%) meet release 1.2's 28.5 mW and 59.0%.
+Open (run [route_thirteenth]):
+- In `signoff/pending`: idle (12.8%) misses release 1.2's 12.5%. The specification's 15% is met, and full load (27.82 mW) and half load (58.97%) meet release 1.2's 28.5 mW and 59.0%.
 - The release run (clean clone, `make signoff`, `signoff run --release`) of this design was not made.
 
 ## Building and testing
