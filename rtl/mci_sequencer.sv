@@ -55,6 +55,8 @@ module mci_sequencer (
   // full window or a later start at its head) drops it once the other fill port, still without a
   // start, has been offered no word for 255 cycles. A fill engine that keeps its ports together holds
   // that port back past this picture's start, and an engine that lets it run brings it to the start.
+  // Each fill port makes that drop once at most after a reset, because an engine that pauses its ports
+  // in turn would otherwise move them picture by picture away from the candidate port's picture.
   // A decision is registered and blocks the next one, because the ports leave their held state only
   // at the edge after it.
   function automatic logic behind(input logic [3:0] own, input logic [3:0] other);
@@ -69,25 +71,35 @@ module mci_sequencer (
   logic next_full;
   logic prev_room;
   logic next_room;
+  logic prev_idle_drop;
+  logic next_idle_drop;
+  logic prev_idle_spent;
+  logic next_idle_spent;
 
   assign deciding  = !(restart_take || prev_drop || next_drop || cand_drop);
   assign compare   = deciding && prev_held && next_held && cand_held;
   assign prev_full = prev_held && (prev_blocked || !prev_room);
   assign next_full = next_held && (next_blocked || !next_room);
+  assign prev_idle_drop = deciding && prev_full && !next_held && next_starved && !prev_idle_spent;
+  assign next_idle_drop = deciding && next_full && !prev_held && prev_starved && !next_idle_spent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart_take <= 1'b0;
-      prev_drop    <= 1'b0;
-      next_drop    <= 1'b0;
-      cand_drop    <= 1'b0;
+      restart_take    <= 1'b0;
+      prev_drop       <= 1'b0;
+      next_drop       <= 1'b0;
+      cand_drop       <= 1'b0;
+      prev_idle_spent <= 1'b0;
+      next_idle_spent <= 1'b0;
     end else begin
-      restart_take <= compare && prev_picture == next_picture && next_picture == cand_picture;
-      prev_drop    <= (compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture)))
-                   || (deciding && prev_full && !next_held && next_starved);
-      next_drop    <= (compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture)))
-                   || (deciding && next_full && !prev_held && prev_starved);
-      cand_drop    <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
+      restart_take    <= compare && prev_picture == next_picture && next_picture == cand_picture;
+      prev_drop       <= (compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture)))
+                      || prev_idle_drop;
+      next_drop       <= (compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture)))
+                      || next_idle_drop;
+      cand_drop       <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
+      prev_idle_spent <= prev_idle_spent || prev_idle_drop;
+      next_idle_spent <= next_idle_spent || next_idle_drop;
     end
   end
 
