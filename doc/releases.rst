@@ -421,9 +421,10 @@ Known weaknesses
   database, so the second route rerouted 34,399 nets. A later metal-only ECO should route from
   a database written before the route, so that a retry starts from the base's wires.
 - The restart after a pixel reset completes for a fill engine that keeps its ports together
-  and for one that lets them run, but a fill port drops its held picture once the other has had
-  no offer for 255 cycles while the first can take no more. An engine that pauses a port that
-  long at such a moment restarts on a later picture than the first that all three ports show.
+  and for one that lets them run or pauses them in turn, but a fill port drops its held picture
+  once the other has had no offer for 255 cycles while the first can take no more (each fill
+  port once at most after the reset). An engine that pauses a port that long at such a moment
+  restarts on a later picture than the first that all three ports show.
 - The centre of ``mci_regs``' flops lies in a macro halo, 4.6 um from the nearest row, so
   ``spare_regs`` keeps only 0.2 um of ``make check-floorplan``'s 5 um from that centre.
 - On the tree's database the latest register keeps 4.3 ps of the 350 ps cap (345.7 ps in the

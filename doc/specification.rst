@@ -244,8 +244,8 @@ Picture restart
 
 The interface note gives what the ports see after a pixel reset. We build it from a small state in each input port and one compare in the sequencer.
 
-- After the reset each port drops transfers until a start of picture. A fill port judges each word in its port register and keeps the start word in its skid buffer. The candidate queue takes every beat and judges it at its head, because a picture of one block row and one block column is a single beat, so the beat behind a dropped start can be the next start.
-- A port that holds a start hides it from the sequencer. The fill port shows no head word and the queue reports no waiting picture, so nothing is written or projected. The port takes transfers until its buffer is full, which is one word behind a fill start and up to four beats behind a candidate start, and then holds ready low.
+- After the reset each port drops transfers until a start of picture, judged at its head. The candidate queue holds that beat and reports no waiting picture. A fill port writes its picture into the window, up to 16 row pairs or up to a later start, which waits at its head, and a drop empties its window. The drops follow the interface note.
 - Once all three ports hold a start, the sequencer compares the three picture numbers and registers the outcome. Equal numbers end the restart. A port whose number is 1 to 7 behind another discards its start and the transfers behind it that belong to the same picture, and drops again until its next start. Numbers exactly 8 apart are neither equal nor behind, so the ports keep waiting until the next pixel reset. A correct upstream never sends them.
+- The sequencer also drops the picture of a fill port that can take no more of it once the other fill port, still without a start, has gone 255 cycles without an offer. Each fill port makes this drop once at most after the reset.
 - The ports run again at the latest from the fourth edge after the last start is accepted. The restart therefore adds four cycles once per reset and nothing in normal operation.
 - Each port then keeps the number of its current picture and adds one when its own count passes the end of a picture. A fill port compares it with bits 243:240 of the word that its count takes as the first of the picture, in place of the word column. The queue compares it with bits 26:23 of the first beat of a picture in its table walk. A difference counts as a mismatch in ERRORS, once for a word or beat, like the other position checks.
