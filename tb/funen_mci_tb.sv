@@ -390,6 +390,10 @@ module funen_mci_tb;
   int port_fire_index [3];
   bit fill_lockstep = 0;         // a fill port offers only while at most 16 words ahead of the other
   bit cand_after_fill = 0;       // a picture's first beat waits for its start word on both fill ports
+  int fill_pause_period = 0;     // fill ports pause in turn, fill_prev first, 0 for never
+  int fill_pause_length = 0;     // cycles offered nothing at the start of each period
+  int fill_pause_origin = 0;
+  int picture_lead = -1;         // pictures a port may be offered past another port's, -1 for any
 
   bit out_force_ready = 0;       // out_ready high in the next cycle
   int out_ready_percent = 100;
@@ -406,6 +410,8 @@ module funen_mci_tb;
   int beat_valid_edge [int];
   real beat_time [int];
   int sb_jump_target = -1;
+  int restart_low = -1;          // the first beat picks the restart picture from restart_low to restart_high
+  int restart_high = -1;
   bit out_quiet_expected = 0;    // out_valid must stay low
   int mismatches_shown = 0;
 
@@ -472,6 +478,23 @@ module funen_mci_tb;
     return port_index[PREV] <= picture_fill_start[number] || port_index[NEXT] <= picture_fill_start[number];
   endfunction
 
+  // Fill ports paused in turn
+  function automatic bit fill_paused(int p);
+    int cycle;
+    if (fill_pause_period == 0 || p == CAND) return 0;
+    cycle = edge_count - fill_pause_origin;
+    return (cycle / fill_pause_period) % 2 == p && cycle % fill_pause_period < fill_pause_length;
+  endfunction
+
+  // Upstream that keeps every port within picture_lead pictures of the others
+  function automatic bit too_far_ahead(int p);
+    int own;
+    if (picture_lead < 0) return 0;
+    own = picture_of(p, port_index[p]);
+    for (int q = 0; q < 3; q++) if (q != p && own > picture_of(q, port_index[q]) + picture_lead) return 1;
+    return 0;
+  endfunction
+
   // A paced fill port runs freely through the 14 preload row pairs of each stripe.
   function automatic bit paced(int p);
     if (port_pace_rate[p] == 0) return 0;
@@ -499,7 +522,8 @@ module funen_mci_tb;
     if (port_pace_rate[p] != 0 && port_pace_credit[p] < 65536) port_pace_credit[p] += port_pace_rate[p];
 
     if (!port_valid[p] && !port_suppress[p] && port_index[p] < stream_size(p) && port_index[p] != port_hold_at[p]
-        && (p == CAND ? !cand_waits(port_index[p]) : !fill_lockstep || fill_lead(p) <= 16)) begin
+        && (p == CAND ? !cand_waits(port_index[p]) : !fill_lockstep || fill_lead(p) <= 16) && !fill_paused(p)
+        && !too_far_ahead(p)) begin
       if (!paced(p) || port_pace_credit[p] >= 65536) begin
         if (port_force[p] || $urandom_range(99) < port_valid_percent[p]) begin
           port_valid[p] = 1;
@@ -534,6 +558,15 @@ module funen_mci_tb;
   endfunction
 
   task automatic check_beat();
+    if (restart_low >= 0) begin
+      for (int n = restart_low; n <= restart_high; n++) begin
+        if (out_data === expected_stream[picture_out_start[n]]) begin
+          beat_index = picture_out_start[n];
+          break;
+        end
+      end
+      restart_low = -1;
+    end
     if (beat_index >= expected_stream.size()) begin
       fail($sformatf("unexpected beat 0x%020h", out_data));
     end
@@ -2519,6 +2552,72 @@ module funen_mci_tb;
     if (beat_index < expected_stream.size()) fail("starve: the pictures after the restart did not all come out");
   endtask
 
+  // FILL PORTS PAUSED IN TURN
+
+  // Power-up with a fill engine that offers nothing on fill_prev for the first 800 cycles of a
+  // 1400-cycle period, then nothing on fill_next for the first 800 cycles of the next period,
+  // and so on, and never offers a word of a picture more than five pictures past another port's
+  // picture. The candidate port holds the start of the first picture with its queue full. The
+  // restart must come on that picture, or on a later one after a fill port's idle drop, and
+  // every beat from there must be exact.
+  task automatic test_pixel_reset_turns();
+    picture_t p;
+    int first;
+    int restart;
+    int checked;
+    int quiet;
+    p = with_penalties(make_picture(7, 6, 2, 40, 2600, CONTENT_MOTION, VECTORS_MOTION, 271), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+
+    // The pause outlasts the 255 idle cycles that let the running fill port drop its picture,
+    // and the period is shorter than the 1680 words of a picture. With no bound on those drops,
+    // the two fill ports drop their pictures in turn and never hold a start together.
+    first = pictures.size();
+    fill_pause_period = 1400;
+    fill_pause_length = 800;
+    fill_pause_origin = edge_count;
+    picture_lead = 5;
+    restart_low = first;
+    restart_high = first + 5;
+    for (int i = 0; i < 7; i++) begin
+      p.seed = 271 + i;
+      add_picture(p);
+    end
+
+    // First beat, or a hang
+    checked = beats_checked;
+    quiet = 0;
+    while (beats_checked == checked && quiet < 3000 && edge_count - fill_pause_origin < 30000) begin
+      @(step_done);
+      quiet = edge_count - (last_transfer_edge() > fill_pause_origin ? last_transfer_edge() : fill_pause_origin);
+    end
+    if (beats_checked == checked) begin
+      fail($sformatf("turns: restart hung, no beat %0d cycles after the traffic began, last transfer at edge %0d; %s, %s, %s (first picture %0d)",
+                     edge_count - fill_pause_origin, last_transfer_edge(), port_position(PREV), port_position(NEXT),
+                     port_position(CAND), first));
+      finish_run();
+      return;
+    end
+    restart = first;
+    foreach (pictures[n]) if (n > first && picture_out_start[n] < beat_index) restart = n;
+    $display("turns: first beat %0d edges after the traffic began, restart on picture %0d (first picture %0d)",
+             edge_count - fill_pause_origin, restart, first);
+
+    // Rest at full rate
+    fill_pause_period = 0;
+    wait_restart_out("turns", restart, 8000);
+    wait_beats_within(expected_stream.size(), 20000);
+    if (beat_index < expected_stream.size()) begin
+      fail("turns: the pictures after the restart did not all come out");
+      finish_run();
+      return;
+    end
+    check_status("after the restart of turns", 0, 0, pictures.size() - restart);
+    check_errors(0);
+    picture_lead = -1;
+  endtask
+
   // MAIN
 
   initial begin
@@ -2538,8 +2637,10 @@ module funen_mci_tb;
         test_pixel_reset_counts();
         test_pixel_reset_skew();
         test_pixel_reset_starve();
+        test_pixel_reset_turns();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
+      "pixel_reset_turns": test_pixel_reset_turns();
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
