@@ -139,7 +139,7 @@ Findings P1 to P5 came from reading release 1.0's records against the work of re
      - medium
      - An extra bench counts for coverage and mutants outside a release but not at one. A mutant of a new gate enable (a dropped reset term) killed only by an extra bench would fail the release's mutants check, or pass it without a test.
      - The locked testbench was shown against the change's failure cases before the change entered a pass. It catches 9 of the 12, and the other three (reset terms of ``ahb_hrdata``, of the STATUS and ERRORS copies and of the pixel side's configuration) are caught by the extra bench ``tests/bench/funen_mci_reset_tb.sv``. The locked testbench's miss stays in ``signoff/pending`` until the lock takes that test.
-     - ``signoff run --only design,bench,coverage,mutants`` with no extra bench, all passing; ``tests/gates/run.sh``, 12 of 12 caught, 9 by the locked testbench in release 1.1. In release 1.2 the two tests are runs of the main testbench and it catches all 12 (finding E1).
+     - ``signoff run --only design,bench,coverage,mutants`` with no extra bench, all passing; ``tests/gates/run.sh``, 12 of 12 caught, 9 by the locked testbench in release 1.1. In release 1.2 the two tests are runs of the main testbench and it caught all 12 at commit 399d81f (finding E1), and 11 of the 12 since 399526f, ``cfg_reset_lost`` not caught (Releases, section Known weaknesses).
    * - P4
      - medium
      - 72,275 - (5,408 - 2,500) = 69,367 instances at the hold buffer cap, over an instance target of 69,000 before the new gates are counted.
@@ -174,7 +174,7 @@ Findings E1 to E5 came from reading the job of release 1.2 (spare cells in the b
      - high
      - design.json already lists 12 bench runs, the most that sign-off's bench allows. The two reset tests as runs of their own make 14, and ECO 1's test a 15th, so ``design`` fails in CI and in both sign-offs.
      - ``fabric_clear`` is part of ``test=fabric_reset`` and ``nested_reset`` part of ``test=registers``, and ECO 1's test is part of ``test=pixel_reset`` in the patched testbench, so both configurations keep 12 runs.
-     - ``signoff run --only design,bench,coverage,mutants`` on both configurations, all passing; 12 runs in 2.2 s of simulation (2.5 s patched), the bench check 27 s with compilation; ``tests/gates/run.sh``, 12 of 12 caught by the main testbench.
+     - ``signoff run --only design,bench,coverage,mutants`` on both configurations, all passing; 12 runs in 2.2 s of simulation (2.5 s patched), the bench check 27 s with compilation; ``tests/gates/run.sh``, 12 of 12 caught by the main testbench at commit 399d81f, and 11 of 12 since 399526f.
    * - E2
      - high
      - Spare flops with tied inputs are either SDFH, which the stitch counts against the flops reached from the clocks (FLW-921 stops the scan stage), or plain flops, which the floorplan check fails and which sit outside full scan. An ECO that clocks a new flop adds a sink that a kept clock tree refuses.

@@ -284,8 +284,8 @@ flops, whose clock gates were held off. Its scripts, patches and sign-off config
 (``flow/eco1.make``, ``scripts/eco_patch.py``, ``scripts/eco_spares.tcl``,
 ``scripts/eco_nets.py``, ``eco/`` and ``signoff/funen_mci_eco1.toml``) stay in the tree and run
 at commit 6ea2ac7, by ``make signoff`` there. The main testbench holds the reset tests, with
-12 runs, and catches all 12 failure cases of the status and configuration clock gates
-(``tests/gates/run.sh``).
+12 runs, and at that commit caught all 12 failure cases of the status and configuration clock
+gates (``tests/gates/run.sh``).
 
 Two functional bugs were then found, and the block was laid out again from mended RTL in the
 twelfth pass (run `route_twelfth <../runs/route_twelfth.rst>`__), which carries ECO 1's mask
@@ -416,6 +416,12 @@ Known weaknesses
   configuration clock gates, which an extra bench caught. The main testbench now holds those
   tests. Its nested reset case rests on a reading of the interface note, which
   allows each reset alone at any time but does not state the order of overlapping releases.
+- The main testbench catches 11 of the 12 failure cases of ``tests/gates/run.sh`` since commit
+  399526f. ``cfg_reset_lost`` (the pixel side's configuration gate without its reset term) is
+  not caught. At 71a9098 ``test=registers`` caught it through ERRORS, because the fill ports
+  judged the restarted picture's words with the stale configuration. Since 399526f they judge
+  words of a picture that has not started without it. Whether any port can still show the
+  lost reset term has not been established.
 - ECO 1's detailed route (at commit 6ea2ac7) stopped once on a pin without an access point on
   a net that the patch did not touch (DRT-1231), after it had taken every wire out of the
   database, so the second route rerouted 34,399 nets. A later metal-only ECO should route from
