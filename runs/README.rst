@@ -392,3 +392,16 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,393 um2 of standard cells after the ECO
+
+   * - ``route_fourteenth``
+     - RTL with the restart's idle-time drop made once at most by each fill port after a
+       reset, from synthesis in one ``make signoff`` in the working checkout; ``SIGNOFF PASS``,
+       31 passed, after the views were committed; the tree database's insertion 345.7 ps;
+       the own checks of ``make signoff`` passing; full load 28.06 mW; release 1.2's idle
+       ratio still missed (12.6%); ``tests/gates/run.sh`` 11 of 12
+     - +0.2 ps after the global route stage's repair, +10.6 ps in sign-off
+     - +0.5 ps after the tree stage
+     - +12.0 ps after the tree; +3.0 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,497 um2 of standard cells after the ECO
