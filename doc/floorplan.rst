@@ -476,8 +476,8 @@ turn to the right and the left, and makes its cells FIRM, so that detailed place
 placement's repair move the other cells and not the group. The scan stage makes them PLACED
 again. Where the centre lies off the rows, the group stands on the nearest row: the centre of
 ``mci_regs``' flops lies in the macro halo 4.6 um below the centre band's first row, so
-``spare_regs`` stands on that row, 4.7 um from the centre after global placement and 4.8 um
-in ``3_place.odb`` (``make check-floorplan``, limit 5 um; ``runs/route_thirteenth.rst``).
+``spare_regs`` stands on that row, 4.8 um from the centre after global placement and 4.9 um
+in ``3_place.odb`` (``make check-floorplan``, limit 5 um; run ``route_fourteenth``).
 
 - ``spare_regs`` stands by the centre of the 167 flops of ``mci_regs`` (``regs/*``), on the row nearest it.
 - ``spare_status`` stands at the centre of the 40 status copy registers of
@@ -525,8 +525,8 @@ So ``spare_status`` holds 48 more NOR2x1, which leaves 8 for corrections, and 4 
 Placed groups
 ~~~~~~~~~~~~~
 
-The figures below are from the thirteenth pass's ``make place``, ``make scan`` and ``make cts``
-(``runs/route_thirteenth.rst``), with the estimate of the placement's parasitics for the tree.
+The figures below are from the fourteenth pass's ``make place``, ``make scan`` and ``make cts``
+(run ``route_fourteenth``), with the estimate of the placement's parasitics for the tree.
 
 .. list-table::
    :header-rows: 1
@@ -534,24 +534,24 @@ The figures below are from the thirteenth pass's ``make place``, ``make scan`` a
    * - Item
      - Value
    * - Spare cells in ``3_place.odb``
-     - 754 of 67,250 instances (1.12%)
+     - 754 of 68,268 instances (1.10%)
    * - Farthest cell from a group's centre after detailed placement
-     - 17.8 um
+     - 17.6 um
    * - Largest move of a group's centre in detailed placement
-     - 0.5 um (``c09_r06``); the two ECO groups, FIRM, do not move
+     - 0.5 um (``c04_r01``); the two ECO groups, FIRM, do not move
    * - Farthest spare cell from its own group's centre
      - 4.8 um (``spare_status``, 65 cells on rows of at most 10 um)
    * - ``spare_regs`` from the centre of its registers
-     - 4.8 um, at (37.3, 50.4) um, on the row nearest a centre inside a macro halo
+     - 4.9 um, at (36.7, 50.4) um, on the row nearest a centre inside a macro halo
    * - ``spare_status`` from the centre of its registers
-     - 0.1 um, at (22.3, 49.8) um
+     - 0.2 um, at (21.8, 49.5) um
    * - Spare flops in the chains
-     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 9 9 8 1 6 4
-       6 4 19 4 4
+     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 8 8 10 2 5 5
+       6 12 10 4 4
    * - Spare flops' clock arrival after the tree (SS, late)
-     - 165.5 to 342.0 ps, the four on ``fab_clk`` earliest
+     - 164.4 to 339.2 ps, the four on ``fab_clk`` earliest
    * - Pixel clock insertion and skew after the tree
-     - 345.7 ps and 68.3 ps
+     - 345.7 ps and 72.3 ps
 
 Both ECO groups stand in the west region beside the AHB pins, next to the registers they
 serve.

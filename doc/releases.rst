@@ -311,77 +311,84 @@ rows nearest their registers and held FIRM through placement, and with the trunk
 two H levels of the pixel clock sized for the least mean register arrival (BUFx12f in place of
 BUFx16f). It gives ``SIGNOFF PASS`` with 31 checks passing. Its threshold-voltage ECO then ran
 again with a last leakage step, LVT logic to RVT, and sign-off passed again; the figures below
-are from that ECO. It is not a release: release 1.2's idle ratio is missed, and no release run
-was made.
+are from that ECO.
+
+A fill engine that paused its two fill ports in turn then hung the restart after power-up or a
+pixel reset: the fill ports dropped their held pictures in turn for each other's 255 idle
+cycles and never held a start together, while the candidate port held the first picture's. Each
+fill port now makes that drop once at most after a reset, and ``test=pixel_reset`` holds the
+case. The fourteenth pass (run `route_fourteenth <../runs/route_fourteenth.rst>`__) laid the
+block out again from that RTL and gives ``SIGNOFF PASS`` with 31 checks passing. It is not a
+release: release 1.2's idle ratio is missed, and no release run was made.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Fourteenth pass
      - Thirteenth pass
      - Twelfth pass
-     - Eleventh pass
      - Release 1.1
    * - Sign-off
      - SIGNOFF PASS
      - PASS
+     - PASS
      - OPEN on ``faults`` (``macro_turned`` not judged)
-     - FAIL on ``equiv`` and ``constrained``
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 67,791
      - 66,830
      - 66,911
-     - 66,574
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,149 (83)
      - 1,174 (104)
      - 1,190 (95)
-     - 1,216 (121)
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
+     - 28.06 mW
      - 27.82 mW
      - 28.40 mW
-     - 29.35 mW
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 12.6% and 58.9%
      - 12.8% and 58.97%
      - 13.5% and 59.2%
-     - 14.0% and 59.4%
      - 12.1% and 58.6%
    * - Worst cell slew at SS
      - at most 300 ps (release 1.2)
+     - 264.8 ps
      - 284.5 ps
      - 276.5 ps
-     - 289.7 ps
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +10.6 ps and +3.0 ps
      - +9.5 ps and +6.4 ps
      - +10.1 ps and +6.2 ps
-     - +8.3 ps and +5.9 ps
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 345.7 and 72.3 ps, 298.9 and 67.6 ps
      - 345.7 and 68.3 ps, 302.2 and 69.4 ps
      - 353.9 and 70.3 ps, 311.3 and 71.9 ps
-     - 348.4 and 68.6 ps, 305.4 and 70.2 ps
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 31.4 ps
      - 32.6 ps
      - 31.3 ps
-     - 24.0 ps
      - 32.4 ps
    * - Main testbench
      - 12 runs
-     - 12 runs, 12 of 12 gate failure cases
-     - 12 runs, 12 of 12 gate failure cases
-     - 12 runs, 12 of 12
+     - 12 runs, 11 of 12 gate failure cases
+     - 12 runs, 11 of 12 gate failure cases
+     - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 9 of 12
 
 Open items
@@ -389,8 +396,10 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- Idle misses release 1.2's target of 12.5% (12.8% in the thirteenth pass; the
+- Idle misses release 1.2's target of 12.5% (12.6% in the fourteenth pass; the
   specification's 15% is met).
+- The main testbench catches 11 of the 12 clock gate failure cases of ``tests/gates/run.sh``
+  (see Known weaknesses).
 
 The release run (a clean clone, ``make signoff``, ``signoff run --release``) of the main branch
 was not made.
@@ -432,10 +441,14 @@ Known weaknesses
   port once at most after the reset). An engine that pauses a port that long at such a moment
   restarts on a later picture than the first that all three ports show.
 - The centre of ``mci_regs``' flops lies in a macro halo, 4.6 um from the nearest row, so
-  ``spare_regs`` keeps only 0.2 um of ``make check-floorplan``'s 5 um from that centre.
+  ``spare_regs`` keeps only 0.1 um of ``make check-floorplan``'s 5 um from that centre (4.9 um
+  in the fourteenth pass).
 - On the tree's database the latest register keeps 4.3 ps of the 350 ps cap (345.7 ps in the
-  thirteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
-  302.2 ps.
+  fourteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
+  298.9 ps.
+- Hold in sign-off is +3.0 ps in the fourteenth pass, on the write data of a cache macro, and
+  the view test reads 0.99 ps optimistic against its 1.0 ps (hold of ``fill_prev_data[22]`` at
+  SS).
 - 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
   most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
@@ -464,7 +477,7 @@ Known weaknesses
 - The Liberty views give each input its net's capacitance range and carry no hold guard. The
   latest clock-to-output arcs carry 0.5 ps, set from the view test's own harness, whose launch
   registers are DFFHQNx1 with no wire outside the block, and in which input hold reads at most
-  0.7 ps optimistic. A much weaker chip driver, a long chip-side wire or a slow clock edge at
+  0.99 ps optimistic in the fourteenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
   the pin has not been compared (a 20 ps clock transition made input hold and output setup 4.5
   to 6.4 ps optimistic at SS). Output hold needs the ``_min`` views read for min analysis
   (`Funen-MCI integration <integration.rst>`__).

@@ -140,7 +140,7 @@ placed database.
      - 4.9 um and 0.2 um
      - 4.8 um and 0.1 um
    * - View test
-     - no port over 1.0 ps (at most 1.0 ps)
+     - no port over 1.0 ps (at most 0.99 ps, hold of ``fill_prev_data[22]`` at SS)
      - at most 0.3 ps
    * - Throughput, latency, half load (testbench)
      - 0.8824, 14 cycles, 0.419
