@@ -71,7 +71,7 @@ The project needs these tools on the build machine:
 - Python 3 with pytest (CI installs pytest, PyYAML, make, time, gawk and patch itself)
 - the sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off
 
-`bash .ci/run` is the CI test (13 min 27 s and 12 min 50 s on clean clones of 5112179 and 6847df0). Its three legs run side by side, each with a log in `build/ci/legs`:
+`bash .ci/run` is the CI test (15 min 6 s and 16 min 17 s on clean clones of 9b816cf and d8e2192, both CI PASS; the commit after d8e2192 changes only this line). Its three legs run side by side, each with a log in `build/ci/legs`:
 - `make ci-flow` through global placement, then `make early check-floorplan check-floorplan-fault` on the placed database
 - `python3 -m pytest -q model`, then `signoff run signoff/funen_mci.toml --only lock,design,bench,coverage,mutants`
 - `scripts/xcheck.sh`, then `scripts/xcheck.sh --fault`, which must fail
