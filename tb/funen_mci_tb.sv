@@ -141,10 +141,11 @@ module funen_mci_tb;
   endtask
 
   // Watchdog
+  int watchdog_us;
+
   initial begin
-    int limit_us;
-    if (!$value$plusargs("timeout_us=%d", limit_us)) limit_us = 80;
-    #(limit_us * 1000.0);
+    if (!$value$plusargs("timeout_us=%d", watchdog_us)) watchdog_us = 80;
+    while ($realtime < watchdog_us * 1000.0) #(watchdog_us * 1000.0 - $realtime);
     $display("ERROR: watchdog at %t ns: prev %0d/%0d next %0d/%0d cand %0d/%0d beats %0d/%0d", $realtime,
              port_index[PREV], fill_stream[PREV].size(), port_index[NEXT], fill_stream[NEXT].size(),
              port_index[CAND], cand_stream.size(), beat_index, expected_stream.size());
@@ -394,6 +395,7 @@ module funen_mci_tb;
   int fill_pause_length = 0;     // cycles offered nothing at the start of each period
   int fill_pause_origin = 0;
   int picture_lead = -1;         // pictures a port may be offered past another port's, -1 for any
+  int fill_cand_lead = -1;       // pictures a fill port may be offered past the candidate port's, -1 for any
 
   bit out_force_ready = 0;       // out_ready high in the next cycle
   int out_ready_percent = 100;
@@ -486,11 +488,14 @@ module funen_mci_tb;
     return (cycle / fill_pause_period) % 2 == p && cycle % fill_pause_period < fill_pause_length;
   endfunction
 
-  // Upstream that keeps every port within picture_lead pictures of the others
+  // Upstream that keeps every port within picture_lead pictures of the others, and each fill
+  // port within fill_cand_lead pictures of the candidate port
   function automatic bit too_far_ahead(int p);
     int own;
-    if (picture_lead < 0) return 0;
+    if (picture_lead < 0 && (fill_cand_lead < 0 || p == CAND)) return 0;
     own = picture_of(p, port_index[p]);
+    if (fill_cand_lead >= 0 && p != CAND && own > picture_of(CAND, port_index[CAND]) + fill_cand_lead) return 1;
+    if (picture_lead < 0) return 0;
     for (int q = 0; q < 3; q++) if (q != p && own > picture_of(q, port_index[q]) + picture_lead) return 1;
     return 0;
   endfunction
@@ -2618,6 +2623,117 @@ module funen_mci_tb;
     picture_lead = -1;
   endtask
 
+  // FILL_NEXT LATE AFTER POWER-UP
+
+  // Start words and first beats of the pictures from first on, numbered from number
+  task automatic renumber_pictures(int first, int number);
+    for (int n = first; n < pictures.size(); n++) begin
+      pictures[n].number = (number + n - first) % 16;
+      fill_stream[PREV][picture_fill_start[n]][243:240] = 4'(pictures[n].number);
+      fill_stream[NEXT][picture_fill_start[n]][243:240] = 4'(pictures[n].number);
+      cand_stream[picture_cand_start[n]][26:23] = 4'(pictures[n].number);
+    end
+  endtask
+
+  // Power-up with every port offered a transfer in every cycle, except that fill_next is
+  // offered nothing for the first hold_cycles after the resets are released. The candidate
+  // stream begins with picture 15. With cand_behind set, the fill engine never offers that
+  // picture and begins on picture 0, and no port is offered a picture more than one past
+  // another port's. Otherwise the fill ports begin on picture 15 too and are never offered a
+  // picture past the candidate port's. The restart must come on the first picture that the
+  // fill ports offer or on one of the next two, and every beat from there must be exact.
+  task automatic late_next(string name, int hold_cycles, bit cand_behind);
+    picture_t p;
+    int first;
+    int fill_first;
+    int restart;
+    int checked;
+    int quiet;
+    int traffic_edge;
+    int release_edge;
+    int quiet_start;
+
+    // The pixel_reset run already takes most of the watchdog's time, and every wait below
+    // is bounded, so the variant adds the sum of its bounds.
+    watchdog_us += 40;
+
+    p = with_penalties(make_picture(7, 2, 2, 36, 2400, CONTENT_MOTION, VECTORS_MOTION, 291), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+
+    // Streams numbered from 15. The ports stay quiet meanwhile, so that no start goes out
+    // with its old number.
+    for (int port = 0; port < 3; port++) port_suppress[port] = 1;
+    first = pictures.size();
+    fill_first = cand_behind ? first + 1 : first;
+    for (int i = 0; i < fill_first - first + 4; i++) begin
+      p.seed = 291 + 10 * cand_behind + i;
+      add_picture(p);
+    end
+    renumber_pictures(first, 15);
+    port_index[PREV] = picture_fill_start[fill_first];
+    port_index[NEXT] = picture_fill_start[fill_first];
+    port_hold_at[NEXT] = picture_fill_start[fill_first];
+    picture_lead = cand_behind ? 1 : -1;
+    fill_cand_lead = cand_behind ? -1 : 0;
+    restart_low = fill_first;
+    restart_high = fill_first + 2;
+    clear_beat_record();
+    capture_first_beat = 1;
+    release_edge = pixel_rise_edge + hold_cycles;
+    traffic_edge = edge_count;
+    for (int port = 0; port < 3; port++) port_suppress[port] = 0;
+
+    // First beat, or a hang
+    checked = beats_checked;
+    quiet = 0;
+    while (beats_checked == checked && quiet < 3000 && edge_count - traffic_edge < 20000) begin
+      @(step_done);
+      if (edge_count >= release_edge) port_hold_at[NEXT] = -1;
+      quiet_start = last_transfer_edge() > release_edge ? last_transfer_edge() : release_edge;
+      quiet = edge_count - quiet_start;
+    end
+    port_hold_at[NEXT] = -1;
+    if (beats_checked == checked) begin
+      fail($sformatf("%s: restart hung, no beat %0d cycles after the traffic began, last transfer at edge %0d; %s, %s, %s (pictures from %0d numbered from 15)",
+                     name, edge_count - traffic_edge, last_transfer_edge(), port_position(PREV), port_position(NEXT),
+                     port_position(CAND), first));
+      finish_run();
+      return;
+    end
+    restart = -1;
+    for (int n = fill_first; n <= fill_first + 2; n++)
+      if (captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: the first beat, 0x%020h, is not the first beat of picture %0d, %0d or %0d", name,
+                     captured_beat, pictures[fill_first].number, pictures[fill_first + 1].number,
+                     pictures[fill_first + 2].number));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the traffic began, restart on picture %0d (number %0d), %s, %s, %s", name,
+             edge_count - traffic_edge, restart, pictures[restart].number, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+    picture_lead = -1;
+    fill_cand_lead = -1;
+  endtask
+
+  task automatic test_pixel_reset_late_next();
+    late_next("late next 1800", 1800, 1);
+    late_next("late next 4500", 4500, 0);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2638,9 +2754,11 @@ module funen_mci_tb;
         test_pixel_reset_skew();
         test_pixel_reset_starve();
         test_pixel_reset_turns();
+        test_pixel_reset_late_next();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
       "pixel_reset_turns": test_pixel_reset_turns();
+      "pixel_reset_late_next": test_pixel_reset_late_next();
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
