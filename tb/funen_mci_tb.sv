@@ -2300,6 +2300,123 @@ module funen_mci_tb;
     check_errors(0);
   endtask
 
+  // PIXEL RESET WITH THE FILL ENGINE BEHIND THE CANDIDATE PORT
+
+  // Fill engine bound
+  // No fill port is offered a word of a picture past the candidate port's current picture.
+  // The holds are set after the drivers have acted, so they apply one cycle late, which only
+  // makes the bound stricter because the candidate port never steps back.
+  bit fill_behind_cand = 0;
+  int fill_behind_stop [2] = '{-1, -1};  // entry that the test holds back as well, -1 for none
+
+  always @(step_done) begin
+    if (fill_behind_cand) begin
+      int number;
+      int bound;
+      number = picture_of(CAND, port_index[CAND]) + 1;
+      bound = number < pictures.size() ? picture_fill_start[number] : -1;
+      for (int f = 0; f < 2; f++) begin
+        port_hold_at[f] = bound;
+        if (fill_behind_stop[f] >= port_index[f] && (bound < 0 || fill_behind_stop[f] < bound))
+          port_hold_at[f] = fill_behind_stop[f];
+      end
+    end
+  end
+
+  // Pixel reset with the candidate port about to be offered the start of picture c and both
+  // fill ports 40 words into c. The candidate upstream is free. After the reset the fill ports
+  // drop the rest of c and wait for the start of c + 1, which they are offered only once the
+  // candidate port has left c, so c + 1 is the first picture that all three ports show. The
+  // restart must come on c + 1, or on up to two pictures later, and every beat from there on
+  // must be exact.
+  task automatic test_pixel_reset_fill_behind();
+    picture_t p;
+    int first;
+    int c;
+    int restart;
+    int checked;
+
+    p = with_penalties(make_picture(4, 15, 2, 28, 2500, CONTENT_MOTION, VECTORS_MOTION, 301), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    picture_lead = 7;
+    fill_behind_cand = 1;
+    start_up(p);
+
+    // Pictures and holds
+    // Eleven beats a picture is more than the candidate queue takes behind a held start, so the
+    // candidate port cannot reach c + 1 by filling its queue alone.
+    first = pictures.size();
+    for (int i = 0; i < 7; i++) begin
+      p.seed = 301 + i;
+      add_picture(p);
+    end
+    c = first + 2;
+    port_hold_at[CAND] = picture_cand_start[c];
+    for (int f = 0; f < 2; f++) fill_behind_stop[f] = picture_fill_start[c] + 40;
+
+    // Picture c - 1 out
+    for (int i = 0; i < 20000 && (port_fire_index[PREV] < fill_behind_stop[PREV] - 1
+                                  || port_fire_index[NEXT] < fill_behind_stop[NEXT] - 1
+                                  || beat_index < picture_out_start[c]); i++) @(step_done);
+    if (beat_index < picture_out_start[c]) begin
+      fail($sformatf("fill_behind: picture %0d did not come out before the reset; %s, %s, %s", c - 1,
+                     port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    pixel_cycles(2);
+
+    // Reset and release
+    clear_beat_record();
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        $display("fill_behind: reset at edge %0d, first picture %0d, c %0d, %s, %s, %s", pixel_fall_edge, first, c,
+                 port_position(PREV), port_position(NEXT), port_position(CAND));
+        if (port_fire_index[PREV] != fill_behind_stop[PREV] - 1 || port_fire_index[NEXT] != fill_behind_stop[NEXT] - 1
+            || port_index[CAND] != picture_cand_start[c] || port_fire_index[CAND] != picture_cand_start[c] - 1)
+          fail("fill_behind: the ports did not stand as intended at the reset");
+        restart_low = c + 1;
+        restart_high = c + 3;
+        port_hold_at[CAND] = -1;
+        fill_behind_stop[PREV] = -1;
+        fill_behind_stop[NEXT] = -1;
+      end
+    join
+    if (restart != c + 1) fail($sformatf("fill_behind: restart picture %0d at the reset, expected %0d", restart, c + 1));
+
+    // First beat, or a hang
+    checked = beats_checked;
+    for (int i = 0; i < 12000 && beats_checked == checked; i++) @(step_done);
+    if (beats_checked == checked) begin
+      fail($sformatf("fill_behind: restart hung, no beat %0d cycles after the reset pin rose, last transfer at edge %0d; %s, %s, %s (reset with the candidate port at the start of picture %0d)",
+                     edge_count - pixel_rise_edge, last_transfer_edge(), port_position(PREV), port_position(NEXT),
+                     port_position(CAND), c));
+      finish_run();
+      return;
+    end
+    restart = c + 1;
+    foreach (pictures[n]) if (n > c + 1 && picture_out_start[n] < beat_index) restart = n;
+    $display("fill_behind: first beat %0d edges after the reset pin rose, restart on picture %0d", edge_count - pixel_rise_edge,
+             restart);
+
+    // Pictures after the restart
+    wait_restart_out("fill_behind", restart, 8000);
+    wait_beats_within(expected_stream.size(), 20000);
+    if (beat_index < expected_stream.size()) begin
+      fail("fill_behind: the pictures after the restart did not all come out");
+      finish_run();
+      return;
+    end
+    check_status("after the restart of fill_behind", 0, 0, pictures.size() - restart);
+    check_errors(0);
+    fill_behind_cand = 0;
+    port_hold_at[PREV] = -1;
+    port_hold_at[NEXT] = -1;
+    picture_lead = -1;
+  endtask
+
   // PIXEL RESET WITH FILL PORTS IN LOCKSTEP
 
   // First picture whose start a port meets at or after the entry at index
@@ -2780,8 +2897,10 @@ module funen_mci_tb;
       "pixel_reset_boundary": begin
         test_pixel_reset_boundary();
         test_pixel_reset_lockstep();
+        test_pixel_reset_fill_behind();
       end
       "pixel_reset_lockstep": test_pixel_reset_lockstep();
+      "pixel_reset_fill_behind": test_pixel_reset_fill_behind();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
