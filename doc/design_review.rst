@@ -98,7 +98,7 @@ Findings during design
    * - D4
      - high
      - A pixel reset alone in the last block row of picture N, after the first beats of picture N+1 were accepted for the next candidate table. Both fill ports restart on the start of N+1 and the candidate port on the start of N+2, so N+2 vectors are applied to N+1 frames for good and no status shows it. A reset between the start words of ``fill_prev`` and ``fill_next`` pairs the wrong frames in the same way.
-     - The upstream numbers pictures modulo 16 and sends the number on the start word of both fill ports (bits 243:240) and on the first candidate beat (bits 26:23). After a pixel reset each port holds its first start until all three have one. A port 1 to 7 pictures behind another drops that picture, and equal numbers restart the three ports together. Outside the restart a number that does not rise by one counts in ERRORS.
+     - The upstream numbers pictures modulo 16 and sends the number on the start word of both fill ports (bits 243:240) and on the first candidate beat (bits 26:23). After a pixel reset each port holds its first start. A port behind the latest start shown since the reset drops that picture, and the three ports restart together once they hold the same number. Outside the restart a number that does not rise by one counts in ERRORS.
      - ``test=pixel_reset_boundary``. Model tests of the start fields.
    * - D5
      - medium

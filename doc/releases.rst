@@ -412,8 +412,10 @@ Known weaknesses
   cannot be seen at the ports.
 - The testbench asserts one reset at a time. Overlapping pixel and fabric resets were simulated
   only at unit level, outside the repository.
-- Picture numbers exactly 8 apart after a pixel reset leave the ports waiting for the next
-  reset. The interface note requires the upstream to keep its ports within seven pictures.
+- Picture numbers 8 apart after a pixel reset are taken as 8 behind for the port whose start
+  comes later, which then drops pictures until its number equals the other's. The restart then
+  pairs pictures 16 apart. The interface note requires the upstream to keep its ports within
+  seven pictures.
 - The restart state after a pixel reset (dropping, held, running) is written out twice, in
   ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
 - In release 1.1, STATUS keeps the old PICTURES count while the pixel domain is in reset, for
@@ -435,11 +437,11 @@ Known weaknesses
   a net that the patch did not touch (DRT-1231), after it had taken every wire out of the
   database, so the second route rerouted 34,399 nets. A later metal-only ECO should route from
   a database written before the route, so that a retry starts from the base's wires.
-- The restart after a pixel reset completes for a fill engine that keeps its ports together
-  and for one that lets them run or pauses them in turn, but a fill port drops its held picture
-  once the other has had no offer for 255 cycles while the first can take no more (each fill
-  port once at most after the reset). An engine that pauses a port that long at such a moment
-  restarts on a later picture than the first that all three ports show.
+- A port that can take no more of its held picture drops it when the ports without a start
+  have each dropped a transfer since the reset and then had no offer for 255 cycles (each port
+  once at most after the reset). An upstream that pauses a port that long in the middle of a
+  picture at such a moment restarts on a later picture than the first that all three ports
+  show.
 - The centre of ``mci_regs``' flops lies in a macro halo, 4.6 um from the nearest row, so
   ``spare_regs`` keeps only 0.1 um of ``make check-floorplan``'s 5 um from that centre (4.9 um
   in the fourteenth pass).

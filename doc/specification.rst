@@ -245,7 +245,7 @@ Picture restart
 The interface note gives what the ports see after a pixel reset. We build it from a small state in each input port and one compare in the sequencer.
 
 - After the reset each port drops transfers until a start of picture, judged at its head. The candidate queue holds that beat and reports no waiting picture. A fill port writes its picture into the window, up to 16 row pairs or up to a later start, which waits at its head, and a drop empties its window. The drops follow the interface note.
-- Once all three ports hold a start, the sequencer compares the three picture numbers and registers the outcome. Equal numbers end the restart. A port whose number is 1 to 7 behind another discards its start and the transfers behind it that belong to the same picture, and drops again until its next start. Numbers exactly 8 apart are neither equal nor behind, so the ports keep waiting until the next pixel reset. A correct upstream never sends them.
-- The sequencer also drops the picture of a fill port that can take no more of it once the other fill port, still without a start, has gone 255 cycles without an offer. Each fill port makes this drop once at most after the reset.
+- The sequencer keeps an aim, the earliest picture that the restart can be on. It is the latest start that a port has held since the reset, or the picture after one dropped for idle time. A port whose start is 1 to 8 pictures behind the aim (modulo 16) discards it and the transfers behind it that belong to the same picture, and drops again until its next start. The restart ends when all three ports hold the aim. Each outcome is registered. Within seven pictures between ports, a start is never more than 8 behind the aim or 7 ahead of it.
+- A port that holds the aim and can take no more of it also drops it when the ports without a start have each discarded a transfer since the reset and then gone 255 cycles without an offer. This is a fill port's drop when the other fill port waits so, and the candidate port's when both fill ports do. The aim then moves to the next picture and the other ports follow it, so an upstream that holds a port back until another one moves on still reaches a restart. Each port makes this drop once at most after the reset.
 - The ports run again at the latest from the fourth edge after the last start is accepted. The restart therefore adds four cycles once per reset and nothing in normal operation.
 - Each port then keeps the number of its current picture and adds one when its own count passes the end of a picture. A fill port compares it with bits 243:240 of the word that its count takes as the first of the picture, in place of the word column. The queue compares it with bits 26:23 of the first beat of a picture in its table walk. A difference counts as a mismatch in ERRORS, once for a word or beat, like the other position checks.

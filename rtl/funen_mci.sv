@@ -223,6 +223,7 @@ module funen_mci (
   logic        offsets_valid;
   logic        table_written;
   logic        cand_held;
+  logic        cand_full;
   logic [3:0]  cand_picture;
   logic        cand_drop;
 
@@ -246,6 +247,7 @@ module funen_mci (
     .read_valid      (offsets_valid),
     .current_written (table_written),
     .held            (cand_held),
+    .full            (cand_full),
     .picture         (cand_picture),
     .restart_take    (restart_take),
     .restart_drop    (cand_drop),
@@ -307,6 +309,7 @@ module funen_mci (
     .next_starved     (next_starved),
     .next_picture     (next_picture),
     .cand_held        (cand_held),
+    .cand_full        (cand_full),
     .cand_picture     (cand_picture),
     .restart_take     (restart_take),
     .prev_drop        (prev_drop),

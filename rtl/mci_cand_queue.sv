@@ -21,6 +21,7 @@ module mci_cand_queue (
   output logic         read_valid,
   output logic         current_written,
   output logic         held,            // a start beat waits for the restart compare
+  output logic         full,            // and the queue behind it is full
   output logic [3:0]   picture,         // picture number of that beat, then of the walked picture
   input  logic         restart_take,
   input  logic         restart_drop,
@@ -154,6 +155,7 @@ module mci_cand_queue (
   logic start_seen;
 
   assign start_seen = dropping && count != 3'd0 && head[52];
+  assign full       = held && count == 3'd4;
   assign discard    = (dropping && count != 3'd0 && !head[52]) || restart_drop;
 
   always_ff @(posedge clk) begin

@@ -19,7 +19,7 @@ module mci_fill_port (
   output logic [239:0] write_word,
   output logic         held,            // the port counts a picture that waits for the restart compare
   output logic         blocked,         // a start of a later picture waits at the head while held
-  output logic         starved,         // dropping with no word offered for 255 cycles
+  output logic         starved,         // dropping inside a picture, no word offered for 255 cycles
   output logic [3:0]   picture,         // picture number of the held picture, then of the current picture
   input  logic         restart_take,
   input  logic         restart_drop,
@@ -116,9 +116,10 @@ module mci_fill_port (
   logic       start_seen;
   logic       picture_end;
   logic [7:0] idle_cycles;
+  logic       discarded;          // a word was discarded since the reset
 
   assign start_seen = dropping && head_present && head_word[255];
-  assign starved    = idle_cycles == 8'd255;
+  assign starved    = discarded && idle_cycles == 8'd255;
   assign discard    = (dropping && !head_word[255]) || (restart_drop && picture_first);
 
   always_ff @(posedge clk) begin
@@ -141,12 +142,22 @@ module mci_fill_port (
   end
 
   // A fill engine that keeps its ports together stops offering to a dropping port once the other
-  // port can take no more, so a long pause while dropping lets the other port drop its picture.
+  // port can take no more, so a long pause while dropping lets the other port drop its picture. Only
+  // a port that has discarded a word waits inside a picture. One that has seen no word since the
+  // reset waits for a start that the engine can still send, and counts as never starved.
   always_ff @(posedge clk) begin
     if (!rst_n || !dropping || valid_pin) begin
       idle_cycles <= 8'd0;
-    end else if (!starved) begin
+    end else if (idle_cycles != 8'd255) begin
       idle_cycles <= idle_cycles + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarded <= 1'b0;
+    end else if (dropping && head_present && !head_word[255]) begin
+      discarded <= 1'b1;
     end
   end
 

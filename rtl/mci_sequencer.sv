@@ -42,6 +42,7 @@ module mci_sequencer (
   input  logic        next_starved,
   input  logic [3:0]  next_picture,
   input  logic        cand_held,
+  input  logic        cand_full,
   input  logic [3:0]  cand_picture,
   output logic        restart_take,
   output logic        prev_drop,
@@ -50,38 +51,74 @@ module mci_sequencer (
 );
 
   // RESTART COMPARE
-  // Once every port holds a start, a port whose number is 1 to 7 behind another one drops its picture,
-  // and equal numbers end the restart. A fill port that holds a picture and can take no more of it (a
-  // full window or a later start at its head) drops it once the other fill port, still without a
-  // start, has been offered no word for 255 cycles. A fill engine that keeps its ports together holds
-  // that port back past this picture's start, and an engine that lets it run brings it to the start.
-  // Each fill port makes that drop once at most after a reset, because an engine that pauses its ports
-  // in turn would otherwise move them picture by picture away from the candidate port's picture.
+  // The aim is the earliest picture that the restart can be on: the latest start held since the reset,
+  // or the picture after one dropped for idle time. A port whose held start is behind the aim drops its
+  // picture at once, and the restart comes when all three ports hold the aim. Ports stay within seven
+  // pictures of each other and an idle drop leads the latest start by one, so a held start is at most
+  // eight pictures behind the aim and at most seven ahead of it.
+  //
+  // A port that holds the aim and can take no more of it (a full window or queue, or a later start at
+  // its head) drops it when the ports that show no start wait inside a picture and have been offered
+  // no word for 255 cycles: a fill port when the other fill port waits, the candidate port when both
+  // fill ports wait. An upstream can hold those ports back until the held port moves on, by its bound
+  // on pictures ahead or by keeping its fill ports together. The aim then moves on and the other ports
+  // follow it. Each port makes that drop once at most after a reset, because an upstream that pauses
+  // its fill ports in turn would otherwise move the aim on forever.
   // A decision is registered and blocks the next one, because the ports leave their held state only
   // at the edge after it.
-  function automatic logic behind(input logic [3:0] own, input logic [3:0] other);
+  function automatic logic ahead(input logic [3:0] own, input logic [3:0] other);
     logic [3:0] distance;
-    distance = other - own;
+    distance = own - other;
     return distance != 4'd0 && !distance[3];
   endfunction
 
-  logic deciding;
-  logic compare;
-  logic prev_full;
-  logic next_full;
-  logic prev_room;
-  logic next_room;
-  logic prev_idle_drop;
-  logic next_idle_drop;
-  logic prev_idle_spent;
-  logic next_idle_spent;
+  function automatic logic late(input logic [3:0] own, input logic [3:0] aim);
+    logic [3:0] distance;
+    distance = aim - own;
+    return distance != 4'd0 && (!distance[3] || distance[2:0] == 3'd0);
+  endfunction
+
+  logic       deciding;
+  logic       aim_valid;
+  logic [3:0] aim;
+  logic       front_valid;
+  logic [3:0] front;
+  logic       prev_late;
+  logic       next_late;
+  logic       cand_late;
+  logic       prev_full;
+  logic       next_full;
+  logic       prev_room;
+  logic       next_room;
+  logic       prev_idle_drop;
+  logic       next_idle_drop;
+  logic       cand_idle_drop;
+  logic       prev_idle_spent;
+  logic       next_idle_spent;
+  logic       cand_idle_spent;
+
+  always_comb begin
+    front_valid = aim_valid;
+    front       = aim;
+    if (prev_held && (!front_valid || ahead(prev_picture, front))) front = prev_picture;
+    front_valid = front_valid || prev_held;
+    if (next_held && (!front_valid || ahead(next_picture, front))) front = next_picture;
+    front_valid = front_valid || next_held;
+    if (cand_held && (!front_valid || ahead(cand_picture, front))) front = cand_picture;
+    front_valid = front_valid || cand_held;
+  end
 
   assign deciding  = !(restart_take || prev_drop || next_drop || cand_drop);
-  assign compare   = deciding && prev_held && next_held && cand_held;
+  assign prev_late = prev_held && late(prev_picture, front);
+  assign next_late = next_held && late(next_picture, front);
+  assign cand_late = cand_held && late(cand_picture, front);
   assign prev_full = prev_held && (prev_blocked || !prev_room);
   assign next_full = next_held && (next_blocked || !next_room);
-  assign prev_idle_drop = deciding && prev_full && !next_held && next_starved && !prev_idle_spent;
-  assign next_idle_drop = deciding && next_full && !prev_held && prev_starved && !next_idle_spent;
+
+  assign prev_idle_drop = deciding && prev_full && !prev_late && !next_held && next_starved && !prev_idle_spent;
+  assign next_idle_drop = deciding && next_full && !next_late && !prev_held && prev_starved && !next_idle_spent;
+  assign cand_idle_drop = deciding && cand_full && !cand_late && !prev_held && !next_held && prev_starved
+                       && next_starved && !cand_idle_spent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,17 +126,21 @@ module mci_sequencer (
       prev_drop       <= 1'b0;
       next_drop       <= 1'b0;
       cand_drop       <= 1'b0;
+      aim_valid       <= 1'b0;
+      aim             <= 4'd0;
       prev_idle_spent <= 1'b0;
       next_idle_spent <= 1'b0;
+      cand_idle_spent <= 1'b0;
     end else begin
-      restart_take    <= compare && prev_picture == next_picture && next_picture == cand_picture;
-      prev_drop       <= (compare && (behind(prev_picture, next_picture) || behind(prev_picture, cand_picture)))
-                      || prev_idle_drop;
-      next_drop       <= (compare && (behind(next_picture, prev_picture) || behind(next_picture, cand_picture)))
-                      || next_idle_drop;
-      cand_drop       <= compare && (behind(cand_picture, prev_picture) || behind(cand_picture, next_picture));
+      restart_take    <= deciding && prev_held && next_held && cand_held && !prev_late && !next_late && !cand_late;
+      prev_drop       <= (deciding && prev_late) || prev_idle_drop;
+      next_drop       <= (deciding && next_late) || next_idle_drop;
+      cand_drop       <= (deciding && cand_late) || cand_idle_drop;
+      aim_valid       <= front_valid;
+      aim             <= prev_idle_drop || next_idle_drop || cand_idle_drop ? front + 4'd1 : front;
       prev_idle_spent <= prev_idle_spent || prev_idle_drop;
       next_idle_spent <= next_idle_spent || next_idle_drop;
+      cand_idle_spent <= cand_idle_spent || cand_idle_drop;
     end
   end
 
