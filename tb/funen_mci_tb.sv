@@ -2674,6 +2674,133 @@ module funen_mci_tb;
     if (beat_index < expected_stream.size()) fail("starve: the pictures after the restart did not all come out");
   endtask
 
+  // IDLE DROP OF A FULL FILL PORT
+
+  // Pixel reset with the held fill port and the candidate port at the start of picture u and
+  // the waiting fill port 16 words before it. After the reset the waiting port discards 8
+  // words of u - 1 and is then offered nothing, the held port takes the start and 249 more
+  // words of u, and the candidate port takes only the start, so its queue never fills. Once
+  // the waiting port has been offered nothing for 350 cycles, the held port is given the rest
+  // of row pair 15. Its window is then full while the waiting port has waited inside a picture
+  // for more than 255 cycles, so it must drop u at once, and the restart must come on u + 1.
+  // The waiting port is offered words again 100 cycles after the window filled. Both moments
+  // fall between the ends of the waiting port's first and second 256 idle cycles, so a drop
+  // made only at the end of such a period would be missed and the restart would fall on u.
+  task automatic idle_drop(string name, int held, picture_t p);
+    int waiting;
+    int first;
+    int u;
+    int restart;
+    int idle_edge;
+    int full_edge;
+    int checked;
+    string held_name;
+    string waiting_name;
+
+    waiting = 1 - held;
+    held_name = held == PREV ? "fill_prev" : "fill_next";
+    waiting_name = waiting == PREV ? "fill_prev" : "fill_next";
+    first = pictures.size();
+    for (int i = 0; i < 4; i++) begin
+      p.seed = 311 + 10 * held + i;
+      add_picture(p);
+    end
+    u = first + 1;
+
+    // Ports placed for the reset
+    port_hold_at[held] = picture_fill_start[u];
+    port_hold_at[waiting] = picture_fill_start[u] - 16;
+    port_hold_at[CAND] = picture_cand_start[u];
+    for (int i = 0; i < 20000 && (port_index[held] < port_hold_at[held] || port_index[waiting] < port_hold_at[waiting]
+                                  || port_index[CAND] < port_hold_at[CAND]); i++) @(step_done);
+    pixel_cycles(20);
+
+    // Reset
+    clear_beat_record();
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        port_hold_at[held] = picture_fill_start[u] + 250;
+        port_hold_at[waiting] = picture_fill_start[u] - 8;
+        port_hold_at[CAND] = picture_cand_start[u] + 1;
+        restart_low = u;
+        restart_high = u + 2;
+        capture_first_beat = 1;
+      end
+    join
+    $display("%s: reset at edge %0d, %s, %s, %s", name, pixel_fall_edge, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (restart != u) fail($sformatf("%s: the ports did not stand at picture %0d at the reset", name, u));
+
+    // Waiting port idle, held port short of full
+    for (int i = 0; i < 2000 && (port_fire_index[waiting] != picture_fill_start[u] - 9
+                                 || port_fire_index[held] != picture_fill_start[u] + 249); i++) @(step_done);
+    idle_edge = port_fire_edge[waiting];
+    while (edge_count - idle_edge < 350) @(step_done);
+    if (port_fire_index[waiting] != picture_fill_start[u] - 9 || port_fire_index[held] != picture_fill_start[u] + 249
+        || port_fire_index[CAND] != picture_cand_start[u])
+      fail($sformatf("%s: the ports did not stand as intended before the window filled; %s, %s, %s", name,
+                     port_position(PREV), port_position(NEXT), port_position(CAND)));
+
+    // Held port full
+    // The window is taken as full from the accept of the last word of row pair 15, a few
+    // cycles before that word is written.
+    port_hold_at[held] = -1;
+    for (int i = 0; i < 200 && port_fire_index[held] < picture_fill_start[u] + 255; i++) @(step_done);
+    full_edge = port_fire_edge[held];
+    while (edge_count - full_edge < 100) @(step_done);
+    $display("%s: %s offered nothing from edge %0d, %s full at edge %0d, %s offered words again at edge %0d", name,
+             waiting_name, idle_edge, held_name, full_edge, waiting_name, edge_count);
+    if (port_fire_index[held] < picture_fill_start[u] + 255 || full_edge - idle_edge > 400
+        || edge_count - idle_edge > 480)
+      fail($sformatf("%s: the window did not fill between the ends of the first and second 256 idle cycles", name));
+    port_hold_at[waiting] = -1;
+    port_hold_at[CAND] = -1;
+
+    // First beat, or a hang
+    checked = beats_checked;
+    for (int i = 0; i < 8000 && beats_checked == checked; i++) @(step_done);
+    restart = -1;
+    for (int n = u; n <= u + 2; n++)
+      if (beats_checked > checked && captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: no beat of picture %0d, %0d or %0d within 8000 cycles; %s, %s, %s", name, u, u + 1, u + 2,
+                     port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the reset pin rose, restart on picture %0d", name,
+             edge_count - pixel_rise_edge, restart);
+    if (restart != u + 1)
+      fail($sformatf("%s: restart on picture %0d, expected %0d, because %s must drop %0d once its window is full",
+                     name, restart, u + 1, held_name, u));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+  endtask
+
+  task automatic test_pixel_reset_idle_drop();
+    picture_t p;
+
+    // Every wait below is bounded, and the run would otherwise reach the watchdog.
+    watchdog_us += 20;
+
+    p = with_penalties(make_picture(1, 10, 20, 52, 2300, CONTENT_MOTION, VECTORS_MOTION, 311), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+    idle_drop("idle drop prev", PREV, p);
+    idle_drop("idle drop next", NEXT, p);
+  endtask
+
   // FILL PORTS PAUSED IN TURN
 
   // Power-up with a fill engine that offers nothing on fill_prev for the first 800 cycles of a
@@ -2740,7 +2867,7 @@ module funen_mci_tb;
     picture_lead = -1;
   endtask
 
-  // FILL_NEXT LATE AFTER POWER-UP
+  // FILL PORT LATE AFTER POWER-UP
 
   // Start words and first beats of the pictures from first on, numbered from number
   task automatic renumber_pictures(int first, int number);
@@ -2752,14 +2879,15 @@ module funen_mci_tb;
     end
   endtask
 
-  // Power-up with every port offered a transfer in every cycle, except that fill_next is
-  // offered nothing for the first hold_cycles after the resets are released. The candidate
-  // stream begins with picture 15. With cand_behind set, the fill engine never offers that
-  // picture and begins on picture 0, and no port is offered a picture more than one past
+  // Power-up with every port offered a transfer in every cycle, except that the fill port
+  // late is offered nothing for the first hold_cycles after the resets are released. The
+  // candidate stream begins with picture 15. With cand_behind set, the fill engine never offers
+  // that picture and begins on picture 0, and no port is offered a picture more than one past
   // another port's. Otherwise the fill ports begin on picture 15 too and are never offered a
-  // picture past the candidate port's. The restart must come on the first picture that the
-  // fill ports offer or on one of the next two, and every beat from there must be exact.
-  task automatic late_next(string name, int hold_cycles, bit cand_behind);
+  // picture past the candidate port's. The late port has discarded nothing, so it never counts
+  // as waiting and the other fill port keeps its full window. The restart must come exactly on
+  // the first picture that the fill ports offer, and every beat from there must be exact.
+  task automatic late_fill(string name, int late, int hold_cycles, bit cand_behind);
     picture_t p;
     int first;
     int fill_first;
@@ -2790,7 +2918,7 @@ module funen_mci_tb;
     renumber_pictures(first, 15);
     port_index[PREV] = picture_fill_start[fill_first];
     port_index[NEXT] = picture_fill_start[fill_first];
-    port_hold_at[NEXT] = picture_fill_start[fill_first];
+    port_hold_at[late] = picture_fill_start[fill_first];
     picture_lead = cand_behind ? 1 : -1;
     fill_cand_lead = cand_behind ? -1 : 0;
     restart_low = fill_first;
@@ -2806,11 +2934,11 @@ module funen_mci_tb;
     quiet = 0;
     while (beats_checked == checked && quiet < 3000 && edge_count - traffic_edge < 20000) begin
       @(step_done);
-      if (edge_count >= release_edge) port_hold_at[NEXT] = -1;
+      if (edge_count >= release_edge) port_hold_at[late] = -1;
       quiet_start = last_transfer_edge() > release_edge ? last_transfer_edge() : release_edge;
       quiet = edge_count - quiet_start;
     end
-    port_hold_at[NEXT] = -1;
+    port_hold_at[late] = -1;
     if (beats_checked == checked) begin
       fail($sformatf("%s: restart hung, no beat %0d cycles after the traffic began, last transfer at edge %0d; %s, %s, %s (pictures from %0d numbered from 15)",
                      name, edge_count - traffic_edge, last_transfer_edge(), port_position(PREV), port_position(NEXT),
@@ -2831,6 +2959,9 @@ module funen_mci_tb;
     $display("%s: first beat %0d edges after the traffic began, restart on picture %0d (number %0d), %s, %s, %s", name,
              edge_count - traffic_edge, restart, pictures[restart].number, port_position(PREV), port_position(NEXT),
              port_position(CAND));
+    if (restart != fill_first)
+      fail($sformatf("%s: restart on picture %0d (number %0d), expected %0d (number %0d), the first that all three ports show",
+                     name, restart, pictures[restart].number, fill_first, pictures[fill_first].number));
 
     // Rest of the pictures
     wait_restart_out(name, restart, 8000);
@@ -2846,9 +2977,9 @@ module funen_mci_tb;
     fill_cand_lead = -1;
   endtask
 
-  task automatic test_pixel_reset_late_next();
-    late_next("late next 1800", 1800, 1);
-    late_next("late next 4500", 4500, 0);
+  task automatic test_pixel_reset_late_fill();
+    late_fill("late next 1800", NEXT, 1800, 1);
+    late_fill("late prev 4500", PREV, 4500, 0);
   endtask
 
   // MAIN
@@ -2870,12 +3001,14 @@ module funen_mci_tb;
         test_pixel_reset_counts();
         test_pixel_reset_skew();
         test_pixel_reset_starve();
+        test_pixel_reset_idle_drop();
         test_pixel_reset_turns();
-        test_pixel_reset_late_next();
+        test_pixel_reset_late_fill();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
+      "pixel_reset_idle_drop": test_pixel_reset_idle_drop();
       "pixel_reset_turns": test_pixel_reset_turns();
-      "pixel_reset_late_next": test_pixel_reset_late_next();
+      "pixel_reset_late_fill": test_pixel_reset_late_fill();
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
