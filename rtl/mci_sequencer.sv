@@ -83,6 +83,9 @@ module mci_sequencer (
   logic [3:0] aim;
   logic       front_valid;
   logic [3:0] front;
+  logic       prev_front;
+  logic       next_front;
+  logic       cand_front;
   logic       prev_late;
   logic       next_late;
   logic       cand_late;
@@ -97,21 +100,25 @@ module mci_sequencer (
   logic       next_idle_spent;
   logic       cand_idle_spent;
 
-  always_comb begin
-    front_valid = aim_valid;
-    front       = aim;
-    if (prev_held && (!front_valid || ahead(prev_picture, front))) front = prev_picture;
-    front_valid = front_valid || prev_held;
-    if (next_held && (!front_valid || ahead(next_picture, front))) front = next_picture;
-    front_valid = front_valid || next_held;
-    if (cand_held && (!front_valid || ahead(cand_picture, front))) front = cand_picture;
-    front_valid = front_valid || cand_held;
-  end
+  // Every pair is compared at once, which keeps the decisions a few gates deep. An equal number
+  // leaves the front with the aim or the earlier port in the order prev, next, cand.
+  assign cand_front  = cand_held && (!aim_valid || ahead(cand_picture, aim))
+                    && (!prev_held || ahead(cand_picture, prev_picture))
+                    && (!next_held || ahead(cand_picture, next_picture));
+  assign next_front  = !cand_front && next_held && (!aim_valid || ahead(next_picture, aim))
+                    && (!prev_held || ahead(next_picture, prev_picture));
+  assign prev_front  = !cand_front && !next_front && prev_held && (!aim_valid || ahead(prev_picture, aim));
+  assign front       = cand_front ? cand_picture : next_front ? next_picture : prev_front ? prev_picture : aim;
+  assign front_valid = aim_valid || prev_held || next_held || cand_held;
+
+  assign prev_late = prev_held && ((aim_valid && late(prev_picture, aim)) || (next_held && ahead(next_picture, prev_picture))
+                                || (cand_held && ahead(cand_picture, prev_picture)));
+  assign next_late = next_held && ((aim_valid && late(next_picture, aim)) || (prev_held && ahead(prev_picture, next_picture))
+                                || (cand_held && ahead(cand_picture, next_picture)));
+  assign cand_late = cand_held && ((aim_valid && late(cand_picture, aim)) || (prev_held && ahead(prev_picture, cand_picture))
+                                || (next_held && ahead(next_picture, cand_picture)));
 
   assign deciding  = !(restart_take || prev_drop || next_drop || cand_drop);
-  assign prev_late = prev_held && late(prev_picture, front);
-  assign next_late = next_held && late(next_picture, front);
-  assign cand_late = cand_held && late(cand_picture, front);
   assign prev_full = prev_held && (prev_blocked || !prev_room);
   assign next_full = next_held && (next_blocked || !next_room);
 
@@ -120,6 +127,7 @@ module mci_sequencer (
   assign cand_idle_drop = deciding && cand_full && !cand_late && !prev_held && !next_held && prev_starved
                        && next_starved && !cand_idle_spent;
 
+  // A port that is not late holds the front, so the aim after its idle drop is its own number plus one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_take    <= 1'b0;
@@ -137,7 +145,10 @@ module mci_sequencer (
       next_drop       <= (deciding && next_late) || next_idle_drop;
       cand_drop       <= (deciding && cand_late) || cand_idle_drop;
       aim_valid       <= front_valid;
-      aim             <= prev_idle_drop || next_idle_drop || cand_idle_drop ? front + 4'd1 : front;
+      aim             <= prev_idle_drop ? prev_picture + 4'd1
+                       : next_idle_drop ? next_picture + 4'd1
+                       : cand_idle_drop ? cand_picture + 4'd1
+                       : front;
       prev_idle_spent <= prev_idle_spent || prev_idle_drop;
       next_idle_spent <= next_idle_spent || next_idle_drop;
       cand_idle_spent <= cand_idle_spent || cand_idle_drop;
