@@ -474,10 +474,13 @@ placement. ``flow/spares.tcl`` lays each of these two groups out itself on legal
 rows nearest that centre, at most 10 um of a row each, filled outward from the centre's x in
 turn to the right and the left, and makes its cells FIRM, so that detailed placement and the
 placement's repair move the other cells and not the group. The scan stage makes them PLACED
-again. Where the centre lies off the rows, the group stands on the nearest row: the centre of
-``mci_regs``' flops lies in the macro halo 4.6 um below the centre band's first row, so
-``spare_regs`` stands on that row, 4.8 um from the centre after global placement and 4.9 um
-in ``3_place.odb`` (``make check-floorplan``, limit 5 um; run ``route_fourteenth``).
+again. Where the centre lies off the rows, the group stands on the nearest row. In the
+fifteenth pass the flops of ``mci_regs`` lie on both sides of ``cache_next``'s bank 0, and
+their centre, (36.3, 41.8) um, falls over that macro. The nearest rows end at the west
+region's edge at x = 31.0 um, 5.3 um away, and ``spare_regs`` stands 6.9 um from the centre,
+so ``make check-floorplan`` fails on it (limit 5 um; run ``route_fifteenth``, and a row in
+``signoff/pending``). In the fourteenth pass the centre lay in the macro halo below the centre
+band and the group stood 4.9 um from it.
 
 - ``spare_regs`` stands by the centre of the 167 flops of ``mci_regs`` (``regs/*``), on the row nearest it.
 - ``spare_status`` stands at the centre of the 40 status copy registers of
@@ -554,7 +557,10 @@ The figures below are from the fourteenth pass's ``make place``, ``make scan`` a
      - 345.7 ps and 72.3 ps
 
 Both ECO groups stand in the west region beside the AHB pins, next to the registers they
-serve.
+serve. In the fifteenth pass ``3_place.odb`` holds 754 spare cells of 68,048 instances
+(1.11%), every cell lies within 17.8 um of a group's centre, ``spare_regs`` stands 6.9 um and
+``spare_status`` 0.2 um from their registers' centres, and the tree's database reads 341.8 ps
+and 68.2 ps (run ``route_fifteenth``).
 
 What is checked
 ---------------
