@@ -58,6 +58,8 @@ Closed by the fourteenth pass (run [route_fourteenth]):
 - The specification's "Picture restart" and the interface note's "Pixel reset" and "Fill ports" state the restart as the RTL makes it, and that words of row pair 15 written before their picture starts are checked when it starts and not at all if it is dropped.
 - The block is laid out again from the mended RTL and signed off: `SIGNOFF PASS funen_mci: 31 passed`, with every figure of the table above met except release 1.2's idle ratio.
 
+Fifteenth pass (run [route_fifteenth], commit ffea540's stage inputs, views committed in c40a07c): the restart mend for a fill engine at its limit of pictures ahead of the candidate port is laid out, with setup +7.3 ps and hold +1.9 ps, but sign-off gives `SIGNOFF FAIL` (30 passed, `faults` not judged) because `make check-floorplan` fails on `spare_regs` (6.9 um from its registers against 5 um), and the view test reads 1.1 ps against 1.0 ps on two inputs' hold. The targets table below still gives the fourteenth pass's figures; the fifteenth pass's are in its record.
+
 Open (run [route_fourteenth]):
 - In `signoff/pending`: idle (12.6%) misses release 1.2's 12.5%. The specification's 15% is met, and full load (28.06 mW) and half load (58.9%) meet release 1.2's 28.5 mW and 59.0%.
 - In `signoff/pending`: `tests/gates/run.sh` finds 11 of its 12 clock gate failure cases caught by the main testbench. `cfg_reset_lost` has not been caught since commit 399526f, and it was not at the thirteenth pass either ([Releases](doc/releases.rst), Known weaknesses).
@@ -92,3 +94,4 @@ The project needs these tools on the build machine:
 [route_twelfth]: runs/route_twelfth.rst
 [route_thirteenth]: runs/route_thirteenth.rst
 [route_fourteenth]: runs/route_fourteenth.rst
+[route_fifteenth]: runs/route_fifteenth.rst
