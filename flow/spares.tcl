@@ -254,11 +254,18 @@ utl::info FLW 990 [format "%d spare groups on pix_clk over %d standard-cell bloc
     [llength $centres] [llength $blocks] [expr {$spare_radius / $dbu}]]
 
 # ECO GROUPS
-# Two groups on fab_clk for ECOs on the registers that software sees: one at the centre of
-# mci_regs' flops, and one at the centre of mci_config_sync's status copy registers, with 48
-# more NOR2 and 4 more buffers, enough to gate the 40 status bits. Each group is laid out FIRM
-# on the rows nearest its registers' centre (pack_group); the scan stage makes it PLACED again.
-proc register_centre {patterns} {
+# Three groups on fab_clk for ECOs on the registers that software sees. mci_regs has two sets
+# that placement pulls apart: the bus side (address phase, write landing, read data, commit),
+# drawn to the AHB pins, and the configuration registers (GEOMETRY, PHASE, THRESHOLD and the
+# penalties), drawn to mci_config_sync in the centre band. In the fifteenth pass 100 of its 167
+# flops lay in the west region and 67 in the centre band, so the centre of all of them fell
+# over cache_next's bank 0, 5.3 um from the nearest row. Group regs stands at the centre of
+# the bus side and group config at the centre of the configuration registers. Group status
+# stands at the centre of mci_config_sync's status copy registers, with 48 more NOR2 and 4
+# more buffers, enough to gate the 40 status bits. Each group is laid out FIRM on the rows
+# nearest its registers' centre (pack_group); the scan stage makes it PLACED again.
+# scripts/check_floorplan.py holds the same sets.
+proc register_centre {pattern} {
     global block blocks
     set x 0
     set y 0
@@ -267,18 +274,15 @@ proc register_centre {patterns} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set box [$inst getBBox]
-                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-                incr count
-                break
-            }
+        if {[regexp $pattern [$inst getName]]} {
+            set box [$inst getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
         }
     }
     if {$count == 0} {
-        utl::error FLW 988 "No flop matches $patterns."
+        utl::error FLW 988 "No flop matches $pattern."
     }
     set x [expr {$x / $count}]
     set y [expr {$y / $count}]
@@ -296,10 +300,15 @@ proc register_centre {patterns} {
 }
 
 set status_mix [concat $group_mix {nor2 NOR2x1_ASAP7_75t_R 48 buffer BUFx2_ASAP7_75t_R 4}]
-foreach {group patterns mix} [list \
-        regs {regs/*} $group_mix \
-        status {config_sync/status_pictures* config_sync/status_errors*} $status_mix] {
-    lassign [register_centre $patterns] x y count raw_x raw_y
+# The configuration registers are those that a GEOMETRY, PHASE, THRESHOLD or PENALTY write
+# sets: phase with an index is PHASE's value, while phase_word and phase_read belong to the bus
+# side.
+set config_names {stripes|groups|rows|phase\\?\[|threshold|penalty|shadow}
+foreach {group pattern mix} [list \
+        regs "^regs/(?!($config_names))" $group_mix \
+        config "^regs/($config_names)" $group_mix \
+        status {^config_sync/status_(pictures|errors)} $status_mix] {
+    lassign [register_centre $pattern] x y count raw_x raw_y
     incr spare_cells [spare_group $group $x $y $fabric_clock $mix]
     pack_group $::group_insts $raw_x $raw_y 10.0
     set gx 0.0
@@ -320,6 +329,6 @@ global_connect
 foreach inst $untouchable {
     $inst setDoNotTouch 1
 }
-utl::info FLW 992 "$spare_cells spare cells in [expr {[llength $centres] + 2}] groups, [llength $untouchable] of them dont_touch."
+utl::info FLW 992 "$spare_cells spare cells in [expr {[llength $centres] + 3}] groups, [llength $untouchable] of them dont_touch."
 
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb

@@ -179,9 +179,13 @@ SPARE_KINDS = {"inverter": "INV", "buffer": "BUF", "nand2": "NAND2", "nor2": "NO
                "ao21": "AO21", "oa21": "OA21", "xor2": "XOR2", "gate": "ICG", "flop": "SDFH", "tie": "TIELO"}
 GROUP_MIX = {kind: 1 for kind in SPARE_KINDS}
 GROUP_MIX["flop"] = 2
+# mci_regs' bus side and its configuration registers, which placement pulls apart, each have a
+# group; flow/spares.tcl holds the same sets.
+CONFIG_NAMES = r"stripes|groups|rows|phase\\?\[|threshold|penalty|shadow"
 ECO_GROUPS = {
-    "regs": (("regs/",), {}),
-    "status": (("config_sync/status_pictures", "config_sync/status_errors"), {"nor2": 48, "buffer": 4}),
+    "regs": (rf"^regs/(?!({CONFIG_NAMES}))", {}),
+    "config": (rf"^regs/({CONFIG_NAMES})", {}),
+    "status": (r"^config_sync/status_(pictures|errors)", {"nor2": 48, "buffer": 4}),
 }
 spare_name = re.compile(r"^spare_(c\d+_r\d+|" + "|".join(ECO_GROUPS) + r")_(" + "|".join(SPARE_KINDS) + r")_(\d+)$")
 
@@ -307,9 +311,9 @@ for inst in block.getInsts():
 check(worst[0] <= SPARE_REACH, f"every cell within {worst[0]:.1f} um of a spare group's centre, the farthest "
       f"{worst[1]} from {worst[2]} (limit {SPARE_REACH:.0f} um)")
 
-for group, (prefixes, extra) in ECO_GROUPS.items():
+for group, (pattern, extra) in ECO_GROUPS.items():
     registers = [centre(inst) for inst in block.getInsts()
-                 if inst.getName().startswith(prefixes) and inst.getMaster().getName().startswith("SDFH")]
+                 if re.match(pattern, inst.getName()) and inst.getMaster().getName().startswith("SDFH")]
     if group not in groups or not registers:
         check(False, f"spare group {group} and its registers ({len(registers)} flops)")
         continue
