@@ -34,7 +34,7 @@ NETLIST_INPUTS := $(wildcard rtl/*.sv)
 CONSTRAINT_INPUTS := $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS := $(addprefix flow/,pins.tcl floorplan_hook.tcl scan_swap.tcl check_constraints.tcl macros.tcl \
 	check_macros.tcl pdn.tcl check_grid.tcl layer_rc.tcl)
-SPARE_INPUTS := flow/spares.tcl
+SPARE_INPUTS := flow/spares.tcl flow/port_buffers.tcl
 
 # Yosys reads only the clock period from the constraints.
 $(STAMPS)/netlist: FORCE
@@ -71,8 +71,9 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
 
 # Spare cells are added after global placement, on the grid that flow/spares.tcl derives, and
-# detailed placement legalizes them with the rest; the two ECO groups come laid out and FIRM.
-# The spares are a step of their own, so that a change to them keeps the global placement.
+# detailed placement legalizes them with the rest; the three ECO groups come laid out and FIRM.
+# The same step puts each port buffer at its port (flow/port_buffers.tcl). It is a step of its
+# own, so that a change to it keeps the global placement.
 $(RESULTS)/3_3_place_gp_no_spares.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mv $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp_no_spares.odb

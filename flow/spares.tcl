@@ -323,6 +323,9 @@ foreach {group pattern mix} [list \
         [expr {hypot($gx - $raw_x, $gy - $raw_y) / $dbu}] $count [expr {double($raw_x) / $dbu}] [expr {double($raw_y) / $dbu}]]
 }
 
+# PORT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # DONT_TOUCH
 # global_connect skips dont_touch cells, so the supplies are connected first.
 global_connect
