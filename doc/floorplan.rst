@@ -240,6 +240,16 @@ own track. ``flow/pins.tcl`` spreads each group evenly over its stretch of the e
 That is 852 signal pins: 646 on the west edge, 82 on the east, 90 on the south and 34 on the
 north.
 
+At global placement 738 ports have a port buffer: every port with a load or a driver but the
+clocks, ``scan_en``, ``scan_mode`` and the scan chain ports, whose buffers and gates the scan
+stage adds later. Global placement draws a port buffer toward the port's loads: in the fifteenth pass the buffers of ``out_ready``,
+``ahb_hwrite``, ``pix_rst_n`` and ``fab_rst_n`` stood 49 to 51 um from their pins. The top's
+driver then drove that wire, and the Liberty views, which give an input one lumped capacitance,
+read its hold 1.1 ps later than flat timing. After global placement ``flow/port_buffers.tcl``
+puts each port buffer on the nearest point of the rows to its pin, and detailed placement
+legalizes it there, so the port's net inside the block is a stub. The scan chain ports' buffers
+are not moved.
+
 Routing layers and power grid
 -----------------------------
 
@@ -468,21 +478,26 @@ A group is named by the column and row of its centre among all the centres (``c0
 ECO groups
 ~~~~~~~~~~
 
-Two more groups stand beside the fabric-domain registers that software sees. Their flops are
+Three more groups stand beside the fabric-domain registers that software sees. Their flops are
 on ``fab_clk``, and each stands at the centre of its registers, found by name after global
-placement. ``flow/spares.tcl`` lays each of these two groups out itself on legal sites, on the
+placement. ``flow/spares.tcl`` lays each of these groups out itself on legal sites, on the
 rows nearest that centre, at most 10 um of a row each, filled outward from the centre's x in
 turn to the right and the left, and makes its cells FIRM, so that detailed placement and the
 placement's repair move the other cells and not the group. The scan stage makes them PLACED
-again. Where the centre lies off the rows, the group stands on the nearest row. In the
-fifteenth pass the flops of ``mci_regs`` lie on both sides of ``cache_next``'s bank 0, and
-their centre, (36.3, 41.8) um, falls over that macro. The nearest rows end at the west
-region's edge at x = 31.0 um, 5.3 um away, and ``spare_regs`` stands 6.9 um from the centre,
-so ``make check-floorplan`` fails on it (limit 5 um; run ``route_fifteenth``, and a row in
-``signoff/pending``). In the fourteenth pass the centre lay in the macro halo below the centre
-band and the group stood 4.9 um from it.
+again. Where the centre lies off the rows, the group stands on the nearest row.
 
-- ``spare_regs`` stands by the centre of the 167 flops of ``mci_regs`` (``regs/*``), on the row nearest it.
+Placement pulls the flops of ``mci_regs`` apart: the bus side toward the AHB pins in the west
+region, and the configuration registers toward ``mci_config_sync`` in the centre band. Their
+common centre then falls over ``cache_next``'s bank 0, 5.3 um from the nearest row (run
+``route_fifteenth``), so each set has a group of its own:
+
+- ``spare_regs`` stands at the centre of the bus side of ``mci_regs``: every flop of
+  ``regs/*`` that is not a configuration register (address phase, write landing, read data,
+  ``commit``, the AHB response).
+- ``spare_config`` stands at the centre of the configuration registers of ``mci_regs``, those
+  that a GEOMETRY, PHASE, THRESHOLD or PENALTY write sets (``regs/stripes``, ``groups``,
+  ``rows``, ``phase[*]``, ``threshold``, and the penalties, which the netlist names
+  ``regs/shadow[*]`` after the module's output).
 - ``spare_status`` stands at the centre of the 40 status copy registers of
   ``mci_config_sync``. The netlist names them after the module's outputs
   (``config_sync/status_pictures[*]`` and ``config_sync/status_errors[*]``).
@@ -497,33 +512,39 @@ So ``spare_status`` holds 48 more NOR2x1, which leaves 8 for corrections, and 4 
    * - Kind
      - Grid groups (52)
      - ``spare_regs``
+     - ``spare_config``
      - ``spare_status``
      - Total
    * - ``nor2``
      - 52
      - 1
+     - 1
      - 49
-     - 102
+     - 103
    * - ``buffer``
      - 52
      - 1
+     - 1
      - 5
-     - 58
+     - 59
    * - ``flop``
      - 104
      - 2
      - 2
-     - 108
+     - 2
+     - 110
    * - every other kind (9 kinds)
      - 52 each
      - 1 each
      - 1 each
-     - 54 each
+     - 1 each
+     - 55 each
    * - total
      - 676
      - 13
+     - 13
      - 65
-     - 754
+     - 767
 
 Placed groups
 ~~~~~~~~~~~~~
@@ -579,7 +600,8 @@ For the spare cells it prints the count by kind and checks:
   groups) with no gate in between, and with SE on ``scan_en``;
 - that every cell is within 20 um of a group's centre. A cell that global placement left
   over a macro counts at the nearest point of the rows;
-- that each ECO group's centre is within 5 um of the centre of its registers.
+- that each ECO group's centre is within 5 um of the centre of its registers, with the same
+  sets of registers as ``flow/spares.tcl``.
 
 ``make check-floorplan-fault`` also removes the group nearest the core's centre from a copy of
 the database (``tests/faults/spare_group.tcl``) and requires the check to fail on its reach.

@@ -405,3 +405,17 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,497 um2 of standard cells after the ECO
+
+   * - ``route_fifteenth``
+     - RTL with the restart's aim and the candidate port's idle drop, from synthesis in one
+       ``make signoff`` in a checkout of its own; ``SIGNOFF FAIL``, 30 passed, after the views
+       were committed: ``faults`` not judged, because ``make check-floorplan`` fails on
+       ``spare_regs`` (6.9 um from its registers' centre, which lies over a macro); the view
+       test 1.1 ps optimistic on two inputs' hold; full load 27.86 mW; release 1.2's idle and
+       half load ratios missed (12.8%, 59.2%)
+     - +0.03 ps after the global route stage's repair, +7.3 ps in sign-off
+     - +0.2 ps after the tree stage
+     - +11.3 ps after the tree; +1.9 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,475 um2 of standard cells after the ECO
