@@ -178,8 +178,8 @@ Findings E1 to E5 came from reading the job of release 1.2 (spare cells in the b
    * - E2
      - high
      - Spare flops with tied inputs are either SDFH, which the stitch counts against the flops reached from the clocks (FLW-921 stops the scan stage), or plain flops, which the floorplan check fails and which sit outside full scan. An ECO that clocks a new flop adds a sink that a kept clock tree refuses.
-     - Spare flops are scan flops in the chains with D tied, clocked from the free tree of ``pix_clk`` (``fab_clk`` in the groups beside ``mci_regs`` and the status copy), with SE on the scan enable tree, so every scan link out of one is timed in both modes. The group's spare clock gate has every input on the tie. A held gate in front of the flops, as in the eleventh pass, left them with no clock in either mode, since the timer takes a gate with ENA on a tie low for a constant. An ECO rewires D and Q only, or moves a spare flop behind the spare gate.
-     - ``make check-floorplan`` (754 spare cells in 54 groups, every flop clocked from its port with no gate), the stitch's count of 108 spare flops in the chains, ``make scan-shift`` through all 16 chains, sign-off's ``equiv`` and ``constrained`` in both modes, and the power ratios with the spares (runs ``route_eleventh``, ``route_twelfth``).
+     - Spare flops are scan flops in the chains with D tied, clocked from the free tree of ``pix_clk`` (``fab_clk`` in the groups beside the bus side of ``mci_regs``, its configuration registers and the status copy), with SE on the scan enable tree, so every scan link out of one is timed in both modes. The group's spare clock gate has every input on the tie. A held gate in front of the flops, as in the eleventh pass, left them with no clock in either mode, since the timer takes a gate with ENA on a tie low for a constant. An ECO rewires D and Q only, or moves a spare flop behind the spare gate.
+     - ``make check-floorplan`` (754 spare cells in 54 groups, every flop clocked from its port with no gate; 767 in 55 groups since the sixteenth pass), the stitch's count of 108 spare flops in the chains (110 since the sixteenth pass), ``make scan-shift`` through all 16 chains, sign-off's ``equiv`` and ``constrained`` in both modes, and the power ratios with the spares (runs ``route_eleventh``, ``route_twelfth``, ``route_sixteenth``).
    * - E3
      - high
      - After ``pix_rst_n`` falls, the fabric side shows PIXEL_RESET at edge F and the first read that shows it samples at F + 1, while the status copy gets a zero snapshot only 2 to 3 fabric periods later. A test that reads later in the reset passes on release 1.1, and a fix that clears the copy while PIXEL_RESET is shown clears it one edge late and passes such a test in half the phases.

@@ -549,8 +549,8 @@ So ``spare_status`` holds 48 more NOR2x1, which leaves 8 for corrections, and 4 
 Placed groups
 ~~~~~~~~~~~~~
 
-The figures below are from the fourteenth pass's ``make place``, ``make scan`` and ``make cts``
-(run ``route_fourteenth``), with the estimate of the placement's parasitics for the tree.
+The figures below are from the sixteenth pass's ``make place``, ``make scan`` and ``make cts``
+(run ``route_sixteenth``), with the estimate of the placement's parasitics for the tree.
 
 .. list-table::
    :header-rows: 1
@@ -558,30 +558,24 @@ The figures below are from the fourteenth pass's ``make place``, ``make scan`` a
    * - Item
      - Value
    * - Spare cells in ``3_place.odb``
-     - 754 of 68,268 instances (1.10%)
+     - 767 of 68,037 instances (1.13%)
    * - Farthest cell from a group's centre after detailed placement
-     - 17.6 um
+     - 17.8 um
    * - Largest move of a group's centre in detailed placement
-     - 0.5 um (``c04_r01``); the two ECO groups, FIRM, do not move
+     - 0.5 um (``c07_r08``); the three ECO groups, FIRM, do not move
    * - Farthest spare cell from its own group's centre
      - 4.8 um (``spare_status``, 65 cells on rows of at most 10 um)
    * - ``spare_regs`` from the centre of its registers
-     - 4.9 um, at (36.7, 50.4) um, on the row nearest a centre inside a macro halo
+     - 0.1 um, at (25.6, 31.2) um, in the west region
+   * - ``spare_config`` from the centre of its registers
+     - 0.3 um, at (47.5, 52.5) um, in the centre band
    * - ``spare_status`` from the centre of its registers
-     - 0.2 um, at (21.8, 49.5) um
+     - 0.2 um, at (22.6, 47.2) um, in the west region
    * - Spare flops in the chains
-     - 108 (104 on ``pix_clk``, 4 in the ``fab_clk`` chain), by chain 4 6 12 6 6 8 8 10 2 5 5
-       6 12 10 4 4
-   * - Spare flops' clock arrival after the tree (SS, late)
-     - 164.4 to 339.2 ps, the four on ``fab_clk`` earliest
+     - 110 (104 on ``pix_clk``, 6 in the ``fab_clk`` chain), by chain 4 6 12 6 4 8 8 6 6 6 6
+       4 14 10 4 6
    * - Pixel clock insertion and skew after the tree
-     - 345.7 ps and 72.3 ps
-
-Both ECO groups stand in the west region beside the AHB pins, next to the registers they
-serve. In the fifteenth pass ``3_place.odb`` holds 754 spare cells of 68,048 instances
-(1.11%), every cell lies within 17.8 um of a group's centre, ``spare_regs`` stands 6.9 um and
-``spare_status`` 0.2 um from their registers' centres, and the tree's database reads 341.8 ps
-and 68.2 ps (run ``route_fifteenth``).
+     - 345.9 ps and 69.6 ps
 
 What is checked
 ---------------

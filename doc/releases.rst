@@ -321,11 +321,29 @@ case. The fourteenth pass (run `route_fourteenth <../runs/route_fourteenth.rst>`
 block out again from that RTL and gives ``SIGNOFF PASS`` with 31 checks passing. It is not a
 release: release 1.2's idle ratio is missed, and no release run was made.
 
+A fill engine that runs as far ahead of the candidate port as it allows itself then hung the
+restart: once each fill port had made its idle drop, neither could hold a start again, and the
+candidate port left its held start only through the compare. The sequencer now keeps the
+latest start held since the reset, or the picture after an idle drop, and a port whose held
+start is behind it drops that start at once; an idle drop needs the waiting ports to have
+discarded a transfer since the reset, and the candidate port makes one of its own. The
+fifteenth pass (run `route_fifteenth <../runs/route_fifteenth.rst>`__) laid that RTL out and
+gave ``SIGNOFF FAIL`` with 30 checks passing: the flops of ``mci_regs`` lay on both sides of
+``cache_next``'s bank 0, so the ECO group beside them stood 6.9 um from their centre and
+``faults`` could not judge ``macro_turned``, and the view test read 1.1 ps on two inputs whose
+port buffers stood about 50 um from their pins. The sixteenth pass (run `route_sixteenth
+<../runs/route_sixteenth.rst>`__) gives the bus side and the configuration registers of
+``mci_regs`` an ECO group each, puts every port buffer at its pin after global placement, and
+laid the block out again from placement. It gives ``SIGNOFF PASS`` with 31 checks passing, once its views were committed. It is not a release: release
+1.2's idle and half load ratios are missed, and no release run was made.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Sixteenth pass
+     - Fifteenth pass
      - Fourteenth pass
      - Thirteenth pass
      - Twelfth pass
@@ -333,59 +351,79 @@ release: release 1.2's idle ratio is missed, and no release run was made.
    * - Sign-off
      - SIGNOFF PASS
      - PASS
+     - FAIL on ``faults`` (``macro_turned`` not judged)
+     - PASS
      - PASS
      - OPEN on ``faults`` (``macro_turned`` not judged)
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 67,657
+     - 67,610
      - 67,791
      - 66,830
      - 66,911
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,234 (89)
+     - 1,163 (91)
      - 1,149 (83)
      - 1,174 (104)
      - 1,190 (95)
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
+     - 27.90 mW
+     - 27.86 mW
      - 28.06 mW
      - 27.82 mW
      - 28.40 mW
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 12.8% and 59.1%
+     - 12.8% and 59.2%
      - 12.6% and 58.9%
      - 12.8% and 58.97%
      - 13.5% and 59.2%
      - 12.1% and 58.6%
    * - Worst cell slew at SS
      - at most 300 ps (release 1.2)
+     - 271.9 ps
+     - 275.6 ps
      - 264.8 ps
      - 284.5 ps
      - 276.5 ps
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +7.5 ps and +5.2 ps
+     - +7.3 ps and +1.9 ps
      - +10.6 ps and +3.0 ps
      - +9.5 ps and +6.4 ps
      - +10.1 ps and +6.2 ps
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 345.9 and 69.6 ps, 295.0 and 66.4 ps
+     - 341.8 and 68.2 ps, 296.1 and 64.0 ps
      - 345.7 and 72.3 ps, 298.9 and 67.6 ps
      - 345.7 and 68.3 ps, 302.2 and 69.4 ps
      - 353.9 and 70.3 ps, 311.3 and 71.9 ps
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 29.3 ps
+     - 30.5 ps
      - 31.4 ps
      - 32.6 ps
      - 31.3 ps
      - 32.4 ps
    * - Main testbench
      - 12 runs
+     - 12 runs, 11 of 12 gate failure cases
+     - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
@@ -396,8 +434,8 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- Idle misses release 1.2's target of 12.5% (12.6% in the fourteenth pass; the
-  specification's 15% is met).
+- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (12.8% and 59.1% in the
+  sixteenth pass; the specification's 15% and 60% are met).
 - The main testbench catches 11 of the 12 clock gate failure cases of ``tests/gates/run.sh``
   (see Known weaknesses).
 
@@ -442,15 +480,13 @@ Known weaknesses
   once at most after the reset). An upstream that pauses a port that long in the middle of a
   picture at such a moment restarts on a later picture than the first that all three ports
   show.
-- The centre of ``mci_regs``' flops lies in a macro halo, 4.6 um from the nearest row, so
-  ``spare_regs`` keeps only 0.1 um of ``make check-floorplan``'s 5 um from that centre (4.9 um
-  in the fourteenth pass).
-- On the tree's database the latest register keeps 4.3 ps of the 350 ps cap (345.7 ps in the
-  fourteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
-  298.9 ps.
-- Hold in sign-off is +3.0 ps in the fourteenth pass, on the write data of a cache macro, and
-  the view test reads 0.99 ps optimistic against its 1.0 ps (hold of ``fill_prev_data[22]`` at
-  SS).
+- An ECO group stands at the centre of its registers' set, which placement decides. A set
+  that placement splits across a macro has its centre off the rows, as ``mci_regs`` as a whole
+  had in the fifteenth pass; the check then fails and the sets must be split again.
+- On the tree's database the latest register keeps 4.1 ps of the 350 ps cap (345.9 ps in the
+  sixteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
+  295.0 ps.
+- Hold in sign-off is +5.2 ps in the sixteenth pass, on the write data of a cache macro.
 - 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
   most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
@@ -470,8 +506,9 @@ Known weaknesses
   latest register came under the cap in release 1.1 only with the late register step, after
   two other attempts missed (run `route_tenth <../runs/route_tenth.rst>`__), and it keeps
   4.6 ps. Trunk, H stages and leaves stay SLVT.
-- Half load is 58.6% of full load, 1.4 points under its limit and 0.4 under release 1.1's
-  target. A change that adds switching behind the gates can take it over.
+- Half load is 59.1% of full load in the sixteenth pass, 0.9 points under its limit and 0.1
+  over release 1.2's target. A change that adds switching behind the gates can take it over
+  the limit.
 - The junction links between the tree's groups can still capture later than they launch (336
   of 449 in the tree stage of release 1.1), and 66 of the 118 hold cells on scan links sit on
   them. The worst hold path of the tenth pass (+8.3 ps at FF) was one of them (run
@@ -479,13 +516,14 @@ Known weaknesses
 - The Liberty views give each input its net's capacitance range and carry no hold guard. The
   latest clock-to-output arcs carry 0.5 ps, set from the view test's own harness, whose launch
   registers are DFFHQNx1 with no wire outside the block, and in which input hold reads at most
-  0.99 ps optimistic in the fourteenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
+  0.3 ps optimistic in the sixteenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
   the pin has not been compared (a 20 ps clock transition made input hold and output setup 4.5
   to 6.4 ps optimistic at SS). Output hold needs the ``_min`` views read for min analysis
   (`Funen-MCI integration <integration.rst>`__).
-- The committed views come from the clean build of 705181b, which release 1.1's build rebuilt
-  byte for byte. A pass with another tree or ECO builds other views, and sign-off's ``rebuilt``
-  check then fails until they are committed again.
+- The committed views come from the sixteenth pass's build (commit 42eb431), which began from
+  the fifteenth pass's global placement; no build from a clean checkout has rebuilt them yet. A
+  pass with another tree or ECO builds other views, and sign-off's ``rebuilt`` check then fails
+  until they are committed again.
 - The global route stage runs on one thread (37 min in the release build, against about 16 at
   4 threads) because its database differed from run to run at 4 and 8 threads, and once, in
   the tenth pass, its design too (run `release_1_1 <../runs/release_1_1.rst>`__). At one thread

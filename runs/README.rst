@@ -419,3 +419,17 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,475 um2 of standard cells after the ECO
+
+   * - ``route_sixteenth``
+     - the fifteenth pass's RTL with an ECO group for each of ``mci_regs``' two register sets
+       and every port buffer at its pin, from the fifteenth pass's global placement in one
+       ``make signoff`` in the working checkout; ``SIGNOFF PASS``, 31 passed, after the views
+       were committed; the view test 0.3 ps at most; the own checks of ``make signoff``
+       passing; full load 27.90 mW; release 1.2's idle and half load ratios missed (12.8%,
+       59.1%)
+     - +2.9 ps after the global route stage's repair, +7.5 ps in sign-off
+     - +0.3 ps after the tree stage
+     - +10.6 ps after the tree; +5.2 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,480 um2 of standard cells after the ECO
