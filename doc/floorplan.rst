@@ -242,13 +242,14 @@ north.
 
 At global placement 738 ports have a port buffer: every port with a load or a driver but the
 clocks, ``scan_en``, ``scan_mode`` and the scan chain ports, whose buffers and gates the scan
-stage adds later. Global placement draws a port buffer toward the port's loads: in the fifteenth pass the buffers of ``out_ready``,
-``ahb_hwrite``, ``pix_rst_n`` and ``fab_rst_n`` stood 49 to 51 um from their pins. The top's
-driver then drove that wire, and the Liberty views, which give an input one lumped capacitance,
-read its hold 1.1 ps later than flat timing. After global placement ``flow/port_buffers.tcl``
+stage adds later. Global placement draws a port buffer toward the port's loads, up to 50 um
+from its pin (run ``route_fifteenth``). The top's driver would then drive that wire, whose
+resistance the Liberty views, with one lumped capacitance for an input, do not model: they
+read hold up to 1.1 ps optimistic there. After global placement ``flow/port_buffers.tcl``
 puts each port buffer on the nearest point of the rows to its pin, and detailed placement
-legalizes it there, so the port's net inside the block is a stub. The scan chain ports' buffers
-are not moved.
+legalizes it there, so the port's net inside the block is a stub: after the placement's
+repair in run ``route_sixteenth`` every port buffer stood within 4.3 um of its pin. The scan
+chain ports' buffers are not moved.
 
 Routing layers and power grid
 -----------------------------

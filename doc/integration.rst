@@ -3,7 +3,7 @@ Funen-MCI integration
 
 The converter chip places four Funen-MCI instances, one for each 4K output. Each instance is the same flat hard macro of 290.736 by 147.96 um with its own pixel clock, fabric clock, resets, AHB-Lite slave and scan chains. The instances need no connection between them, so everything below holds for each instance alone.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Release 1.1's views (commit 3eb3c39, run ``release_1_1``) were written by the clean build of commit 705181b, and the release build rebuilt them byte for byte. The figures in this note are release 1.1's unless a run is named, and the views now under ``views/`` are the fifteenth pass's (section Timing views). The clock and view figures below are the tenth pass's where the run ``route_tenth`` is named; that pass has the same design up to the clock tree's database and another global route. In release 1.1 the latest register arrives at 300.0 ps with 66.1 ps of skew, routed, and the view test passes with the same largest optimism, 0.7 ps on input hold (``runs/release_1_1.rst``). Other figures come from the sixth full pass (run ``route_sixth``), of which release 1.0 (commit a7cc646, run ``release_1_0``) is a clean rebuild with identical databases and views; the ports, budgets and floorplan did not change between the two releases.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the netlist with and without supply pins, SPEF and an integration SDC) are built by ``make views``, and the text views are committed under ``views/``. Release 1.1's views (commit 3eb3c39, run ``release_1_1``) were written by the clean build of commit 705181b, and the release build rebuilt them byte for byte. The figures in this note are release 1.1's unless a run is named, and the views now under ``views/`` are the sixteenth pass's (section Timing views). The clock and view figures below are the tenth pass's where the run ``route_tenth`` is named; that pass has the same design up to the clock tree's database and another global route. In release 1.1 the latest register arrives at 300.0 ps with 66.1 ps of skew, routed, and the view test passes with the same largest optimism, 0.7 ps on input hold (``runs/release_1_1.rst``). Other figures come from the sixth full pass (run ``route_sixth``), of which release 1.0 (commit a7cc646, run ``release_1_0``) is a clean rebuild with identical databases and views; the ports, budgets and floorplan did not change between the two releases.
 
 Instances
 ---------
@@ -316,14 +316,14 @@ No port is optimistic by more than 1 ps. The largest optimism of one port is 0.7
 
 Limits of the views:
 
-- The top sees each input pin as a lumped capacitance range, where the flat netlist has the port net's resistance. With the test's ``DFFHQNx1`` driver the difference is at most 0.7 ps on input hold. Before the ranges, one capacitance, the largest of the net, made the top's driver slower through the view in hold analysis, and input hold read about 4.5 ps optimistic at SS; release 1.0 and the first passes of release 1.1 covered it with a fixed guard (``runs/route_tenth.rst``). A much weaker driver, or a long wire on the chip's side, has not been compared.
+- The top sees each input pin as a lumped capacitance range, where the flat netlist has the port net's resistance. With the test's ``DFFHQNx1`` driver the difference is at most 0.7 ps on input hold in the tenth pass, and 0.3 ps in the sixteenth, whose port buffers stand at their pins (section Pins of `Funen-MCI floorplan <floorplan.rst>`__). Before the ranges, one capacitance, the largest of the net, made the top's driver slower through the view in hold analysis, and input hold read about 4.5 ps optimistic at SS; release 1.0 and the first passes of release 1.1 covered it with a fixed guard (``runs/route_tenth.rst``). A much weaker driver, or a long wire on the chip's side, has not been compared.
 - The clock edge at ``pix_clk`` and ``fab_clk`` is taken as sharp. A 20 ps transition at the clock pin delays the block's registers by 4.5 to 6.4 ps at SS, and the views then read input hold and output setup that much too optimistic. The chip's clock tree must allow for it.
 - The slope added along an output's port net is measured without load, so a larger load on the chip's side than one register pin makes output setup slightly optimistic.
 - The clock to output arcs of the two files of a corner were 10.5 to 30.3 ps apart at SS and 5.0 to 16.5 ps apart at FF on the release 1.0 build. A tool that reads one Liberty file for both analyses times output hold that much too late.
 - The TT views are built the same way but are not compared with flat timing.
 - No port path passes through a cache macro, so no figure above rests on the macro's typical-only view.
 
-The views committed under ``views/`` are the fifteenth pass's (run ``route_fifteenth``), written by this method, with the ``_min`` files. Against release 1.1's, the pins and outline are the same, and the arcs and input capacitances follow the new layout. On them the view test fails: the input hold of ``out_ready`` and ``ahb_hwrite`` at FF reads 1.1 ps optimistic against the flat netlist, over the 1.0 ps limit, and every other port is within it. An integrator should keep 1.1 ps of hold margin at those two inputs. Release 1.1's views stay at its commit, 3eb3c39. ``views/README.rst`` names each file's generator.
+The views committed under ``views/`` are the sixteenth pass's (run ``route_sixteenth``, commit 42eb431), written by this method, with the ``_min`` files. Against release 1.1's, the pins and outline are the same, and the arcs and input capacitances follow the new layout. On them the view test passes: no port is optimistic by more than 0.3 ps (input hold at SS). Release 1.1's views stay at its commit, 3eb3c39. ``views/README.rst`` names each file's generator.
 
 Supplies and IR drop
 --------------------
