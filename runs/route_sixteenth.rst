@@ -197,5 +197,9 @@ What failed or went unchecked
 - ``tests/gates/run.sh`` on ffea540, whose RTL this pass lays out: 11 of 12 failure cases
   caught, ``cfg_reset_lost`` still not (Releases, section Known weaknesses).
 - Synthesis, floorplan and global placement were taken from the fifteenth pass's build and
-  not run again; a clean build of these stage inputs was not made.
+  not run again in this pass. A ``make signoff`` of commit 6f2096f in a clean clone, started at
+  18:00, wrote ``3_3_place_gp_no_spares.odb`` and ``3_3_place_gp.odb`` equal byte for byte to
+  this pass's (sha256 ``230b58ae91033f31`` and ``db3d7b98e805fb70``), and its resized and
+  detailed placement databases have the same hashes in the flow's log; it had not ended when
+  this was written.
 - The release run (a clean clone, ``make signoff``, ``signoff run --release``) was not made.
