@@ -521,7 +521,8 @@ Known weaknesses
   to 6.4 ps optimistic at SS). Output hold needs the ``_min`` views read for min analysis
   (`Funen-MCI integration <integration.rst>`__).
 - The committed views come from the sixteenth pass's build (commit 42eb431), which began from
-  the fifteenth pass's global placement; no build from a clean checkout has rebuilt them yet. A
+  the fifteenth pass's global placement; a clean clone's ``make signoff`` of 6f2096f rebuilt
+  them byte for byte (run `route_sixteenth <../runs/route_sixteenth.rst>`__). A
   pass with another tree or ECO builds other views, and sign-off's ``rebuilt`` check then fails
   until they are committed again.
 - The global route stage runs on one thread (37 min in the release build, against about 16 at

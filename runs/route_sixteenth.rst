@@ -198,8 +198,11 @@ What failed or went unchecked
   caught, ``cfg_reset_lost`` still not (Releases, section Known weaknesses).
 - Synthesis, floorplan and global placement were taken from the fifteenth pass's build and
   not run again in this pass. A ``make signoff`` of commit 6f2096f in a clean clone, started at
-  18:00, wrote ``3_3_place_gp_no_spares.odb`` and ``3_3_place_gp.odb`` equal byte for byte to
-  this pass's (sha256 ``230b58ae91033f31`` and ``db3d7b98e805fb70``), and its resized and
-  detailed placement databases have the same hashes in the flow's log; it had not ended when
-  this was written.
+  18:00, rebuilt them: its ``3_3_place_gp_no_spares.odb`` and ``3_3_place_gp.odb`` are equal
+  byte for byte to this pass's (sha256 ``230b58ae91033f31`` and ``db3d7b98e805fb70``), as are
+  its detailed route's database (``bddf749145bc3d11``), the ECO's final database
+  (``01e972e327d6e6ff``) and netlist, and all eight views committed in 42eb431. Its global
+  route database differs in bytes from this pass's, as the releases note's known weaknesses
+  say it can, while the routed databases that follow are equal. Its sign-off had not ended
+  when this was written.
 - The release run (a clean clone, ``make signoff``, ``signoff run --release``) was not made.
