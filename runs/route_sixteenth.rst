@@ -203,6 +203,7 @@ What failed or went unchecked
   its detailed route's database (``bddf749145bc3d11``), the ECO's final database
   (``01e972e327d6e6ff``) and netlist, and all eight views committed in 42eb431. Its global
   route database differs in bytes from this pass's, as the releases note's known weaknesses
-  say it can, while the routed databases that follow are equal. Its sign-off had not ended
-  when this was written.
+  say it can, while the routed databases that follow are equal. It ended at 20:29 with
+  ``SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record``
+  (``record`` writes in that run) and its own checks passing, with the same figures.
 - The release run (a clean clone, ``make signoff``, ``signoff run --release``) was not made.

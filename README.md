@@ -60,7 +60,7 @@ Closed by the fifteenth and sixteenth passes (runs [route_fifteenth] and [route_
 Open (run [route_sixteenth]):
 - In `signoff/pending`: idle (12.8%) and half load (59.1%) miss release 1.2's 12.5% and 59.0%. The specification's 15% and 60% are met, and full load (27.90 mW) meets release 1.2's 28.5 mW.
 - In `signoff/pending`: `tests/gates/run.sh` finds 11 of its 12 clock gate failure cases caught by the main testbench. `cfg_reset_lost` has not been caught since commit 399526f ([Releases](doc/releases.rst), Known weaknesses).
-- The sixteenth pass began from the fifteenth pass's global placement (same stage inputs). A clean clone's `make signoff` of 6f2096f rebuilt its final database and all eight committed views byte for byte (run [route_sixteenth]); the release run (clean clone, `make signoff`, `signoff run --release`) was not made.
+- The sixteenth pass began from the fifteenth pass's global placement (same stage inputs). A clean clone's `make signoff` of 6f2096f rebuilt its final database and all eight committed views byte for byte and gave `SIGNOFF PASS` (run [route_sixteenth]); the release run (clean clone, `make signoff`, `signoff run --release`) was not made.
 
 ## Building and testing
 
