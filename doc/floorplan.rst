@@ -303,9 +303,10 @@ Clock tree
 
 The pixel clock enters at the southwest corner. A root buffer beside the pin and two
 repeaters carry it unbranched north to the centre band and east to the die centre,
-in stages of about 72 and 143 um. These nets have a rule of double width on M6, triple width
-on M7 (the deck forbids even multiples of M7's minimum width) and double spacing on M4 to M7;
-the pin's own net, from the pin to the root buffer, keeps the default rule. From the centre
+in stages of about 72 and 143 um. These nets have a rule of double spacing on M4 to M7 at the
+minimum width, because the kit forbids an M6 or M7 width that is an even multiple of the minimum
+and the technology LEF allows no width between the minimum and five times it on those layers.
+The pin's own net, from the pin to the root buffer, keeps the default rule. From the centre
 three H stages, each a buffer driving the four centres of its area's quarters, split the core
 into a grid of 8 by 8 points. At global route the trunk and the first two H stages are held
 to M6 and M7, and every other clock net is routed on M2 to M7 like a signal net, so that the

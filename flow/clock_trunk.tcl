@@ -111,14 +111,13 @@ foreach point [list [list $pin_x [expr {[$core yMin] + $dbu}]] [list $pin_x $cen
     incr stage
 }
 
-# The trunk is drawn at double width on M6 (triple on M7, below) and at double spacing on M4
-# to M7, which keeps its delay and coupling small against the branches. In the second pass a
-# double width on every layer broke M5's width rules where the router took the trunk down to M5
-# at a bend, and on the pin's own net it left 75 off-grid M5 shapes at the pin, so the pin's
-# net keeps the default rule. On M7 the kit's deck forbids a width that is an even multiple of
-# the minimum (M7.W.3), which the third pass's double width broke at the trunk's end on M7, so
-# M7 takes three times the minimum width.
-create_ndr -name CLOCK_TRUNK -spacing {M4:M7 *2} -width {M6 *2 M7 *3}
+# The trunk is drawn at double spacing on M4 to M7, which keeps its coupling small against the
+# branches, and at the minimum width. The kit's rules forbid an M6 height or an M7 width that is
+# an even multiple of the minimum (M6.W.3, M7.W.3) and a wide wire that spans an even number of
+# tracks (M6.W.4, M7.W.4), and the technology LEF allows only the widths of its width table on
+# M6 and M7 (32, 160, 288 nm and up). The pin's own net keeps the default rule, since a wider
+# spacing left off-grid M5 shapes at the pin.
+create_ndr -name CLOCK_TRUNK -spacing {M4:M7 *2}
 foreach net_name [lrange $::clock_trunk_nets 1 end-1] {
     assign_ndr -ndr CLOCK_TRUNK -net $net_name
 }
