@@ -200,7 +200,9 @@ FINAL_NETLIST ?= $(BACK_ECO)/6_final.v
 FINAL_SPEF ?= $(BACK_ECO)/6_final.spef
 SCAN_CHAINS ?= $(BACK_BASE)/scan_chains.tsv
 
-.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers
+FINAL_GDS ?= $(BACK_ECO)/6_final.gds
+
+.PHONY: xcheck xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers drc-full
 
 xcheck:
 	scripts/xcheck.sh
@@ -235,6 +237,13 @@ hold-buffers:
 	awk '/^HOLD_BUFFERS/ { found = 1; print; if ($$3 > $(HOLD_CELLS_MAX) || $$5 > $(SCAN_HOLD_CELLS_MAX)) bad = 1 } \
 		END { if (!found) { print "HOLD FAIL: no count"; exit 1 } if (bad) { print "HOLD FAIL"; exit 1 } print "HOLD PASS" }' \
 		build/hold_buffers.log
+
+# Kit rules that the sign-off command's DRC draws only in sampled windows, or misses, measured
+# over the whole GDS.
+drc-full:
+	@mkdir -p build/drc_full
+	$(PYTHON_EXE) scripts/drc_full.py $(FINAL_GDS) build/drc_full/markers.txt | tee build/drc_full/drc_full.log
+	@grep -q '^DRC FULL PASS' build/drc_full/drc_full.log
 
 # The specification's known risk: the clock and the gate enables at the cache banks and lanes.
 known-risk:

@@ -118,7 +118,7 @@ grt-repeat: $(BACK_RESULTS)/4_cts.odb
 # OWN CHECKS
 # The project's own checks on one final database, with their reports kept under
 # build/own/OWN_NAME. They run one database at a time, since the checks share their folders.
-OWN_CHECKS ?= xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers paths
+OWN_CHECKS ?= xcheck-netlist clock-check power scan-shift utilization known-risk hold-buffers drc-full paths
 OWN_NAME ?= $(FINAL_VARIANT)
 
 own-checks:
@@ -126,7 +126,7 @@ own-checks:
 	mkdir -p build/own/$(OWN_NAME)
 	status=0; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > build/own/$(OWN_NAME)/own_checks.log 2>&1 || status=1; \
-	for folder in power paths pictures scan xcheck views_test hold_buffers.log; do \
+	for folder in power paths pictures scan xcheck views_test drc_full hold_buffers.log; do \
 		test -e build/$$folder && cp -r build/$$folder build/own/$(OWN_NAME)/; \
 	done; \
 	echo "own checks on $(OWN_NAME): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL )" >> build/own/$(OWN_NAME)/own_checks.log; \
