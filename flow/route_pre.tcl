@@ -14,6 +14,42 @@ set_global_routing_layer_adjustment M4-M5 0.2
 # their tracks.
 set_global_routing_layer_adjustment M6-M7 0.0
 
+# M3 KEEP-OUTS AT THE GRID'S VIA STACKS
+# The supply grid's M2 to M5 stacks leave M3 pads of 28 and 34 nm in height beside the signal
+# tracks. The kit wants a side of 36 nm or less 25 nm from a longer edge (M3.S.2), while the
+# technology LEF lets the router come to 18 nm, which left 21 nm beside every pad that sits
+# between two tracks. Each pad gets a blockage 7 nm wider on both sides, so wires keep 25 nm.
+set block [ord::get_db_block]
+set m3 [[ord::get_db_tech] findLayer M3]
+set widen [expr {round(0.007 * [$block getDbUnitsPerMicron])}]
+set keep_outs 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getTechVia]
+            }
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne $m3} {
+                    continue
+                }
+                odb::dbObstruction_create $block $m3 [expr {$x + [$box xMin] - $widen}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax] + $widen}] [expr {$y + [$box yMax]}]
+                incr keep_outs
+            }
+        }
+    }
+}
+utl::info FLW 907 "Placed $keep_outs M3 keep-outs beside the supply grid's via pads."
+
 # CLOCK LAYERS
 # Held to M4 to M7, the leaf nets of the read capture registers detoured around the macro pin
 # channels, where M4 holds the macro pins and M5 the macro grid's straps: their slew at SS
@@ -23,7 +59,6 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # clock nets, so the trunk and the two upper H-tree levels of flow/clock_trunk.tcl stay typed as clock
 # nets and are held to M6 and M7, and every other clock net is typed as a signal net and
 # routed on M2 to M7. Timing finds the clock network from the clocks, not from these types.
-set block [ord::get_db_block]
 set retyped 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
