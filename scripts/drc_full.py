@@ -80,11 +80,14 @@ def main():
     findings = {}
 
     def add(rule, edge_pair, text):
-        box = edge_pair.bbox()
+        # Placed at the shorter edge, which is the tip or the pad
+        edge = min(edge_pair.first, edge_pair.second, key=lambda side: side.length())
+        box = edge.bbox()
         place = f"({box.center().x * layout.dbu:.3f}, {box.center().y * layout.dbu:.3f}) {text}"
-        places = findings.setdefault(rule, [])
-        if place not in places:
-            places.append(place)
+        seen = findings.setdefault(rule, {})
+        key = edge_pair.bbox().to_s()
+        if key not in seen:
+            seen[key] = place
 
     rules_run = []
 
@@ -148,7 +151,7 @@ def main():
     total = 0
     lines = []
     for rule in rules_run:
-        places = findings.get(rule, [])
+        places = list(findings.get(rule, {}).values())
         total += len(places)
         print(f"{'FAIL' if places else 'pass'} {rule:8s} {len(places):6d}")
         for place in places[:MAX_PLACES]:
