@@ -298,6 +298,12 @@ The vias from M6 up are placed at a cut pitch of 0.078 um (0.114 um between M8 a
 because pdngen's own arrays there break the cut spacing. The platform gives M8 and M9 no
 resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm a square for its grid check and reports.
 
+The M2 to M5 via stacks of the grid leave M3 pads 28 and 34 nm high, and a quarter of them sit
+21 nm from the next signal track. The kit wants 25 nm between such a short side and a longer
+edge (M3.S.2), while the technology LEF lets the router come to 18 nm. Before global routing
+each pad gets an M3 blockage 7 nm wider than itself on both sides (38,342 of them), which
+keeps the track beside each stack column free.
+
 Clock tree
 ----------
 
