@@ -2674,6 +2674,123 @@ module funen_mci_tb;
     if (beat_index < expected_stream.size()) fail("starve: the pictures after the restart did not all come out");
   endtask
 
+  // LATER START BEHIND A HELD PICTURE
+
+  // Pixel reset with both fill ports at the start of picture u and the candidate port past
+  // it, at the start of u + 1. A picture of ROWS 2 in one stripe is 15 row pairs, less than
+  // the window, so after the reset the held fill port takes all of u and then the start word
+  // of u + 1, which must wait at its head. The other fill port takes one row pair of u, and
+  // the candidate port is offered nothing until the held port has stopped. The candidate port
+  // then shows u + 1, both fill ports drop u, and the restart must come on u + 1, the first
+  // picture that all three ports show, with every beat exact and no mismatch.
+  task automatic later_start(string name, int held, picture_t p);
+    int other;
+    int first;
+    int u;
+    int restart;
+    int checked;
+    int stopped;
+    string held_name;
+
+    other = 1 - held;
+    held_name = held == PREV ? "fill_prev" : "fill_next";
+    first = pictures.size();
+    for (int i = 0; i < 5; i++) begin
+      p.seed = 321 + 10 * held + i;
+      add_picture(p);
+    end
+    u = first + 1;
+
+    // Ports placed for the reset
+    port_hold_at[PREV] = picture_fill_start[u];
+    port_hold_at[NEXT] = picture_fill_start[u];
+    port_hold_at[CAND] = picture_cand_start[u + 1];
+    for (int i = 0; i < 8000 && (beat_index < picture_out_start[u] || port_index[CAND] < picture_cand_start[u + 1]); i++)
+      @(step_done);
+    if (beat_index < picture_out_start[u] || port_index[CAND] < picture_cand_start[u + 1]) begin
+      fail($sformatf("%s: picture %0d did not come out before the reset; %s, %s, %s", name, first, port_position(PREV),
+                     port_position(NEXT), port_position(CAND)));
+      finish_run();
+    end
+    pixel_cycles(20);
+
+    // Reset
+    clear_beat_record();
+    fork
+      pixel_reset_running(48, restart);
+      begin
+        pixel_cycles(4);
+        port_hold_at[held] = -1;
+        port_hold_at[other] = picture_fill_start[u] + 16;
+        restart_low = u + 1;
+        restart_high = u + 3;
+        capture_first_beat = 1;
+      end
+    join
+    if (restart != u + 1) fail($sformatf("%s: restart picture %0d at the reset, expected %0d", name, restart, u + 1));
+
+    // Held port stopped with the start of u + 1 taken
+    stopped = 0;
+    for (int i = 0; i < 2000 && stopped < 64; i++) begin
+      @(step_done);
+      stopped = port_ready(held) || port_fire_index[held] < picture_fill_start[u + 1] ? 0 : stopped + 1;
+    end
+    $display("%s: reset at edge %0d, %s took all of picture %0d and %0d words of %0d; %s, %s, %s", name,
+             pixel_fall_edge, held_name, u, port_fire_index[held] - picture_fill_start[u + 1] + 1, u + 1,
+             port_position(PREV), port_position(NEXT), port_position(CAND));
+    if (stopped < 64 || port_fire_index[other] != picture_fill_start[u] + 15
+        || port_fire_index[CAND] != picture_cand_start[u + 1] - 1)
+      fail($sformatf("%s: the ports did not stand as intended before the candidate port moved on", name));
+    port_hold_at[other] = -1;
+    port_hold_at[CAND] = -1;
+
+    // First beat, or a hang
+    checked = beats_checked;
+    for (int i = 0; i < 8000 && beats_checked == checked; i++) @(step_done);
+    restart = -1;
+    for (int n = u + 1; n <= u + 3; n++)
+      if (beats_checked > checked && captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: no beat of picture %0d, %0d or %0d within 8000 cycles; %s, %s, %s", name, u + 1, u + 2,
+                     u + 3, port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the reset pin rose, restart on picture %0d", name,
+             edge_count - pixel_rise_edge, restart);
+    if (restart != u + 1)
+      fail($sformatf("%s: restart on picture %0d, expected %0d, the first that all three ports show, since the start word of %0d must wait at the head of %s while it holds %0d",
+                     name, restart, u + 1, u + 1, held_name, u));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 8000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+  endtask
+
+  task automatic test_pixel_reset_later_start();
+    picture_t p;
+
+    // The group already takes most of the watchdog's time, and every wait below is bounded.
+    watchdog_us += 10;
+
+    p = with_penalties(make_picture(1, 4, 2, 44, 2500, CONTENT_MOTION, VECTORS_MOTION, 321), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    if (pictures.size() == 0) start_up(p);
+    else begin
+      configure(p);
+      commit_before_traffic();
+    end
+    later_start("later start prev", PREV, p);
+    later_start("later start next", NEXT, p);
+  endtask
+
   // IDLE DROP OF A FULL FILL PORT
 
   // Pixel reset with the held fill port and the candidate port at the start of picture u and
@@ -3031,9 +3148,11 @@ module funen_mci_tb;
         test_pixel_reset_boundary();
         test_pixel_reset_lockstep();
         test_pixel_reset_fill_behind();
+        test_pixel_reset_later_start();
       end
       "pixel_reset_lockstep": test_pixel_reset_lockstep();
       "pixel_reset_fill_behind": test_pixel_reset_fill_behind();
+      "pixel_reset_later_start": test_pixel_reset_later_start();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
