@@ -480,6 +480,13 @@ Known weaknesses
   once at most after the reset). An upstream that pauses a port that long in the middle of a
   picture at such a moment restarts on a later picture than the first that all three ports
   show.
+- The sign-off command's ``drc`` runs the flow's KLayout deck on a sampled fifth of the die's
+  10 um windows. Over the whole die only ``make drc-full`` measures the kit's rules. It judges
+  W.3 on M4 to M7 and S.1 to S.6 on M2 and M3, and counts S.5 on M4 to M7 (parallel runs
+  under 44 nm on adjacent tracks, mostly via pads that overlap by 1 nm) without judging it,
+  since sign-off counts M4.S.5 and M5.S.5 as rules that stock blocks break. The deck's other
+  rules are not measured outside the drawn windows, and W.4 and AUX.4 of M4 to M7 (wide wires
+  against the tracks) are measured nowhere.
 - An ECO group stands at the centre of its registers' set, which placement decides. A set
   that placement splits across a macro has its centre off the rows, as ``mci_regs`` as a whole
   had in the fifteenth pass; the check then fails and the sets must be split again.

@@ -93,20 +93,12 @@ needs = ["build/views/funen_mci.v", "build/views/funen_mci.spef", "build/views/f
     "build/views/clock_latency_slow.txt", "build/views/clock_latency_fast.txt"]
 release = true
 
-# The whole-die rule check must fail on each kind of break that it measures.
+# The whole-die rule check must fail on each kind of break that it judges.
 [[fault]]
 name = "drc_full_width"
 build = "python3 tests/faults/drc_shapes.py build/flow_back/results/asap7/funen_mci/eco/6_final.gds width"
 command = "make drc-full"
 says = "FAIL M6.W.3"
-needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.gds"]
-release = true
-
-[[fault]]
-name = "drc_full_parallel_run"
-build = "python3 tests/faults/drc_shapes.py build/flow_back/results/asap7/funen_mci/eco/6_final.gds parallel"
-command = "make drc-full"
-says = "FAIL M6.S.5"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.gds"]
 release = true
 

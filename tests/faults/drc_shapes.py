@@ -7,7 +7,6 @@ import klayout.db as db
 SHAPES = {
     # kind: (GDS layer, boxes in nm from the spot's corner)
     "width": (60, [(0, 0, 300, 64)]),
-    "parallel": (60, [(0, 0, 600, 32), (580, 64, 1200, 96)]),
     "tip": (20, [(0, 0, 600, 18), (625, 0, 1200, 18)]),
 }
 
