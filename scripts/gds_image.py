@@ -36,7 +36,6 @@ dbu = layout.dbu
 # empty, so its outline is the size in its LEF.
 cells_layer = layout.layer(1001, 0)
 macros_layer = layout.layer(1002, 0)
-trunk_layer = layout.layer(1003, 0)
 macro_sizes = {}
 for inst in top.each_inst():
     name = inst.cell.name
@@ -55,9 +54,8 @@ for inst in top.each_inst():
 if not macro_sizes:
     sys.exit(f"{gds} places no macro")
 
-# The pixel clock trunk is the only signal net drawn wider than the minimum on M6 and M7, at up
-# to three times it. The power straps on M5 to M7 are five times the minimum and more. The rails
-# on M2 have the signal width, so they are told by their length and by their place on the row
+# The power straps on M5 to M7 are five times the minimum width and more. The rails on M2 have
+# the signal width, so they are told by their length and by their place on the row
 # boundaries, whose offset is that of most long M2 wires. Power shapes are moved to a layer of
 # their own.
 rail_length = round(20.0 / dbu)
@@ -73,7 +71,6 @@ def is_rail(box):
 
 
 power_layer = layout.layer(1005, 0)
-trunk_shapes = 0
 power_shapes = 0
 for name in signal_layers:
     index = layout.find_layer(*kit_layers[name])
@@ -84,17 +81,14 @@ for name in signal_layers:
     for shape in top.shapes(index).each():
         box = shape.bbox()
         shape_width = shape.path_width if shape.is_path() else min(box.width(), box.height())
-        if name in ("M6", "M7") and minimum < shape_width <= 4 * minimum:
-            top.shapes(trunk_layer).insert(shape.polygon)
-            trunk_shapes += 1
-        elif shape_width >= 5 * minimum or (name == "M2" and is_rail(box)):
+        if shape_width >= 5 * minimum or (name == "M2" and is_rail(box)):
             moved.append(shape)
     for shape in moved:
         top.shapes(power_layer).insert(shape.polygon)
         top.shapes(index).erase(shape)
     power_shapes += len(moved)
-if trunk_shapes == 0:
-    sys.exit(f"{gds} has no wide clock trunk on M6 or M7")
+if power_shapes == 0:
+    sys.exit(f"{gds} has no power straps below M8")
 
 # STYLES
 # Layers are drawn in this order, each above the last. The wires are drawn in a stipple so
@@ -110,7 +104,6 @@ styles = [
     ("M6", layout.layer(*kit_layers["M6"]), 0xff8840, 2, 0),
     ("M7", layout.layer(*kit_layers["M7"]), 0xe070ff, 2, 0),
     ("", macros_layer, 0xffffff, 1, 2),
-    ("pixel clock trunk", trunk_layer, 0xffffff, 0, 4),
 ]
 
 # LEGEND
@@ -166,4 +159,4 @@ margin = area.width() // 100
 view.zoom_box(db.DBox(area.enlarged(margin, margin).to_dtype(dbu)))
 height = round(width * (area.height() + 2 * margin) / (area.width() + 2 * margin))
 view.save_image(image, width, height)
-print(f"wrote {image}: {trunk_shapes} trunk shapes, {power_shapes} power shapes below M8 apart")
+print(f"wrote {image}: {power_shapes} power shapes below M8 apart")
