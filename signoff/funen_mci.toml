@@ -100,7 +100,6 @@ build = "python3 tests/faults/drc_shapes.py build/flow_back/results/asap7/funen_
 command = "make drc-full"
 says = "FAIL M6.W.3"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.gds"]
-release = true
 
 [[fault]]
 name = "drc_full_tip"
@@ -108,7 +107,6 @@ build = "python3 tests/faults/drc_shapes.py build/flow_back/results/asap7/funen_
 command = "make drc-full"
 says = "FAIL M2.S.4"
 needs = ["build/flow_back/results/asap7/funen_mci/eco/6_final.gds"]
-release = true
 
 # HAND-OFF VIEWS
 # The committed text views must equal the ones that make views writes from the final database.
