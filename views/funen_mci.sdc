@@ -15,8 +15,8 @@ set_propagated_clock [get_clocks {pix_clk fab_clk}]
 # the register named in them, which is near the mean at SS.
 #   pix_clk at SS: mean 254.9, earliest register 222.1, latest 270.4
 #   pix_clk at FF: mean 171.4, earliest register 151.1, latest 185.0, nearest the mean cache_next/gen_bank[0].bank_address[1]$_DFFE_PP_/CLK
-#   fab_clk at SS: mean 134.4, earliest register 123.6, latest 143.7
-#   fab_clk at FF: mean 82.7, earliest register 75.7, latest 88.4, nearest the mean regs/ahb_hreadyout$_SDFF_PN1_/CLK
+#   fab_clk at SS: mean 134.4, earliest register 123.8, latest 143.8
+#   fab_clk at FF: mean 82.7, earliest register 75.8, latest 88.3, nearest the mean regs/ahb_hreadyout$_SDFF_PN1_/CLK
 
 # MODE
 # Functional mode holds scan shift off, so the clock gates follow their enables.
