@@ -334,91 +334,99 @@ gave ``SIGNOFF FAIL`` with 30 checks passing: the flops of ``mci_regs`` lay on b
 port buffers stood about 50 um from their pins. The sixteenth pass (run `route_sixteenth
 <../runs/route_sixteenth.rst>`__) gives the bus side and the configuration registers of
 ``mci_regs`` an ECO group each, puts every port buffer at its pin after global placement, and
-laid the block out again from placement. It gives ``SIGNOFF PASS`` with 31 checks passing, once its views were committed. It is not a release: release
-1.2's idle and half load ratios are missed, and no release run was made.
+laid the block out again from placement. It gives ``SIGNOFF PASS`` with 31 checks passing, once its views were committed.
+
+The sixteenth pass's trunk broke the kit's M6.W.3 outside the windows that sign-off's DRC
+draws, and the grid's via stacks left M3 gaps at short edges that the flow's deck does not
+measure. The seventeenth pass (run `route_seventeenth <../runs/route_seventeenth.rst>`__)
+draws the trunk at the minimum width, keeps signal wires 25 nm from the grid's M3 pads, adds
+``make drc-full`` for the kit's rules over the whole die, and routes again the two nets of one
+corner spacing on M4 in its ECO. Laid out from synthesis in an empty build folder, it gives
+``SIGNOFF PASS`` with 31 checks passing. It is not a release: release 1.2's idle and half load ratios
+are missed, and no release run was made.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Seventeenth pass
      - Sixteenth pass
      - Fifteenth pass
      - Fourteenth pass
      - Thirteenth pass
-     - Twelfth pass
      - Release 1.1
    * - Sign-off
      - SIGNOFF PASS
      - PASS
+     - PASS
      - FAIL on ``faults`` (``macro_turned`` not judged)
      - PASS
      - PASS
-     - OPEN on ``faults`` (``macro_turned`` not judged)
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 67,683
      - 67,657
      - 67,610
      - 67,791
      - 66,830
-     - 66,911
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,235 (90)
      - 1,234 (89)
      - 1,163 (91)
      - 1,149 (83)
      - 1,174 (104)
-     - 1,190 (95)
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
+     - 27.96 mW
      - 27.90 mW
      - 27.86 mW
      - 28.06 mW
      - 27.82 mW
-     - 28.40 mW
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 12.9% and 59.1%
      - 12.8% and 59.1%
      - 12.8% and 59.2%
      - 12.6% and 58.9%
      - 12.8% and 58.97%
-     - 13.5% and 59.2%
      - 12.1% and 58.6%
    * - Worst cell slew at SS
      - at most 300 ps (release 1.2)
+     - 274.6 ps
      - 271.9 ps
      - 275.6 ps
      - 264.8 ps
      - 284.5 ps
-     - 276.5 ps
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +8.0 ps and +5.4 ps
      - +7.5 ps and +5.2 ps
      - +7.3 ps and +1.9 ps
      - +10.6 ps and +3.0 ps
      - +9.5 ps and +6.4 ps
-     - +10.1 ps and +6.2 ps
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 345.9 and 69.6 ps, 291.2 and 62.7 ps
      - 345.9 and 69.6 ps, 295.0 and 66.4 ps
      - 341.8 and 68.2 ps, 296.1 and 64.0 ps
      - 345.7 and 72.3 ps, 298.9 and 67.6 ps
      - 345.7 and 68.3 ps, 302.2 and 69.4 ps
-     - 353.9 and 70.3 ps, 311.3 and 71.9 ps
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 28.9 ps
      - 29.3 ps
      - 30.5 ps
      - 31.4 ps
      - 32.6 ps
-     - 31.3 ps
      - 32.4 ps
    * - Main testbench
      - 12 runs
@@ -434,10 +442,14 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (12.8% and 59.1% in the
-  sixteenth pass; the specification's 15% and 60% are met).
+- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (12.9% and 59.1% in the
+  seventeenth pass; the specification's 15% and 60% are met).
 - The main testbench catches 11 of the 12 clock gate failure cases of ``tests/gates/run.sh``
   (see Known weaknesses).
+- Sign-off's DRC draws 90 of the die's 450 windows, and its deck drops M1 to M3 spacing
+  markers at short edges and never finds M6.S.5 or M7.S.5. Both rows give 'tool:' as their
+  reason, and ``make drc-full`` stands in for the rules that it measures (see Known
+  weaknesses).
 
 The release run (a clean clone, ``make signoff``, ``signoff run --release``) of the main branch
 was not made.
@@ -480,6 +492,14 @@ Known weaknesses
   once at most after the reset). An upstream that pauses a port that long in the middle of a
   picture at such a moment restarts on a later picture than the first that all three ports
   show.
+- The ECO routes two nets again that it names (``scripts/eco_reroute.tcl``), for one corner
+  spacing on M4 that sign-off's routing check found and the router's own count passed. A
+  bare ``drt::check_drc`` of the whole database lists 903 markers, most at its tiles' edges,
+  so the flow has no check of its own that finds such a marker. A layout that changes before
+  the ECO needs the list read again from sign-off's routing check.
+- The routed layout holds 2,466 parallel runs under 44 nm on adjacent M4 to M7 tracks (S.5),
+  mostly via landings of two nets that overlap by 1 nm. Sign-off counts M4.S.5 and M5.S.5 as
+  rules that stock blocks break, and ``make drc-full`` counts S.5 without judging it.
 - The sign-off command's ``drc`` runs the flow's KLayout deck on a sampled fifth of the die's
   10 um windows. Over the whole die only ``make drc-full`` measures the kit's rules. It judges
   W.3 on M4 to M7 and S.1 to S.6 on M2 and M3, and counts S.5 on M4 to M7 (parallel runs
@@ -491,9 +511,9 @@ Known weaknesses
   that placement splits across a macro has its centre off the rows, as ``mci_regs`` as a whole
   had in the fifteenth pass; the check then fails and the sets must be split again.
 - On the tree's database the latest register keeps 4.1 ps of the 350 ps cap (345.9 ps in the
-  sixteenth pass, on the placement's estimate with the clock wires as M5); the routed tree reads
-  295.0 ps.
-- Hold in sign-off is +5.2 ps in the sixteenth pass, on the write data of a cache macro.
+  seventeenth pass, on the placement's estimate with the clock wires as M5); the routed tree
+  reads 291.2 ps.
+- Hold in sign-off is +5.4 ps in the seventeenth pass, on a scan input of ``fill_prev``.
 - 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
   most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
@@ -513,7 +533,7 @@ Known weaknesses
   latest register came under the cap in release 1.1 only with the late register step, after
   two other attempts missed (run `route_tenth <../runs/route_tenth.rst>`__), and it keeps
   4.6 ps. Trunk, H stages and leaves stay SLVT.
-- Half load is 59.1% of full load in the sixteenth pass, 0.9 points under its limit and 0.1
+- Half load is 59.1% of full load in the seventeenth pass, 0.9 points under its limit and 0.1
   over release 1.2's target. A change that adds switching behind the gates can take it over
   the limit.
 - The junction links between the tree's groups can still capture later than they launch (336
@@ -523,13 +543,13 @@ Known weaknesses
 - The Liberty views give each input its net's capacitance range and carry no hold guard. The
   latest clock-to-output arcs carry 0.5 ps, set from the view test's own harness, whose launch
   registers are DFFHQNx1 with no wire outside the block, and in which input hold reads at most
-  0.3 ps optimistic in the sixteenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
+  0.3 ps optimistic in the seventeenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
   the pin has not been compared (a 20 ps clock transition made input hold and output setup 4.5
   to 6.4 ps optimistic at SS). Output hold needs the ``_min`` views read for min analysis
   (`Funen-MCI integration <integration.rst>`__).
-- The committed views come from the sixteenth pass's build (commit 42eb431), which began from
-  the fifteenth pass's global placement; a clean clone's ``make signoff`` of 6f2096f rebuilt
-  them byte for byte (run `route_sixteenth <../runs/route_sixteenth.rst>`__). A
+- The committed views come from the seventeenth pass's build (commit d66bcbe), made from
+  synthesis in an empty build folder of the working checkout (run `route_seventeenth
+  <../runs/route_seventeenth.rst>`__). No clean clone has rebuilt them. A
   pass with another tree or ECO builds other views, and sign-off's ``rebuilt`` check then fails
   until they are committed again.
 - The global route stage runs on one thread (37 min in the release build, against about 16 at

@@ -433,3 +433,17 @@ Area is the standard-cell area at the stage named.
      - 0
      - 0 router violations; sign-off's routing, LVS and DRC find nothing
      - 10,480 um2 of standard cells after the ECO
+   * - ``route_seventeenth``
+     - the sixteenth pass's RTL with the clock trunk at the minimum width, M3 keep-outs at the
+       grid's via pads and ``make drc-full``, from synthesis in an empty build folder; the
+       first ``make signoff`` failed sign-off's routing check on one corner spacing on M4, and
+       the second, with the ECO routing its two nets again, gave ``SIGNOFF PASS``, 31 passed,
+       once the views were committed; the own checks of ``make signoff`` passing; full load
+       27.96 mW; release 1.2's idle and half load ratios missed (12.9%, 59.1%)
+     - +4.2 ps after the global route stage's repair, +8.0 ps in sign-off
+     - +0.3 ps after the tree stage
+     - +10.6 ps after the tree; +5.4 ps after the ECO and in sign-off
+     - 0
+     - 0 router violations after the ECO's reroute; sign-off's routing, LVS and DRC find
+       nothing; ``make drc-full`` finds no judged marker over the whole die
+     - 10,485 um2 of standard cells after the ECO

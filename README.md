@@ -2,9 +2,9 @@
 
 Funen-MCI is the motion-compensated temporal interpolator of a UHD studio standards converter, built as one flat ASAP7 hard macro. For every output pixel it projects four candidate vectors into the previous and the next source frame, scores each by the 3x3 luma SAD between the two integer-pel patches plus a penalty, and blends the winner's quarter-pel bilinear samples from both frames by the output phase. When the best score is above a threshold it falls back to a zero-vector cross-fade. Eight `fakeram7_64x256` macros hold a 96 by 32 pixel window of each frame and feed four matching lanes at 1.188 GHz, so a group of four pixels leaves every four cycles.
 
-<img src="runs/route_sixteenth_layout.png" width="480" alt="Routed layout of the sixteenth pass without the M8 and M9 grid">
+<img src="runs/route_seventeenth_layout.png" width="480" alt="Routed layout of the seventeenth pass without the M8 and M9 grid">
 
-*Routed layout of the sixteenth pass without the M8 and M9 grid (run [route_sixteenth]).*
+*Routed layout of the seventeenth pass without the M8 and M9 grid (run [route_seventeenth]).*
 
 ## Release
 
@@ -16,51 +16,56 @@ The main branch carries four mends of the restart and the fill ports found after
 - the restart with a fill engine that pauses its two fill ports in turn
 - the restart with a fill engine that runs as far ahead of the candidate port as it allows itself, where a port whose held start is behind the latest start held since the reset drops it at once, and the candidate port makes an idle drop of its own
 
-It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The sixteenth pass laid it out from placement (`make signoff` with the stage inputs of 7b077ad, on the fifteenth pass's global placement, whose inputs are unchanged) and gave `SIGNOFF PASS funen_mci: 31 passed` once its views were committed (figures below). The committed views under `views/` are the sixteenth pass's (commit 42eb431). It is not a release: release 1.2's idle and half load ratios are missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7.
+The main testbench also checks that a start of a later picture waits at the head of a fill port that holds a picture after a pixel reset (`test=pixel_reset_later_start`, in the group `test=pixel_reset_boundary`).
+
+It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The seventeenth pass laid it out from synthesis in an empty build folder (stage inputs of 91dc077) and gave `SIGNOFF PASS funen_mci: 31 passed` once its views were committed (figures below). It drew the clock trunk at the minimum width on M6 and M7 and kept signal wires 25 nm from the M3 pads of the grid's via stacks, and its ECO routed again the two nets of one corner spacing on M4. The committed views under `views/` are the seventeenth pass's (commit d66bcbe). It is not a release: release 1.2's idle and half load ratios are missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7.
 
 The release history, the comparisons and the known weaknesses are in [Releases](doc/releases.rst).
 
 ## Targets and results
 
-The figures are the sixteenth pass's (run [route_sixteenth]), on the build of commit 7b077ad's stage inputs with the testbench of 21878e2. Timing figures that involve the cache macros rest on their typical-only view with a 10% derate, and the macros' power is an estimate.
+The figures are the seventeenth pass's (run [route_seventeenth]), on the build of commit 91dc077's stage inputs with the testbench of 8d6ff7c. Timing figures that involve the cache macros rest on their typical-only view with a 10% derate, and the macros' power is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput after fill writes | at least 0.88 pixels a cycle | 0.8824 | testbench `test=workload` |
 | Latency, first cache read to output beat | at most 18 cycles | 14 | testbench `test=workload` |
 | Half load (4K59.94) | 0.419 pixels a cycle offered | 0.419 delivered, bit exact | testbench `test=halfload` |
-| Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | +7.5 ps in sign-off, met at every corner in both modes | [route_sixteenth] |
-| Hold at FF and every corner, 10 ps | no negative slack | +5.2 ps, met at every corner in both modes | [route_sixteenth] |
-| Shift mode at 100 MHz | setup and hold met | met at every corner, setup +615 ps at SS | [route_sixteenth] |
-| Pixel clock insertion and skew | 350 ps, 80 ps | 295.0 ps and 66.4 ps routed and extracted after the ECO's clock flavour step; 345.9 ps and 69.6 ps on the tree's database before it | `make clock-check`, [route_sixteenth] |
-| Port register skew | 42.1 ps | 11.4 ps in functional mode, 29.3 ps in shift mode | [route_sixteenth] |
-| Clock pin slew at TT | 60 ps | 24.2 ps | [route_sixteenth] |
-| Slew limit of the cells | 320 ps | no pin over at any corner, worst 271.9 ps at SS | [route_sixteenth] |
-| Port buffers | a buffer at every port | every port buffered, each port buffer within 4.3 um of its pin after placement | [route_sixteenth] |
+| Pixel clock setup at SS, 5% OCV, 25 ps | 0.84175 ns | +8.0 ps in sign-off, met at every corner in both modes | [route_seventeenth] |
+| Hold at FF and every corner, 10 ps | no negative slack | +5.4 ps, met at every corner in both modes | [route_seventeenth] |
+| Shift mode at 100 MHz | setup and hold met | met at every corner, setup +613.5 ps at SS | [route_seventeenth] |
+| Pixel clock insertion and skew | 350 ps, 80 ps | 291.2 ps and 62.7 ps routed and extracted after the ECO's clock flavour step; 345.9 ps and 69.6 ps on the tree's database before it | `make clock-check`, [route_seventeenth] |
+| Port register skew | 42.1 ps | 9.7 ps in functional mode, 28.9 ps in shift mode | [route_seventeenth] |
+| Clock pin slew at TT | 60 ps | 23.9 ps | [route_seventeenth] |
+| Slew limit of the cells | 320 ps | no pin over at any corner, worst 274.6 ps at SS | [route_seventeenth] |
+| Port buffers | a buffer at every port | every port buffered, each port buffer within 4.3 um of its pin after placement | [route_sixteenth], [route_seventeenth] |
 | Outline | 2:1, 52% at the start, die at most 43,020 um2 | die 290.736 by 147.96 um (43,017 um2), core 286.416 by 143.64 um | [specification](doc/specification.rst) |
-| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, 0.72 m of wire, no violation after detailed routing | [route_sixteenth] |
-| DRC, LVS | no error beyond a stock block's | none in sign-off (no routing violation, no LVS short or open, no DRC error in the 90 windows drawn) | [route_sixteenth] |
-| Static IR drop | at most 3% per rail | 1.88% | [route_sixteenth] |
-| SLVT share | at most 35% of cells | 1.9% | `make utilization`, [route_sixteenth] |
-| Cells | about 50,000 planned, at most 69,500 after the ECO | 61,091 at synthesis, 67,657 instances after the ECO with the tree, hold cells, scan enable tree and 767 spare cells | [route_sixteenth] |
-| Hold cells | at most 2,500, of which 1,000 on scan links | 1,234, of which 89 on scan links | `make hold-buffers`, [route_sixteenth] |
-| Standard-cell power at SS | idle at most 15% and half load at most 60% of full load (release 1.2: full load at most 28.5 mW, idle 12.5%, half load 59.0%) | 27.90 mW, idle 3.57 mW (12.8%), half load 16.49 mW (59.1%), on the routed netlist with extracted parasitics; release 1.2's idle and half load **missed** | `make power`, [route_sixteenth] |
-| Scan | 16 chains, 15 on pix_clk | 15 chains of 741 or 742 and one of 314 flops, the 110 spare flops included, each shifted with none wrong on the routed database | `make scan-shift`, [route_sixteenth] |
-| Views against flat timing | within 1 ps | at most 0.3 ps optimistic (input hold at SS) | `make views-test`, [route_sixteenth] |
+| Routing layers | M1 to M7, M8 and M9 for power | signals on M2 to M7, 0.72 m of wire, no violation in sign-off's routing check after the ECO's reroute | [route_seventeenth] |
+| DRC, LVS | no error beyond a stock block's | none in sign-off (no routing violation, no LVS short or open, no DRC error in the 90 windows drawn); over the whole die `make drc-full` finds no W.3 break on M4 to M7 and no M2 or M3 spacing break, and counts 2,466 parallel runs under 44 nm on adjacent M4 to M7 tracks, a rule that sign-off counts as a stock block's | [route_seventeenth] |
+| Static IR drop | at most 3% per rail | 1.89% | [route_seventeenth] |
+| SLVT share | at most 35% of cells | 1.9% | `make utilization`, [route_seventeenth] |
+| Cells | about 50,000 planned, at most 69,500 after the ECO | 61,091 at synthesis, 67,683 instances after the ECO with the tree, hold cells, scan enable tree and 767 spare cells | [route_seventeenth] |
+| Hold cells | at most 2,500, of which 1,000 on scan links | 1,235, of which 90 on scan links | `make hold-buffers`, [route_seventeenth] |
+| Standard-cell power at SS | idle at most 15% and half load at most 60% of full load (release 1.2: full load at most 28.5 mW, idle 12.5%, half load 59.0%) | 27.96 mW, idle 3.60 mW (12.9%), half load 16.54 mW (59.1%), on the routed netlist with extracted parasitics; release 1.2's idle and half load **missed** | `make power`, [route_seventeenth] |
+| Scan | 16 chains, 15 on pix_clk | 15 chains of 741 or 742 and one of 314 flops, the 110 spare flops included, each shifted with none wrong on the routed database | `make scan-shift`, [route_seventeenth] |
+| Views against flat timing | within 1 ps | at most 0.3 ps optimistic (input hold at SS) | `make views-test`, [route_seventeenth] |
 
 ## Closed and open
 
-The twelfth to fourteenth passes closed the earlier fill port bugs and restart hang, the spare flops' scan links, the ECO spare groups' check and the tree database's insertion cap ([Releases](doc/releases.rst), runs [route_twelfth], [route_thirteenth] and [route_fourteenth]).
+The twelfth to sixteenth passes closed the earlier fill port bugs and restart hangs, the spare flops' scan links, the ECO spare groups and their check, the tree database's insertion cap and the port buffers' places ([Releases](doc/releases.rst), runs [route_twelfth] to [route_sixteenth]).
 
-Closed by the fifteenth and sixteenth passes (runs [route_fifteenth] and [route_sixteenth]):
-- The restart no longer hangs with a fill engine that runs as far ahead of the candidate port as it allows itself. The sequencer keeps the latest start held since the reset, or the picture after an idle drop, and a port whose held start is behind it drops that start at once. An idle drop needs the waiting ports to have discarded a transfer since the reset, and the candidate port makes one of its own when both fill ports wait so while its queue is full; each port makes its idle drop once at most after a reset. The late fill port cases of `test=pixel_reset` and the case `fill_behind` of `test=pixel_reset_boundary` hang on the RTL before the mend and pass after it. The interface note's "Pixel reset", the specification's "Picture restart" and the releases note's known weaknesses state the restart as the RTL makes it.
-- The fifteenth pass laid that RTL out and failed sign-off: the flops of `mci_regs` lay on both sides of a cache macro, so the one ECO group beside them stood 6.9 um from their centre against `make check-floorplan`'s 5 um, and the view test read 1.1 ps against 1.0 ps where port buffers stood 50 um from their pins. The bus side and the configuration registers of `mci_regs` now have an ECO group each, and every port buffer is put at its pin after global placement ([Floorplan](doc/floorplan.rst)).
-- The sixteenth pass laid the block out again from placement and signed it off: `SIGNOFF PASS funen_mci: 31 passed`, with every figure of the table above met except release 1.2's idle and half load ratios.
+Closed by the seventeenth pass (run [route_seventeenth]):
+- The clock trunk's M6 pieces broke the kit's M6.W.3 (an M6 height may not be an even multiple of 32 nm) outside the windows that sign-off's DRC draws. The trunk now has the minimum width on M6 and M7 and double spacing.
+- The supply grid's M2 to M5 via stacks leave M3 pads whose sides stood 21 nm from signal wires on the next track, against the kit's 25 nm (M3.S.2), a gap that the flow's deck does not measure. An M3 blockage beside each pad keeps 25 nm ([Floorplan](doc/floorplan.rst)).
+- `make drc-full` judges W.3 on M4 to M7 and S.1 to S.6 on M2 and M3 over the whole GDS, and is one of the own checks of `make signoff`; two sign-off faults plant a break of each kind.
+- The testbench case `test=pixel_reset_later_start` fails on a fill port that does not hold a later picture's start at its head while it holds a picture.
+- One corner spacing on M4 that the router's own count had passed is routed again by the ECO (`scripts/eco_reroute.tcl`).
 
-Open (run [route_sixteenth]):
-- In `signoff/pending`: idle (12.8%) and half load (59.1%) miss release 1.2's 12.5% and 59.0%. The specification's 15% and 60% are met, and full load (27.90 mW) meets release 1.2's 28.5 mW.
+Open (run [route_seventeenth]):
+- In `signoff/pending`: idle (12.9%) and half load (59.1%) miss release 1.2's 12.5% and 59.0%. The specification's 15% and 60% are met, and full load (27.96 mW) meets release 1.2's 28.5 mW.
 - In `signoff/pending`: `tests/gates/run.sh` finds 11 of its 12 clock gate failure cases caught by the main testbench. `cfg_reset_lost` has not been caught since commit 399526f ([Releases](doc/releases.rst), Known weaknesses).
-- The sixteenth pass began from the fifteenth pass's global placement (same stage inputs). A clean clone's `make signoff` of 6f2096f rebuilt its final database and all eight committed views byte for byte and gave `SIGNOFF PASS` (run [route_sixteenth]); the release run (clean clone, `make signoff`, `signoff run --release`) was not made.
+- In `signoff/pending`, with reasons that start with 'tool:': sign-off's DRC draws 90 of the die's 450 windows, and its deck drops M1 to M3 spacing markers at short edges and never finds M6.S.5 or M7.S.5. `make drc-full` stands in for the rules named above. The deck's other rules are not measured outside the windows, and the 2,466 short parallel runs on M4 to M7 stay in the layout.
+- The release run (clean clone, `make signoff`, `signoff run --release`) was not made.
 
 ## Building and testing
 
@@ -78,8 +83,8 @@ The project needs these tools on the build machine:
 |---|---|
 | `make place` | synthesis, floorplan, placement and setup repair into `build/flow` |
 | `make cts`, `make global-route`, `make route`, `make final`, `make eco`, `make views` | scan, clock tree, global routing (one thread, `GRT_CORES`), detailed routing (fourteen threads, `ROUTE_CORES`), GDS, the ECO and the hand-off views, in `build/flow_back` and `build/views` |
-| `make signoff` | everything from a clean checkout to the final database and the views, then `signoff run`, the own checks, path reports, view test and pictures (2 h 22 min from synthesis in the fourteenth pass) |
-| `make utilization`, `make clock-check`, `make power`, `make scan-shift`, `make hold-buffers`, `make xcheck`, `make check-floorplan` | the project's own checks |
+| `make signoff` | everything from a clean checkout to the final database and the views, then `signoff run`, the own checks, path reports, view test and pictures (2 h 22 min from synthesis in the fourteenth pass, 2 h 19 min in the seventeenth) |
+| `make utilization`, `make clock-check`, `make power`, `make scan-shift`, `make hold-buffers`, `make xcheck`, `make check-floorplan`, `make drc-full` | the project's own checks |
 | `make grt-repeat` | the global route stage twice on one tree database, failing unless both databases and routing guides are equal byte for byte (`GRT_CORES=4` is its planted fault) |
 | `make views-test`, `make paths`, `make pictures` | the view test, path reports and pictures |
 | `tests/gates/run.sh` | the clock gates' failure cases, each of which the main testbench must catch |
@@ -92,3 +97,4 @@ The project needs these tools on the build machine:
 [route_fourteenth]: runs/route_fourteenth.rst
 [route_fifteenth]: runs/route_fifteenth.rst
 [route_sixteenth]: runs/route_sixteenth.rst
+[route_seventeenth]: runs/route_seventeenth.rst
