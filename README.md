@@ -74,7 +74,7 @@ The project needs these tools on the build machine:
 - Python 3 with pytest (CI installs pytest, PyYAML, make, time, gawk and patch itself)
 - the sign-off command `signoff`, whose `SIGNOFF PASS` alone counts as signed off
 
-`bash .ci/run` is the CI test (16 min 32 s and 15 min 25 s on clean clones of 4932ec5 and 6f2096f, both CI PASS; the commits after 6f2096f change only documents). Its three legs run side by side, each with a log in `build/ci/legs`:
+`bash .ci/run` is the CI test (13 min 0 s on a clean clone of 8d0cf5c, CI PASS; the commits after it change only documents). Its three legs run side by side, each with a log in `build/ci/legs`:
 - `make ci-flow` through global placement, then `make early check-floorplan check-floorplan-fault` on the placed database
 - `python3 -m pytest -q model`, then `signoff run signoff/funen_mci.toml --only lock,design,bench,coverage,mutants`
 - `scripts/xcheck.sh`, then `scripts/xcheck.sh --fault`, which must fail
