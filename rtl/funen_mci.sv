@@ -224,6 +224,7 @@ module funen_mci (
   logic        table_written;
   logic        cand_held;
   logic        cand_full;
+  logic        cand_starved;
   logic [3:0]  cand_picture;
   logic        cand_drop;
 
@@ -248,6 +249,7 @@ module funen_mci (
     .current_written (table_written),
     .held            (cand_held),
     .full            (cand_full),
+    .starved         (cand_starved),
     .picture         (cand_picture),
     .restart_take    (restart_take),
     .restart_drop    (cand_drop),
@@ -310,6 +312,7 @@ module funen_mci (
     .next_picture     (next_picture),
     .cand_held        (cand_held),
     .cand_full        (cand_full),
+    .cand_starved     (cand_starved),
     .cand_picture     (cand_picture),
     .restart_take     (restart_take),
     .prev_drop        (prev_drop),

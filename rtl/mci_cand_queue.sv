@@ -22,6 +22,7 @@ module mci_cand_queue (
   output logic         current_written,
   output logic         held,            // a start beat waits for the restart compare
   output logic         full,            // and the queue behind it is full
+  output logic         starved,         // dropping, and offered no beat for a while
   output logic [3:0]   picture,         // picture number of that beat, then of the walked picture
   input  logic         restart_take,
   input  logic         restart_drop,
@@ -176,6 +177,40 @@ module mci_cand_queue (
         held     <= 1'b0;
         dropping <= 1'b1;
       end
+    end
+  end
+
+  // IDLE COUNT
+  // As in the fill ports: starved after 255 cycles without an offer once a beat was discarded since
+  // the reset, and after 8,191 cycles before that.
+  logic        idle_enable;
+  logic        idle_clk;
+  logic [12:0] idle_cycles;
+  logic        discarded;         // a beat was discarded since the reset
+
+  assign idle_enable = !rst_n || dropping;
+  assign starved     = dropping && (discarded ? idle_cycles >= 13'd255 : idle_cycles == 13'd8191);
+
+  mci_clock_gate idle_gate (
+    .clk         (clk),
+    .enable      (idle_enable),
+    .test_enable (test_enable),
+    .gated_clk   (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    if (!rst_n || valid_pin || start_seen) begin
+      idle_cycles <= 13'd0;
+    end else if (idle_cycles != 13'd8191) begin
+      idle_cycles <= idle_cycles + 13'd1;
+    end
+  end
+
+  always_ff @(posedge idle_clk) begin
+    if (!rst_n) begin
+      discarded <= 1'b0;
+    end else if (dropping && count != 3'd0 && !head[52]) begin
+      discarded <= 1'b1;
     end
   end
 

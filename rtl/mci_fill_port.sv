@@ -19,7 +19,7 @@ module mci_fill_port (
   output logic [239:0] write_word,
   output logic         held,            // the port counts a picture that waits for the restart compare
   output logic         blocked,         // a start of a later picture waits at the head while held
-  output logic         starved,         // dropping inside a picture, no word offered for 255 cycles
+  output logic         starved,         // dropping, and offered no word for a while
   output logic [3:0]   picture,         // picture number of the held picture, then of the current picture
   input  logic         restart_take,
   input  logic         restart_drop,
@@ -113,13 +113,14 @@ module mci_fill_port (
   // picture, which a drop must keep. A fill picture can be a single start word ahead of the next one
   // in the buffer, so words are judged at the head. A drop discards the held start if it has not been
   // written, and the rest of the dropped picture as it reaches the head.
-  logic       start_seen;
-  logic       picture_end;
-  logic [7:0] idle_cycles;
-  logic       discarded;          // a word was discarded since the reset
+  logic        start_seen;
+  logic        picture_end;
+  logic        idle_enable;
+  logic        idle_clk;
+  logic [12:0] idle_cycles;
+  logic        discarded;         // a word was discarded since the reset
 
   assign start_seen = dropping && head_present && head_word[255];
-  assign starved    = discarded && idle_cycles == 8'd255;
   assign discard    = (dropping && !head_word[255]) || (restart_drop && picture_first);
 
   always_ff @(posedge clk) begin
@@ -141,19 +142,29 @@ module mci_fill_port (
     end
   end
 
-  // A fill engine that keeps its ports together stops offering to a dropping port once the other
-  // port can take no more, so a long pause while dropping lets the other port drop its picture. Only
-  // a port that has discarded a word waits inside a picture. One that has seen no word since the
-  // reset waits for a start that the engine can still send, and counts as never starved.
-  always_ff @(posedge clk) begin
-    if (!rst_n || !dropping || valid_pin) begin
-      idle_cycles <= 8'd0;
-    end else if (idle_cycles != 8'd255) begin
-      idle_cycles <= idle_cycles + 8'd1;
+  // IDLE COUNT
+  // A port counts as starved after 255 cycles without an offer once it has discarded a word since the
+  // reset, and after 8,191 cycles before that, because such a port more often waits for a start that
+  // the engine can still send. The count only runs while the port drops, so its clock is gated.
+  assign idle_enable = !rst_n || dropping;
+  assign starved     = dropping && (discarded ? idle_cycles >= 13'd255 : idle_cycles == 13'd8191);
+
+  mci_clock_gate idle_gate (
+    .clk         (clk),
+    .enable      (idle_enable),
+    .test_enable (test_enable),
+    .gated_clk   (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    if (!rst_n || valid_pin || start_seen) begin
+      idle_cycles <= 13'd0;
+    end else if (idle_cycles != 13'd8191) begin
+      idle_cycles <= idle_cycles + 13'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge idle_clk) begin
     if (!rst_n) begin
       discarded <= 1'b0;
     end else if (dropping && head_present && !head_word[255]) begin

@@ -43,6 +43,7 @@ module mci_sequencer (
   input  logic [3:0]  next_picture,
   input  logic        cand_held,
   input  logic        cand_full,
+  input  logic        cand_starved,
   input  logic [3:0]  cand_picture,
   output logic        restart_take,
   output logic        prev_drop,
@@ -58,12 +59,16 @@ module mci_sequencer (
   // eight pictures behind the aim and at most seven ahead of it.
   //
   // A port that holds the aim and can take no more of it (a full window or queue, or a later start at
-  // its head) drops it when the ports that show no start wait inside a picture and have been offered
-  // no word for 255 cycles: a fill port when the other fill port waits, the candidate port when both
-  // fill ports wait. An upstream can hold those ports back until the held port moves on, by its bound
-  // on pictures ahead or by keeping its fill ports together. The aim then moves on and the other ports
-  // follow it. Each port makes that drop once at most after a reset, because an upstream that pauses
-  // its fill ports in turn would otherwise move the aim on forever.
+  // its head) drops it when the ports that show no start wait: a fill port when the other fill port
+  // waits, or when the other fill port holds a start and the candidate port waits, and the candidate
+  // port when each fill port holds a start or waits and one of them waits. A port waits when it has
+  // been offered nothing for 255 cycles after discarding a transfer since the reset, or for 8,191
+  // cycles without one. A reset can clear the rest of a picture that an upstream had already sent, so
+  // a port that has discarded nothing may still wait for the ports that hold the aim. An upstream can
+  // hold its ports back until a held port moves on, by its bound on pictures ahead or by keeping its
+  // fill ports together. The aim then moves on and the other ports follow it. Each port makes that drop
+  // once at most after a reset, because an upstream that pauses its fill ports in turn would otherwise
+  // move the aim on forever.
   // A decision is registered and blocks the next one, because the ports leave their held state only
   // at the edge after it.
   function automatic logic ahead(input logic [3:0] own, input logic [3:0] other);
@@ -93,6 +98,9 @@ module mci_sequencer (
   logic       next_full;
   logic       prev_room;
   logic       next_room;
+  logic       prev_waits;
+  logic       next_waits;
+  logic       cand_waits;
   logic       prev_idle_drop;
   logic       next_idle_drop;
   logic       cand_idle_drop;
@@ -122,10 +130,16 @@ module mci_sequencer (
   assign prev_full = prev_held && (prev_blocked || !prev_room);
   assign next_full = next_held && (next_blocked || !next_room);
 
-  assign prev_idle_drop = deciding && prev_full && !prev_late && !next_held && next_starved && !prev_idle_spent;
-  assign next_idle_drop = deciding && next_full && !next_late && !prev_held && prev_starved && !next_idle_spent;
-  assign cand_idle_drop = deciding && cand_full && !cand_late && !prev_held && !next_held && prev_starved
-                       && next_starved && !cand_idle_spent;
+  assign prev_waits = !prev_held && prev_starved;
+  assign next_waits = !next_held && next_starved;
+  assign cand_waits = !cand_held && cand_starved;
+
+  assign prev_idle_drop = deciding && prev_full && !prev_late && !prev_idle_spent
+                       && (next_waits || (next_held && cand_waits));
+  assign next_idle_drop = deciding && next_full && !next_late && !next_idle_spent
+                       && (prev_waits || (prev_held && cand_waits));
+  assign cand_idle_drop = deciding && cand_full && !cand_late && !cand_idle_spent
+                       && (prev_held || prev_waits) && (next_held || next_waits) && (prev_waits || next_waits);
 
   // A port that is not late holds the front, so the aim after its idle drop is its own number plus one.
   always_ff @(posedge clk) begin

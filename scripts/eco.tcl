@@ -1,10 +1,9 @@
 # ECO ON THE ROUTED DATABASE
-# The ECO changes the threshold voltage of placed cells, and routes a listed few nets again
-# (scripts/eco_reroute.tcl). ASAP7's LVT, RVT and SLVT cells of one name share their footprint
-# and their pins, so a swap needs no placement or routing, and the routed wires and the
-# parasitics stay valid. Setup misses at the slow corner take faster cells on their paths; hold
-# misses at the fast corner take slower ones where setup has slack. The pixel tree's two last
-# stages go to LVT first, for leakage, where the clock's spread and the paths allow
+# The ECO changes the threshold voltage of placed cells. ASAP7's LVT, RVT and SLVT cells of one
+# name share their footprint and their pins, so a swap needs no placement or routing, and the
+# routed wires and the parasitics stay valid. Setup misses at the slow corner take faster cells on
+# their paths; hold misses at the fast corner take slower ones where setup has slack. The pixel
+# tree's two last stages go to LVT first, for leakage, where the clock's spread and the paths allow
 # (scripts/eco_clock_flavour.tcl); SLVT logic, LVT scan flops and then LVT logic go one flavour
 # slower where their slack allows (LEAKAGE RECOVERY). Nothing else is touched.
 #
@@ -511,8 +510,6 @@ utl::info FLW 956 [format "Swapped %d cells to SLVT for setup and %d to a slower
 report_state "End"
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-
-source $eco_dir/eco_reroute.tcl
 
 orfs_write_db $eco_results/6_1_fill.odb
 orfs_write_sdc $eco_results/6_1_fill.sdc
