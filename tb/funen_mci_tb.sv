@@ -391,6 +391,7 @@ module funen_mci_tb;
   int port_fire_index [3];
   bit fill_lockstep = 0;         // a fill port offers only while at most 16 words ahead of the other
   bit cand_after_fill = 0;       // a picture's first beat waits for its start word on both fill ports
+  bit cand_after_previous = 0;   // a picture's first beat waits for the last word before it on both fill ports
   int fill_pause_period = 0;     // fill ports pause in turn, fill_prev first, 0 for never
   int fill_pause_length = 0;     // cycles offered nothing at the start of each period
   int fill_pause_origin = 0;
@@ -475,9 +476,11 @@ module funen_mci_tb;
   // Candidate upstream in step with the fill engine
   function automatic bit cand_waits(int index);
     int number;
-    if (!cand_after_fill || !cand_stream[index][31]) return 0;
+    int reached;
+    if (!(cand_after_fill || cand_after_previous) || !cand_stream[index][31]) return 0;
     number = picture_of(CAND, index);
-    return port_index[PREV] <= picture_fill_start[number] || port_index[NEXT] <= picture_fill_start[number];
+    reached = picture_fill_start[number] + int'(cand_after_fill);
+    return port_index[PREV] < reached || port_index[NEXT] < reached;
   endfunction
 
   // Fill ports paused in turn
@@ -2791,6 +2794,154 @@ module funen_mci_tb;
     later_start("later start next", NEXT, p);
   endtask
 
+  // CANDIDATE PORT WITHOUT A START AFTER THE RESET
+
+  // Power-up, then six pictures numbered from 13 with every port offered a transfer in every
+  // cycle, except that the candidate upstream offers no beat of a picture until the fill engine
+  // has sent the last word of the picture before it, and the fill engine holds the start word of
+  // the third picture u until the reset. The reset falls in the cycle after the candidate port
+  // took beat 2 of u, before the last stripe of u - 1 has come out, and stays low for 41 ns. The
+  // candidate port takes beats up to the third edge after the fall, so its upstream has sent all
+  // of u, or all but the last beat of a picture of six beats, and the reset loses them. Both fill
+  // ports then take the start of u and hold it with full windows, while the candidate port sees
+  // no start until they have taken the rest of u. The fill ports must drop u after that wait, and
+  // the restart must come on u + 1, the first picture that all three ports show after the reset,
+  // with every beat exact.
+  task automatic cand_without_start(string name, picture_t p);
+    int first;
+    int u;
+    int restart;
+    int checked;
+    int first_beat_edge;
+    int clear_beats;
+    int stopped;
+    real fall_time;
+
+    start_up(p);
+
+    // Pictures numbered from 13, with the ports quiet until the numbers are in place
+    for (int port = 0; port < 3; port++) port_suppress[port] = 1;
+    first = pictures.size();
+    for (int i = 0; i < 6; i++) begin
+      p.seed = p.seed + 1;
+      add_picture(p);
+    end
+    renumber_pictures(first, 13);
+    u = first + 2;
+    port_hold_at[PREV] = picture_fill_start[u];
+    port_hold_at[NEXT] = picture_fill_start[u];
+    cand_after_previous = 1;
+    for (int port = 0; port < 3; port++) port_suppress[port] = 0;
+
+    // Beats 1 and 2 of u
+    first_beat_edge = -1;
+    for (int i = 0; i < 12000 && port_fire_index[CAND] < picture_cand_start[u] + 1; i++) begin
+      @(step_done);
+      if (port_fire_index[CAND] == picture_cand_start[u]) first_beat_edge = port_fire_edge[CAND];
+    end
+    if (port_fire_index[CAND] != picture_cand_start[u] + 1 || port_fire_edge[CAND] != edge_count
+        || first_beat_edge != edge_count - 1) begin
+      fail($sformatf("%s: the candidate port did not take beats 1 and 2 of picture %0d at consecutive edges; %s, %s, %s",
+                     name, u, port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    $display("%s: beats 1 and 2 of picture %0d (number %0d) taken at edges %0d and %0d, %0d of %0d beats of pictures %0d and %0d out",
+             name, u, pictures[u].number, first_beat_edge, edge_count, beat_index - picture_out_start[first],
+             picture_out_start[u] - picture_out_start[first], first, first + 1);
+
+    // Reset
+    clear_beat_record();
+    pix_rst_n = 0;
+    pixel_fall_edge = edge_count;
+    fall_time = $realtime;
+    sb_jump_target = picture_out_start[u + 1];
+    pixel_cycles(2);
+
+    // The fill engine offers u from the fourth edge after the fall, when the readies are low, so
+    // that its start word is the first word taken after the reset and not lost with it.
+    port_hold_at[PREV] = -1;
+    port_hold_at[NEXT] = -1;
+    pixel_cycles(2);
+    restart_low = u + 1;
+    restart_high = u + 3;
+    capture_first_beat = 1;
+    clear_beats = beats_per_picture(p) < 5 ? beats_per_picture(p) : 5;
+    $display("%s: reset at edge %0d, %s, %s, %s", name, pixel_fall_edge, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (port_index[PREV] != picture_fill_start[u] || port_index[NEXT] != picture_fill_start[u]
+        || port_fire_index[CAND] != picture_cand_start[u] + clear_beats - 1
+        || port_fire_edge[CAND] != pixel_fall_edge + clear_beats - 2)
+      fail($sformatf("%s: the ports did not stand as intended at the reset", name));
+    #(41.0 - ($realtime - fall_time));
+    pix_rst_n = 1;
+    pixel_rise_edge = edge_count;
+
+    // Fill ports stopped in u
+    stopped = 0;
+    for (int i = 0; i < 2000 && stopped < 64 && port_index[PREV] < picture_fill_start[u + 1]
+                    && port_index[NEXT] < picture_fill_start[u + 1]; i++) begin
+      @(step_done);
+      stopped = fill_prev_ready || fill_next_ready || port_index[PREV] == picture_fill_start[u] ? 0 : stopped + 1;
+    end
+    $display("%s: after the reset fill_prev took %0d and fill_next %0d words of picture %0d, ready %0b%0b%0b; %s, %s, %s",
+             name, port_index[PREV] - picture_fill_start[u], port_index[NEXT] - picture_fill_start[u], u, fill_prev_ready,
+             fill_next_ready, cand_ready, port_position(PREV), port_position(NEXT), port_position(CAND));
+    if (stopped == 64 && (port_index[CAND] != picture_cand_start[u + 1]
+                          || port_fire_index[CAND] != picture_cand_start[u + 1] - 1))
+      fail($sformatf("%s: the candidate port did not stand at the start of picture %0d", name, u + 1));
+
+    // First beat, or a hang
+    checked = beats_checked;
+    while (beats_checked == checked && edge_count - pixel_rise_edge < 25000) @(step_done);
+    if (beats_checked == checked) begin
+      fail($sformatf("%s: restart hung, no beat %0d cycles after the reset pin rose, last transfer at edge %0d, ready %0b%0b%0b; %s, %s, %s (candidate port without a start since the reset)",
+                     name, edge_count - pixel_rise_edge, last_transfer_edge(), fill_prev_ready, fill_next_ready,
+                     cand_ready, port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    restart = -1;
+    for (int n = u + 1; n <= u + 3; n++) if (captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: the first beat, 0x%020h, is not the first beat of picture %0d, %0d or %0d", name,
+                     captured_beat, u + 1, u + 2, u + 3));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the reset pin rose, restart on picture %0d (number %0d); %s, %s, %s", name,
+             edge_count - pixel_rise_edge, restart, pictures[restart].number, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (restart != u + 1)
+      fail($sformatf("%s: restart on picture %0d (number %0d), expected %0d (number %0d), the first that all three ports show",
+                     name, restart, pictures[restart].number, u + 1, pictures[u + 1].number));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+    cand_after_previous = 0;
+  endtask
+
+  task automatic test_pixel_reset_cand_waits();
+    picture_t p;
+
+    // Every wait below is bounded, by about 50 us a variant.
+    watchdog_us += 100;
+
+    set_valid_percent(100, 100, 100);
+    p = with_penalties(make_picture(2, 11, 8, 38, 2400, CONTENT_MOTION, VECTORS_MOTION, 331), 0, 10, 20, 30);
+    cand_without_start("cand waits, 4 beats", p);
+    p = with_penalties(make_picture(3, 12, 22, 46, 2600, CONTENT_MOTION, VECTORS_MOTION, 341), 0, 10, 20, 30);
+    cand_without_start("cand waits, 6 beats", p);
+  endtask
+
   // IDLE DROP OF A FULL FILL PORT
 
   // Pixel reset with the held fill port and the candidate port at the start of picture u and
@@ -3149,10 +3300,12 @@ module funen_mci_tb;
         test_pixel_reset_lockstep();
         test_pixel_reset_fill_behind();
         test_pixel_reset_later_start();
+        test_pixel_reset_cand_waits();
       end
       "pixel_reset_lockstep": test_pixel_reset_lockstep();
       "pixel_reset_fill_behind": test_pixel_reset_fill_behind();
       "pixel_reset_later_start": test_pixel_reset_later_start();
+      "pixel_reset_cand_waits": test_pixel_reset_cand_waits();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
