@@ -3001,10 +3001,12 @@ module funen_mci_tb;
   // candidate stream begins with picture 15. With cand_behind set, the fill engine never offers
   // that picture and begins on picture 0, and no port is offered a picture more than one past
   // another port's. Otherwise the fill ports begin on picture 15 too and are never offered a
-  // picture past the candidate port's. The late port has discarded nothing, so it never counts
-  // as waiting and the other fill port keeps its full window. The restart must come exactly on
-  // the first picture that the fill ports offer, and every beat from there must be exact.
-  task automatic late_fill(string name, int late, int hold_cycles, bit cand_behind);
+  // picture past the candidate port's. The late port has discarded nothing, so it counts as
+  // waiting only after 8,191 cycles without an offer. Up to then the other fill port keeps its
+  // full window, and the restart must come exactly on the first picture that the fill ports
+  // offer. A longer wait lets that port drop its picture, and dropped gives the pictures by
+  // which the restart must then come later. Every beat from the restart must be exact.
+  task automatic late_fill(string name, int late, int hold_cycles, bit cand_behind, int dropped);
     picture_t p;
     int first;
     int fill_first;
@@ -3014,11 +3016,17 @@ module funen_mci_tb;
     int traffic_edge;
     int release_edge;
     int quiet_start;
+    int other_edge;
+    int resume_edge;
+    string late_name;
+    string other_name;
 
     // The pixel_reset run already takes most of the watchdog's time, and every wait below
     // is bounded, so the variant adds the sum of its bounds.
     watchdog_us += 40;
 
+    late_name = late == PREV ? "fill_prev" : "fill_next";
+    other_name = late == PREV ? "fill_next" : "fill_prev";
     p = with_penalties(make_picture(7, 2, 2, 36, 2400, CONTENT_MOTION, VECTORS_MOTION, 291), 0, 10, 20, 30);
     set_valid_percent(100, 100, 100);
     start_up(p);
@@ -3049,11 +3057,17 @@ module funen_mci_tb;
     // First beat, or a hang
     checked = beats_checked;
     quiet = 0;
+    other_edge = edge_count;
+    resume_edge = -1;
     while (beats_checked == checked && quiet < 3000 && edge_count - traffic_edge < 20000) begin
       @(step_done);
       if (edge_count >= release_edge) port_hold_at[late] = -1;
       quiet_start = last_transfer_edge() > release_edge ? last_transfer_edge() : release_edge;
       quiet = edge_count - quiet_start;
+      if (port_fire_edge[1 - late] > other_edge) begin
+        if (port_fire_edge[1 - late] - other_edge > 1000 && resume_edge < 0) resume_edge = port_fire_edge[1 - late];
+        other_edge = port_fire_edge[1 - late];
+      end
     end
     port_hold_at[late] = -1;
     if (beats_checked == checked) begin
@@ -3076,9 +3090,27 @@ module funen_mci_tb;
     $display("%s: first beat %0d edges after the traffic began, restart on picture %0d (number %0d), %s, %s, %s", name,
              edge_count - traffic_edge, restart, pictures[restart].number, port_position(PREV), port_position(NEXT),
              port_position(CAND));
-    if (restart != fill_first)
-      fail($sformatf("%s: restart on picture %0d (number %0d), expected %0d (number %0d), the first that all three ports show",
-                     name, restart, pictures[restart].number, fill_first, pictures[fill_first].number));
+    if (restart != fill_first + dropped) begin
+      string reason;
+      reason = "the first that all three ports show";
+      if (dropped > 0)
+        reason = $sformatf("because %s must drop picture %0d once %s has been offered nothing for 8,191 cycles",
+                           other_name, fill_first, late_name);
+      fail($sformatf("%s: restart on picture %0d (number %0d), expected %0d (number %0d), %s", name, restart,
+                     pictures[restart].number, fill_first + dropped, pictures[fill_first + dropped].number, reason));
+    end
+
+    // Idle drop of the other fill port
+    if (dropped > 0 && resume_edge < 0)
+      fail($sformatf("%s: %s took no word after its window filled, expected its idle drop once %s had been offered nothing for 8,191 cycles",
+                     name, other_name, late_name));
+    if (dropped > 0 && resume_edge >= 0) begin
+      $display("%s: %s took words again %0d edges after the reset pin rose", name, other_name,
+               resume_edge - pixel_rise_edge);
+      if (resume_edge - pixel_rise_edge < 8191 || resume_edge - pixel_rise_edge > 8211)
+        fail($sformatf("%s: %s took words again %0d edges after the reset pin rose, expected 8,191 to 8,211, after its idle drop once %s had been offered nothing for 8,191 cycles",
+                       name, other_name, resume_edge - pixel_rise_edge, late_name));
+    end
 
     // Rest of the pictures
     wait_restart_out(name, restart, 8000);
@@ -3095,8 +3127,131 @@ module funen_mci_tb;
   endtask
 
   task automatic test_pixel_reset_late_fill();
-    late_fill("late next 1800", NEXT, 1800, 1);
-    late_fill("late prev 4500", PREV, 4500, 0);
+    late_fill("late next 1800", NEXT, 1800, 1, 0);
+    late_fill("late prev 4500", PREV, 4500, 0, 0);
+  endtask
+
+  // PORTS WAITING SINCE THE RESET
+
+  // Power-up with a fill engine that offers no word of a picture until the candidate port has
+  // taken the last beat of the picture before it. A picture of three stripes of 12 groups and
+  // ROWS 22 has six candidate beats. The candidate upstream holds back the third picture u, so
+  // the fill ports take u only up to a full window. A first pixel reset makes them discard the
+  // rest of u, and the fill engine then waits at the start of u + 1. A second pixel reset clears
+  // the record of those discards, and the candidate upstream then offers u from its start. The
+  // candidate port holds that start with four beats behind it, and the fill ports are offered
+  // nothing. Having discarded nothing since the reset, they count as waiting after 8,191 cycles,
+  // so the candidate port must then drop u, and the restart must come on u + 1 with every beat
+  // exact. Two resets are needed because a window holds less than a picture and the groups of u
+  // need its candidate beats, so the fill ports can be past all of u while the candidate port has
+  // taken none of it only by discarding the rest of u after a reset.
+  task automatic candidate_held_full(string name);
+    picture_t p;
+    int first;
+    int u;
+    int restart;
+    int checked;
+    int taken;
+    int resume_edge;
+
+    // Every wait below is bounded, and the run would otherwise reach the watchdog.
+    watchdog_us += 60;
+
+    p = with_penalties(make_picture(3, 12, 22, 28, 2500, CONTENT_MOTION, VECTORS_MOTION, 331), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+    first = pictures.size();
+    fill_cand_lead = 0;
+    for (int i = 0; i < 6; i++) begin
+      p.seed = 331 + i;
+      add_picture(p);
+    end
+    u = first + 2;
+    port_hold_at[CAND] = picture_cand_start[u];
+
+    // Fill ports stopped in u with full windows
+    for (int i = 0; i < 20000 && (beat_index < picture_out_start[u] || port_index[PREV] <= picture_fill_start[u]
+                                  || port_index[NEXT] <= picture_fill_start[u] || edge_count - port_fire_edge[PREV] < 100
+                                  || edge_count - port_fire_edge[NEXT] < 100); i++) @(step_done);
+    $display("%s: before the first reset, %s, %s, %s", name, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (beat_index != picture_out_start[u] || port_fire_index[CAND] != picture_cand_start[u] - 1
+        || edge_count - port_fire_edge[PREV] < 100 || edge_count - port_fire_edge[NEXT] < 100)
+      fail($sformatf("%s: the ports did not stand as intended before the first reset", name));
+
+    // Rest of u discarded
+    clear_beat_record();
+    checked = beats_checked;
+    pixel_reset_alone(48, -1);
+    for (int i = 0; i < 4000 && (port_index[PREV] < picture_fill_start[u + 1] || port_index[NEXT] < picture_fill_start[u + 1]);
+         i++) @(step_done);
+    pixel_cycles(300);
+    $display("%s: before the second reset, %s, %s, %s", name, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (port_index[PREV] != picture_fill_start[u + 1] || port_index[NEXT] != picture_fill_start[u + 1]
+        || port_index[CAND] != picture_cand_start[u] || beats_checked != checked)
+      fail($sformatf("%s: the ports did not stand as intended before the second reset", name));
+
+    // Candidate port held and full
+    pixel_reset_alone(48, -1);
+    port_hold_at[CAND] = -1;
+    restart_low = u;
+    restart_high = u + 2;
+    for (int i = 0; i < 200 && port_fire_index[CAND] < picture_cand_start[u] + 4; i++) @(step_done);
+    taken = port_accepted[CAND];
+    pixel_cycles(100);
+    $display("%s: after the second reset, %s, %s, %s", name, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (port_fire_index[CAND] != picture_cand_start[u] + 4 || port_accepted[CAND] != taken
+        || port_index[PREV] != picture_fill_start[u + 1] || port_index[NEXT] != picture_fill_start[u + 1])
+      fail($sformatf("%s: the ports did not stand as intended after the second reset", name));
+
+    // First beat, or a hang
+    resume_edge = -1;
+    for (int i = 0; i < 12000 && beats_checked == checked; i++) begin
+      @(step_done);
+      if (resume_edge < 0 && port_accepted[CAND] > taken) resume_edge = port_fire_edge[CAND];
+    end
+    if (beats_checked == checked) begin
+      fail($sformatf("%s: restart hung, no beat %0d cycles after the second reset, last transfer at edge %0d; %s, %s, %s; the candidate port must drop picture %0d once both fill ports have been offered nothing for 8,191 cycles",
+                     name, edge_count - pixel_rise_edge, last_transfer_edge(), port_position(PREV),
+                     port_position(NEXT), port_position(CAND), u));
+      finish_run();
+      return;
+    end
+    restart = -1;
+    for (int n = u; n <= u + 2; n++) if (captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: the first beat, 0x%020h, is not the first beat of picture %0d, %0d or %0d", name, captured_beat,
+                     u, u + 1, u + 2));
+      finish_run();
+      return;
+    end
+    $display("%s: candidate port took beats again %0d edges after the reset pin rose, first beat %0d edges after it, restart on picture %0d",
+             name, resume_edge - pixel_rise_edge, edge_count - pixel_rise_edge, restart);
+    if (resume_edge - pixel_rise_edge < 8191 || resume_edge - pixel_rise_edge > 8211)
+      fail($sformatf("%s: the candidate port took beats again %0d edges after the reset pin rose, expected 8,191 to 8,211, after its idle drop",
+                     name, resume_edge - pixel_rise_edge));
+    if (restart != u + 1)
+      fail($sformatf("%s: restart on picture %0d, expected %0d, because the candidate port must drop picture %0d once both fill ports have been offered nothing for 8,191 cycles",
+                     name, restart, u + 1, u));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 20000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+    fill_cand_lead = -1;
+  endtask
+
+  task automatic test_pixel_reset_long_wait();
+    late_fill("late next 10000", NEXT, 10000, 0, 1);
+    candidate_held_full("candidate held full");
   endtask
 
   // MAIN
@@ -3121,11 +3276,13 @@ module funen_mci_tb;
         test_pixel_reset_idle_drop();
         test_pixel_reset_turns();
         test_pixel_reset_late_fill();
+        test_pixel_reset_long_wait();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
       "pixel_reset_idle_drop": test_pixel_reset_idle_drop();
       "pixel_reset_turns": test_pixel_reset_turns();
       "pixel_reset_late_fill": test_pixel_reset_late_fill();
+      "pixel_reset_long_wait": test_pixel_reset_long_wait();
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
