@@ -3405,6 +3405,142 @@ module funen_mci_tb;
     candidate_held_full("candidate held full");
   endtask
 
+  // WINDOW FILLED AFTER A LONG WAIT
+
+  // Power-up with the port late, fill_next or the candidate port, offered nothing for the first
+  // hold_cycles after the resets are released. fill_prev is offered the first picture one word
+  // every spacing cycles until its window of 16 row pairs is full, and a word in every cycle after
+  // that. The third port is held once it has its start. The candidate port then has only that
+  // beat, so its queue never fills, and fill_next has one row pair. No fill port is offered a
+  // picture past the candidate port's. The late port has discarded nothing, so it counts as
+  // waiting from its 8,191st idle cycle on, and the window fills after that. fill_prev must then
+  // drop the picture at once and take words again, and the restart must come on the picture after
+  // the first, with every beat exact. The late port returns before its idle count could reach
+  // 8,191 a second time, so a count that wraps there instead of holding lets the full window wait
+  // and the restart fall on the first picture.
+  task automatic slow_fill(string name, int late, int spacing, int hold_cycles);
+    picture_t p;
+    int first;
+    int restart;
+    int checked;
+    int traffic_edge;
+    int release_edge;
+    int full_edge;
+    int resume_edge;
+    int taken;
+    string late_name;
+
+    // Every wait below is bounded, and the run would otherwise reach the watchdog.
+    watchdog_us += 30;
+
+    late_name = late == NEXT ? "fill_next" : "the candidate port";
+    p = with_penalties(make_picture(3, 2, 2, 36, 2400, CONTENT_MOTION, VECTORS_MOTION, 351), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+
+    // Pictures, with the ports quiet until the holds are set
+    for (int port = 0; port < 3; port++) port_suppress[port] = 1;
+    first = pictures.size();
+    for (int i = 0; i < 4; i++) begin
+      p.seed = 351 + 10 * late + i;
+      add_picture(p);
+    end
+    port_hold_at[PREV] = picture_fill_start[first] + 1;
+    port_hold_at[NEXT] = late == NEXT ? picture_fill_start[first] : picture_fill_start[first] + 16;
+    port_hold_at[CAND] = late == CAND ? picture_cand_start[first] : picture_cand_start[first] + 1;
+    fill_cand_lead = 0;
+    restart_low = first;
+    restart_high = first + 2;
+    clear_beat_record();
+    capture_first_beat = 1;
+    taken = port_accepted[late];
+    release_edge = pixel_rise_edge + hold_cycles;
+    traffic_edge = edge_count;
+    for (int port = 0; port < 3; port++) port_suppress[port] = 0;
+
+    // Slow fill up to a full window
+    // The window is taken as full from the accept of the last word of row pair 15. The 16th
+    // word after it is more than the port register and skid buffer can hold without a drop.
+    full_edge = -1;
+    resume_edge = -1;
+    while (edge_count < release_edge) begin
+      @(step_done);
+      if (full_edge < 0 && port_fire_index[PREV] >= picture_fill_start[first] + 255) begin
+        full_edge = port_fire_edge[PREV];
+        port_hold_at[PREV] = -1;
+      end
+      if (full_edge < 0) port_hold_at[PREV] = picture_fill_start[first] + 1 + (edge_count - traffic_edge) / spacing;
+      if (resume_edge < 0 && port_fire_index[PREV] >= picture_fill_start[first] + 271) resume_edge = port_fire_edge[PREV];
+    end
+    $display("%s: traffic from edge %0d, fill_prev full at edge %0d, %s offered nothing until edge %0d (%0d and %0d edges after the reset pin rose); %s, %s, %s",
+             name, traffic_edge, full_edge, late_name, edge_count, full_edge - pixel_rise_edge,
+             edge_count - pixel_rise_edge, port_position(PREV), port_position(NEXT), port_position(CAND));
+    if (full_edge < 0 || full_edge - pixel_rise_edge <= 8211 || port_accepted[late] != taken
+        || (late == NEXT && port_fire_index[CAND] != picture_cand_start[first])
+        || (late == CAND && port_fire_index[NEXT] != picture_fill_start[first] + 15))
+      fail($sformatf("%s: the ports did not stand as intended when %s returned", name, late_name));
+    port_hold_at[NEXT] = -1;
+    port_hold_at[CAND] = -1;
+
+    // First beat, or a hang
+    checked = beats_checked;
+    for (int i = 0; i < 8000 && beats_checked == checked; i++) begin
+      @(step_done);
+      if (resume_edge < 0 && port_fire_index[PREV] >= picture_fill_start[first] + 271) resume_edge = port_fire_edge[PREV];
+    end
+    if (beats_checked == checked) begin
+      fail($sformatf("%s: restart hung, no beat %0d cycles after %s returned, last transfer at edge %0d; %s, %s, %s",
+                     name, edge_count - release_edge, late_name, last_transfer_edge(), port_position(PREV),
+                     port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    restart = -1;
+    for (int n = first; n <= first + 2; n++) if (captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: the first beat, 0x%020h, is not the first beat of picture %0d, %0d or %0d", name, captured_beat,
+                     first, first + 1, first + 2));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the reset pin rose, restart on picture %0d", name,
+             edge_count - pixel_rise_edge, restart);
+    if (restart != first + 1)
+      fail($sformatf("%s: restart on picture %0d, expected %0d, because fill_prev must drop picture %0d once its window is full, %0d edges after the reset pin rose, while %s has been offered nothing since the reset",
+                     name, restart, first + 1, first, full_edge - pixel_rise_edge, late_name));
+
+    // Idle drop of fill_prev
+    if (resume_edge < 0)
+      fail($sformatf("%s: fill_prev took no more than 15 words past its window in the %0d edges after it filled, %0d edges after the reset pin rose, expected its idle drop at once while %s has been offered nothing since the reset",
+                     name, edge_count - full_edge, full_edge - pixel_rise_edge, late_name));
+    else begin
+      $display("%s: fill_prev full %0d edges after the reset pin rose, 16th word past the window taken %0d edges later",
+               name, full_edge - pixel_rise_edge, resume_edge - full_edge);
+      if (resume_edge - full_edge > 40)
+        fail($sformatf("%s: fill_prev took the 16th word past its window %0d edges after it filled, %0d edges after the reset pin rose, expected within 40 after its idle drop while %s has been offered nothing since the reset",
+                       name, resume_edge - full_edge, full_edge - pixel_rise_edge, late_name));
+    end
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+    fill_cand_lead = -1;
+  endtask
+
+  task automatic test_pixel_reset_slow_fill();
+    // A word every 41 cycles fills the window about 10,600 cycles after the reset, well between
+    // the late port's 8,191st and 16,383rd idle cycles.
+    slow_fill("slow fill, next late", NEXT, 41, 14000);
+    slow_fill("slow fill, cand late", CAND, 41, 14000);
+  endtask
+
   // MAIN
 
   initial begin
@@ -3458,11 +3594,13 @@ module funen_mci_tb;
         test_pixel_reset_fill_behind();
         test_pixel_reset_later_start();
         test_pixel_reset_cand_waits();
+        test_pixel_reset_slow_fill();
       end
       "pixel_reset_lockstep": test_pixel_reset_lockstep();
       "pixel_reset_fill_behind": test_pixel_reset_fill_behind();
       "pixel_reset_later_start": test_pixel_reset_later_start();
       "pixel_reset_cand_waits": test_pixel_reset_cand_waits();
+      "pixel_reset_slow_fill": test_pixel_reset_slow_fill();
       default: fail($sformatf("unknown test %s", test));
     endcase
     pixel_cycles(30);
