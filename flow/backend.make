@@ -33,7 +33,7 @@ $(STAMPS)/final: FORCE
 	$(call write_stamp,flow/final_corners.tcl,$(call backend_section,FINISH))
 
 $(STAMPS)/eco: FORCE
-	$(call write_stamp,scripts/eco.tcl scripts/eco_clock_flavour.tcl,$(call backend_section,DETAILED ROUTE); echo $(ROUTE_CORES))
+	$(call write_stamp,scripts/eco.tcl scripts/eco_clock_flavour.tcl scripts/eco_clock_skew.tcl scripts/clock_tree.tcl scripts/slow_libraries.tcl,$(call backend_section,DETAILED ROUTE); echo $(ROUTE_CORES))
 
 # SCAN
 $(BACK_RESULTS)/3_place.odb: $(RESULTS)/3_place.odb $(STAMPS)/scan

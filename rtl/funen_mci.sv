@@ -155,6 +155,7 @@ module funen_mci (
   logic         next_blocked;
   logic         next_starved;
   logic [3:0]   next_picture;
+  logic         restart_waiting;
   logic         restart_take;
   logic         prev_drop;
   logic         next_drop;
@@ -184,6 +185,7 @@ module funen_mci (
     .picture       (prev_picture),
     .restart_take  (restart_take),
     .restart_drop  (prev_drop),
+    .restart_waiting (restart_waiting),
     .mismatches    (prev_mismatches)
   );
 
@@ -211,6 +213,7 @@ module funen_mci (
     .picture       (next_picture),
     .restart_take  (restart_take),
     .restart_drop  (next_drop),
+    .restart_waiting (restart_waiting),
     .mismatches    (next_mismatches)
   );
 
@@ -253,8 +256,12 @@ module funen_mci (
     .picture         (cand_picture),
     .restart_take    (restart_take),
     .restart_drop    (cand_drop),
+    .restart_waiting (restart_waiting),
     .mismatches      (cand_mismatches)
   );
+
+  // RESTART
+  assign restart_waiting = prev_held || next_held || cand_held;
 
   // SEQUENCER
   logic       address_ready;

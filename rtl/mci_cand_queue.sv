@@ -26,6 +26,7 @@ module mci_cand_queue (
   output logic [3:0]   picture,         // picture number of that beat, then of the walked picture
   input  logic         restart_take,
   input  logic         restart_drop,
+  input  logic         restart_waiting, // a port holds a start for the restart compare
   output logic [7:0]   mismatches
 );
 
@@ -182,13 +183,14 @@ module mci_cand_queue (
 
   // IDLE COUNT
   // As in the fill ports: starved after 255 cycles without an offer once a beat was discarded since
-  // the reset, and after 8,191 cycles before that.
+  // the reset, and after 8,191 cycles before that, counting only cycles in which another port holds
+  // a start.
   logic        idle_enable;
   logic        idle_clk;
   logic [12:0] idle_cycles;
   logic        discarded;         // a beat was discarded since the reset
 
-  assign idle_enable = !rst_n || dropping;
+  assign idle_enable = !rst_n || start_seen || (dropping && (restart_waiting || valid_pin));
   assign starved     = dropping && (discarded ? idle_cycles >= 13'd255 : idle_cycles == 13'd8191);
 
   mci_clock_gate idle_gate (
@@ -206,7 +208,7 @@ module mci_cand_queue (
     end
   end
 
-  always_ff @(posedge idle_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       discarded <= 1'b0;
     end else if (dropping && count != 3'd0 && !head[52]) begin

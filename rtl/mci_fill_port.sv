@@ -23,6 +23,7 @@ module mci_fill_port (
   output logic [3:0]   picture,         // picture number of the held picture, then of the current picture
   input  logic         restart_take,
   input  logic         restart_drop,
+  input  logic         restart_waiting, // a port holds a start for the restart compare
   output logic [7:0]   mismatches
 );
 
@@ -145,8 +146,9 @@ module mci_fill_port (
   // IDLE COUNT
   // A port counts as starved after 255 cycles without an offer once it has discarded a word since the
   // reset, and after 8,191 cycles before that, because such a port more often waits for a start that
-  // the engine can still send. The count only runs while the port drops, so its clock is gated.
-  assign idle_enable = !rst_n || dropping;
+  // the engine can still send. Only cycles in which another port holds a start count, so the count's
+  // clock is gated off at idle and in normal operation.
+  assign idle_enable = !rst_n || start_seen || (dropping && (restart_waiting || valid_pin));
   assign starved     = dropping && (discarded ? idle_cycles >= 13'd255 : idle_cycles == 13'd8191);
 
   mci_clock_gate idle_gate (
@@ -164,7 +166,7 @@ module mci_fill_port (
     end
   end
 
-  always_ff @(posedge idle_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       discarded <= 1'b0;
     end else if (dropping && head_present && !head_word[255]) begin

@@ -507,6 +507,16 @@ incr hold_swaps [swap_rounds hold]
 
 utl::info FLW 956 [format "Swapped %d cells to SLVT for setup and %d to a slower flavour for hold; SLVT %d of %d cells (%.1f%%)." \
     $setup_swaps $hold_swaps $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+
+# CLOCK SKEW
+# The skew of the pixel tree is measured as make clock-check measures it, and the clock cells at
+# its worst pairs change flavour where the paths allow (scripts/eco_clock_skew.tcl).
+source [file join $eco_dir eco_clock_skew.tcl]
+set skew_step [clock_skew::run $block $setup_target_ps $flow_spef $eco_results]
+utl::info FLW 915 [format "Clock skew: %.1f ps before, %.1f ps after, between %s and %s; %d swaps: %s." \
+    [dict get $skew_step before] [dict get $skew_step after] [dict get $skew_step late] [dict get $skew_step early] \
+    [llength [dict get $skew_step swaps]] [join [dict get $skew_step swaps] {, }]]
+
 report_state "End"
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
