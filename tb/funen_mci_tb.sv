@@ -2435,6 +2435,21 @@ module funen_mci_tb;
     return last;
   endfunction
 
+  // The last transfer that a port took starts a picture
+  function automatic bit took_start(int port);
+    if (port_fire_index[port] < 0) return 0;
+    return port == CAND ? cand_stream[port_fire_index[port]][31] : fill_stream[port][port_fire_index[port]][255];
+  endfunction
+
+  // Edge at which a port first took a start after the edge origin, -1 while none has. Only the
+  // last transfer of each port is recorded, so this must be called at every step with the edge
+  // found so far.
+  function automatic int first_start_edge(int origin, int found);
+    if (found >= 0) return found;
+    for (int p = 0; p < 3; p++) if (port_fire_edge[p] > origin && took_start(p)) return port_fire_edge[p];
+    return -1;
+  endfunction
+
   // Pixel reset with the upstream running on. Once the ports have stopped, the restart picture
   // is the latest of the three next starts, since the ports that are behind drop up to it.
   task automatic pixel_reset_running(int hold_cycles, output int restart);
@@ -3153,8 +3168,10 @@ module funen_mci_tb;
   // that picture and begins on picture 0, and no port is offered a picture more than one past
   // another port's. Otherwise the fill ports begin on picture 15 too and are never offered a
   // picture past the candidate port's. The late port has discarded nothing, so it counts as
-  // waiting only after 8,191 cycles without an offer. Up to then the other fill port keeps its
-  // full window, and the restart must come exactly on the first picture that the fill ports
+  // waiting only after 8,191 cycles without an offer. Only cycles in which some port holds a
+  // start are counted, so its count begins when the first port takes a start after the traffic
+  // begins, not at the reset. Until the late port counts as waiting, the other fill port keeps
+  // its full window, and the restart must come exactly on the first picture that the fill ports
   // offer. A longer wait lets that port drop its picture, and dropped gives the pictures by
   // which the restart must then come later. Every beat from the restart must be exact.
   task automatic late_fill(string name, int late, int hold_cycles, bit cand_behind, int dropped);
@@ -3169,6 +3186,7 @@ module funen_mci_tb;
     int quiet_start;
     int other_edge;
     int resume_edge;
+    int start_edge;
     string late_name;
     string other_name;
 
@@ -3210,8 +3228,10 @@ module funen_mci_tb;
     quiet = 0;
     other_edge = edge_count;
     resume_edge = -1;
+    start_edge = -1;
     while (beats_checked == checked && quiet < 3000 && edge_count - traffic_edge < 20000) begin
       @(step_done);
+      start_edge = first_start_edge(traffic_edge, start_edge);
       if (edge_count >= release_edge) port_hold_at[late] = -1;
       quiet_start = last_transfer_edge() > release_edge ? last_transfer_edge() : release_edge;
       quiet = edge_count - quiet_start;
@@ -3245,7 +3265,7 @@ module funen_mci_tb;
       string reason;
       reason = "the first that all three ports show";
       if (dropped > 0)
-        reason = $sformatf("because %s must drop picture %0d once %s has been offered nothing for 8,191 cycles",
+        reason = $sformatf("because %s must drop picture %0d once %s has been offered nothing for 8,191 cycles with a start held",
                            other_name, fill_first, late_name);
       fail($sformatf("%s: restart on picture %0d (number %0d), expected %0d (number %0d), %s", name, restart,
                      pictures[restart].number, fill_first + dropped, pictures[fill_first + dropped].number, reason));
@@ -3253,14 +3273,17 @@ module funen_mci_tb;
 
     // Idle drop of the other fill port
     if (dropped > 0 && resume_edge < 0)
-      fail($sformatf("%s: %s took no word after its window filled, expected its idle drop once %s had been offered nothing for 8,191 cycles",
+      fail($sformatf("%s: %s took no word after its window filled, expected its idle drop once %s had been offered nothing for 8,191 cycles with a start held",
                      name, other_name, late_name));
-    if (dropped > 0 && resume_edge >= 0) begin
-      $display("%s: %s took words again %0d edges after the reset pin rose", name, other_name,
-               resume_edge - pixel_rise_edge);
-      if (resume_edge - pixel_rise_edge < 8191 || resume_edge - pixel_rise_edge > 8211)
-        fail($sformatf("%s: %s took words again %0d edges after the reset pin rose, expected 8,191 to 8,211, after its idle drop once %s had been offered nothing for 8,191 cycles",
-                       name, other_name, resume_edge - pixel_rise_edge, late_name));
+    if (dropped > 0 && resume_edge >= 0 && start_edge < 0)
+      fail($sformatf("%s: %s took words again %0d edges after the reset pin rose, but no port took a start after the traffic began",
+                     name, other_name, resume_edge - pixel_rise_edge));
+    if (dropped > 0 && resume_edge >= 0 && start_edge >= 0) begin
+      $display("%s: first start taken %0d edges after the reset pin rose, %s took words again %0d edges after that",
+               name, start_edge - pixel_rise_edge, other_name, resume_edge - start_edge);
+      if (resume_edge - start_edge < 8191 || resume_edge - start_edge > 8211)
+        fail($sformatf("%s: %s took words again %0d edges after the first start was taken, %0d after the reset pin rose, expected 8,191 to 8,211, after its idle drop once %s had been offered nothing for 8,191 cycles with a start held",
+                       name, other_name, resume_edge - start_edge, start_edge - pixel_rise_edge, late_name));
     end
 
     // Rest of the pictures
@@ -3291,11 +3314,12 @@ module funen_mci_tb;
   // rest of u, and the fill engine then waits at the start of u + 1. A second pixel reset clears
   // the record of those discards, and the candidate upstream then offers u from its start. The
   // candidate port holds that start with four beats behind it, and the fill ports are offered
-  // nothing. Having discarded nothing since the reset, they count as waiting after 8,191 cycles,
-  // so the candidate port must then drop u, and the restart must come on u + 1 with every beat
-  // exact. Two resets are needed because a window holds less than a picture and the groups of u
-  // need its candidate beats, so the fill ports can be past all of u while the candidate port has
-  // taken none of it only by discarding the rest of u after a reset.
+  // nothing. Having discarded nothing since the reset, they count as waiting 8,191 cycles after
+  // the candidate port took that start, so the candidate port must then drop u, and the restart
+  // must come on u + 1 with every beat exact. Two resets are needed because a window holds less
+  // than a picture and the groups of u need its candidate beats, so the fill ports can be past
+  // all of u while the candidate port has taken none of it only by discarding the rest of u
+  // after a reset.
   task automatic candidate_held_full(string name);
     picture_t p;
     int first;
@@ -3304,6 +3328,7 @@ module funen_mci_tb;
     int checked;
     int taken;
     int resume_edge;
+    int start_edge;
 
     // Every wait below is bounded, and the run would otherwise reach the watchdog.
     watchdog_us += 60;
@@ -3348,13 +3373,18 @@ module funen_mci_tb;
     port_hold_at[CAND] = -1;
     restart_low = u;
     restart_high = u + 2;
-    for (int i = 0; i < 200 && port_fire_index[CAND] < picture_cand_start[u] + 4; i++) @(step_done);
+    start_edge = -1;
+    for (int i = 0; i < 200 && port_fire_index[CAND] < picture_cand_start[u] + 4; i++) begin
+      @(step_done);
+      start_edge = first_start_edge(pixel_rise_edge, start_edge);
+    end
     taken = port_accepted[CAND];
     pixel_cycles(100);
     $display("%s: after the second reset, %s, %s, %s", name, port_position(PREV), port_position(NEXT),
              port_position(CAND));
     if (port_fire_index[CAND] != picture_cand_start[u] + 4 || port_accepted[CAND] != taken
-        || port_index[PREV] != picture_fill_start[u + 1] || port_index[NEXT] != picture_fill_start[u + 1])
+        || port_index[PREV] != picture_fill_start[u + 1] || port_index[NEXT] != picture_fill_start[u + 1]
+        || start_edge < 0)
       fail($sformatf("%s: the ports did not stand as intended after the second reset", name));
 
     // First beat, or a hang
@@ -3378,11 +3408,11 @@ module funen_mci_tb;
       finish_run();
       return;
     end
-    $display("%s: candidate port took beats again %0d edges after the reset pin rose, first beat %0d edges after it, restart on picture %0d",
-             name, resume_edge - pixel_rise_edge, edge_count - pixel_rise_edge, restart);
-    if (resume_edge - pixel_rise_edge < 8191 || resume_edge - pixel_rise_edge > 8211)
-      fail($sformatf("%s: the candidate port took beats again %0d edges after the reset pin rose, expected 8,191 to 8,211, after its idle drop",
-                     name, resume_edge - pixel_rise_edge));
+    $display("%s: candidate port took the start %0d edges after the reset pin rose and beats again %0d edges after that, first beat %0d edges after the reset pin rose, restart on picture %0d",
+             name, start_edge - pixel_rise_edge, resume_edge - start_edge, edge_count - pixel_rise_edge, restart);
+    if (resume_edge - start_edge < 8191 || resume_edge - start_edge > 8211)
+      fail($sformatf("%s: the candidate port took beats again %0d edges after it took the start of picture %0d, expected 8,191 to 8,211, after its idle drop",
+                     name, resume_edge - start_edge, u));
     if (restart != u + 1)
       fail($sformatf("%s: restart on picture %0d, expected %0d, because the candidate port must drop picture %0d once both fill ports have been offered nothing for 8,191 cycles",
                      name, restart, u + 1, u));
@@ -3413,11 +3443,12 @@ module funen_mci_tb;
   // that. The third port is held once it has its start. The candidate port then has only that
   // beat, so its queue never fills, and fill_next has one row pair. No fill port is offered a
   // picture past the candidate port's. The late port has discarded nothing, so it counts as
-  // waiting from its 8,191st idle cycle on, and the window fills after that. fill_prev must then
-  // drop the picture at once and take words again, and the restart must come on the picture after
-  // the first, with every beat exact. The late port returns before its idle count could reach
-  // 8,191 a second time, so a count that wraps there instead of holding lets the full window wait
-  // and the restart fall on the first picture.
+  // waiting 8,191 cycles after the first start is taken, since only cycles in which some port
+  // holds a start are counted, and the window fills after that. fill_prev must then drop the
+  // picture at once and take words again, and the restart must come on the picture after the
+  // first, with every beat exact. The late port returns before its idle count could reach 8,191
+  // a second time, so a count that wraps there instead of holding lets the full window wait and
+  // the restart fall on the first picture.
   task automatic slow_fill(string name, int late, int spacing, int hold_cycles);
     picture_t p;
     int first;
@@ -3427,6 +3458,7 @@ module funen_mci_tb;
     int release_edge;
     int full_edge;
     int resume_edge;
+    int start_edge;
     int taken;
     string late_name;
 
@@ -3463,8 +3495,10 @@ module funen_mci_tb;
     // word after it is more than the port register and skid buffer can hold without a drop.
     full_edge = -1;
     resume_edge = -1;
+    start_edge = -1;
     while (edge_count < release_edge) begin
       @(step_done);
+      start_edge = first_start_edge(traffic_edge, start_edge);
       if (full_edge < 0 && port_fire_index[PREV] >= picture_fill_start[first] + 255) begin
         full_edge = port_fire_edge[PREV];
         port_hold_at[PREV] = -1;
@@ -3472,10 +3506,11 @@ module funen_mci_tb;
       if (full_edge < 0) port_hold_at[PREV] = picture_fill_start[first] + 1 + (edge_count - traffic_edge) / spacing;
       if (resume_edge < 0 && port_fire_index[PREV] >= picture_fill_start[first] + 271) resume_edge = port_fire_edge[PREV];
     end
-    $display("%s: traffic from edge %0d, fill_prev full at edge %0d, %s offered nothing until edge %0d (%0d and %0d edges after the reset pin rose); %s, %s, %s",
-             name, traffic_edge, full_edge, late_name, edge_count, full_edge - pixel_rise_edge,
-             edge_count - pixel_rise_edge, port_position(PREV), port_position(NEXT), port_position(CAND));
-    if (full_edge < 0 || full_edge - pixel_rise_edge <= 8211 || port_accepted[late] != taken
+    $display("%s: traffic from edge %0d, first start taken at edge %0d, fill_prev full at edge %0d, %s offered nothing until edge %0d (%0d, %0d and %0d edges after the reset pin rose); %s, %s, %s",
+             name, traffic_edge, start_edge, full_edge, late_name, edge_count, start_edge - pixel_rise_edge,
+             full_edge - pixel_rise_edge, edge_count - pixel_rise_edge, port_position(PREV), port_position(NEXT),
+             port_position(CAND));
+    if (full_edge < 0 || start_edge < 0 || full_edge - start_edge <= 8211 || port_accepted[late] != taken
         || (late == NEXT && port_fire_index[CAND] != picture_cand_start[first])
         || (late == CAND && port_fire_index[NEXT] != picture_fill_start[first] + 15))
       fail($sformatf("%s: the ports did not stand as intended when %s returned", name, late_name));
@@ -3541,6 +3576,192 @@ module funen_mci_tb;
     slow_fill("slow fill, cand late", CAND, 41, 14000);
   endtask
 
+  // OFFER BETWEEN TWO HELD STARTS
+
+  function automatic string port_name(int port);
+    return port == PREV ? "fill_prev" : port == NEXT ? "fill_next" : "the candidate port";
+  endfunction
+
+  function automatic int start_index(int port, int number);
+    return port == CAND ? picture_cand_start[number] : picture_fill_start[number];
+  endfunction
+
+  // Power-up with the first full port, a fill port, and the second full port at the start of
+  // picture u and the waiting port five transfers before it. The second full port is the other
+  // fill port when the candidate port waits, and the candidate port otherwise. A picture of three
+  // stripes of 12 groups and ROWS 22 has six candidate beats. The waiting port discards four
+  // transfers and is offered nothing, the first full port takes a full window of u, and the
+  // second full port takes only the start, so the first full port must make its idle drop, and
+  // the second full port then drops u as late. While no port holds a start, the waiting port
+  // discards one more transfer, and its upstream then moves on to the start of u + 2. That offer
+  // must clear its idle count, and the count must stay still until a port holds a start again.
+  // The two full ports are then given u + 1. The candidate port fills its queue with it, and a
+  // fill port as the second full port is offered only its start word and then u + 2, which
+  // blocks it. The second full port must make its idle drop exactly 255 cycles after the first
+  // start of u + 1, the waiting port is offered u + 2 after that, and the restart must come on
+  // u + 2 with every beat exact.
+  task automatic offer_between_holds(string name, int waiting);
+    picture_t p;
+    int first_full;
+    int second_full;
+    int first;
+    int u;
+    int restart;
+    int checked;
+    int traffic_edge;
+    int start_edge;
+    int resume_edge;
+    int resume_index;
+    int offer_edge;
+
+    // Every wait below is bounded, and the run would otherwise reach the watchdog.
+    watchdog_us += 20;
+
+    first_full = waiting == PREV ? NEXT : PREV;
+    second_full = waiting == CAND ? NEXT : CAND;
+    p = with_penalties(make_picture(3, 12, 22, 44, 2500, CONTENT_MOTION, VECTORS_MOTION, 361), 0, 10, 20, 30);
+    set_valid_percent(100, 100, 100);
+    start_up(p);
+
+    // Pictures, with the ports quiet until the holds are set
+    for (int port = 0; port < 3; port++) port_suppress[port] = 1;
+    first = pictures.size();
+    for (int i = 0; i < 5; i++) begin
+      p.seed = 361 + 10 * waiting + i;
+      add_picture(p);
+    end
+    u = first + 1;
+    port_index[first_full] = picture_fill_start[u];
+    port_index[second_full] = start_index(second_full, u);
+    port_index[waiting] = start_index(waiting, u) - 5;
+    port_hold_at[first_full] = picture_fill_start[u + 1];
+    port_hold_at[second_full] = start_index(second_full, u) + 1;
+    port_hold_at[waiting] = start_index(waiting, u) - 1;
+    restart_low = u + 1;
+    restart_high = u + 3;
+    clear_beat_record();
+    capture_first_beat = 1;
+    traffic_edge = edge_count;
+    for (int port = 0; port < 3; port++) port_suppress[port] = 0;
+
+    // First idle drop
+    start_edge = -1;
+    resume_edge = -1;
+    for (int i = 0; i < 2000 && resume_edge < 0; i++) begin
+      @(step_done);
+      start_edge = first_start_edge(traffic_edge, start_edge);
+      if (port_fire_index[first_full] >= picture_fill_start[u] + 271) resume_edge = port_fire_edge[first_full];
+    end
+    pixel_cycles(20);
+    $display("%s: first start taken %0d edges after the traffic began, %s took words again %0d edges after that", name,
+             start_edge - traffic_edge, port_name(first_full), resume_edge - start_edge);
+    if (start_edge < 0 || resume_edge < 0 || port_fire_index[waiting] != start_index(waiting, u) - 2
+        || port_fire_index[second_full] != start_index(second_full, u)) begin
+      fail($sformatf("%s: the ports did not stand as intended after the idle drop of %s", name, port_name(first_full)));
+      finish_run();
+      return;
+    end
+
+    // Offer with no start held
+    port_hold_at[second_full] = start_index(second_full, u + 1);
+    port_hold_at[waiting] = start_index(waiting, u);
+    for (int i = 0; i < 200 && port_fire_index[waiting] < start_index(waiting, u) - 1; i++) @(step_done);
+    offer_edge = port_fire_edge[waiting];
+    pixel_cycles(2);
+    port_index[waiting] = start_index(waiting, u + 2);
+    port_hold_at[waiting] = start_index(waiting, u + 2);
+    for (int i = 0; i < 2000 && (port_index[first_full] < picture_fill_start[u + 1]
+                                 || port_index[second_full] < start_index(second_full, u + 1)
+                                 || edge_count - last_transfer_edge() < 50); i++) @(step_done);
+    $display("%s: %s offered up to edge %0d, the ports quiet from edge %0d, %0d edges later", name, port_name(waiting),
+             offer_edge, last_transfer_edge(), last_transfer_edge() - offer_edge);
+    if (port_fire_index[waiting] != start_index(waiting, u) - 1
+        || port_fire_index[first_full] != picture_fill_start[u + 1] - 1
+        || port_fire_index[second_full] != start_index(second_full, u + 1) - 1
+        || last_transfer_edge() - offer_edge < 300) begin
+      fail($sformatf("%s: the ports did not stand as intended before picture %0d", name, u + 1));
+      finish_run();
+      return;
+    end
+
+    // Second idle drop
+    // A fill port takes only the start word of u + 1, and then the start of u + 2 waits at its
+    // head. The candidate port takes the start of u + 1 and four beats behind it. Either port
+    // then takes no more until its drop.
+    traffic_edge = edge_count;
+    port_hold_at[first_full] = -1;
+    port_hold_at[second_full] = -1;
+    if (second_full != CAND) begin
+      port_jump_after[second_full] = 1;
+      port_jump_target[second_full] = picture_fill_start[u + 2];
+    end
+    resume_index = second_full == CAND ? picture_cand_start[u + 1] + 5 : picture_fill_start[u + 2] + 8;
+    start_edge = -1;
+    resume_edge = -1;
+    for (int i = 0; i < 2000 && resume_edge < 0; i++) begin
+      @(step_done);
+      start_edge = first_start_edge(traffic_edge, start_edge);
+      if (port_fire_index[second_full] >= resume_index) resume_edge = port_fire_edge[second_full];
+    end
+    if (start_edge < 0 || resume_edge < 0) begin
+      fail($sformatf("%s: no idle drop of %s within 2000 cycles of the release of picture %0d; %s, %s, %s", name,
+                     port_name(second_full), u + 1, port_position(PREV), port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    $display("%s: first start of picture %0d taken %0d edges after the release, %s took transfers again %0d edges after that",
+             name, u + 1, start_edge - traffic_edge, port_name(second_full), resume_edge - start_edge);
+    if (resume_edge - start_edge < 255 || resume_edge - start_edge > 275)
+      fail($sformatf("%s: %s took transfers again %0d edges after the first start of picture %0d was taken, expected 255 to 275, after its idle drop once %s had gone 255 cycles with a start held since its last offer",
+                     name, port_name(second_full), resume_edge - start_edge, u + 1, port_name(waiting)));
+    pixel_cycles(20);
+    port_hold_at[waiting] = -1;
+
+    // First beat, or a hang
+    checked = beats_checked;
+    for (int i = 0; i < 8000 && beats_checked == checked; i++) @(step_done);
+    if (beats_checked == checked) begin
+      fail($sformatf("%s: restart hung, no beat %0d cycles after %s was offered picture %0d, last transfer at edge %0d; %s, %s, %s",
+                     name, 8000, port_name(waiting), u + 2, last_transfer_edge(), port_position(PREV),
+                     port_position(NEXT), port_position(CAND)));
+      finish_run();
+      return;
+    end
+    restart = -1;
+    for (int n = u + 1; n <= u + 3; n++) if (captured_beat === expected_stream[picture_out_start[n]]) restart = n;
+    if (restart < 0) begin
+      fail($sformatf("%s: the first beat, 0x%020h, is not the first beat of picture %0d, %0d or %0d", name, captured_beat,
+                     u + 1, u + 2, u + 3));
+      finish_run();
+      return;
+    end
+    $display("%s: first beat %0d edges after the first start of picture %0d, restart on picture %0d", name,
+             edge_count - start_edge, u + 1, restart);
+    if (restart != u + 2)
+      fail($sformatf("%s: restart on picture %0d, expected %0d, because %s must drop %0d once %s has gone 255 cycles with a start held since its last offer",
+                     name, restart, u + 2, port_name(second_full), u + 1, port_name(waiting)));
+
+    // Rest of the pictures
+    wait_restart_out(name, restart, 8000);
+    wait_beats_within(expected_stream.size(), 12000);
+    if (beat_index < expected_stream.size()) begin
+      fail($sformatf("%s: the pictures after the restart did not all come out", name));
+      finish_run();
+      return;
+    end
+    check_status({"after the restart of ", name}, 0, 0, pictures.size() - restart);
+    check_errors(0);
+  endtask
+
+  // One call in a loop, so that the case is inlined once.
+  task automatic test_pixel_reset_offer();
+    string names [3];
+    names[PREV] = "offer between holds, prev waits";
+    names[NEXT] = "offer between holds, next waits";
+    names[CAND] = "offer between holds, cand waits";
+    for (int waiting = 0; waiting < 3; waiting++) offer_between_holds(names[waiting], waiting);
+  endtask
+
   // MAIN
 
   initial begin
@@ -3564,12 +3785,14 @@ module funen_mci_tb;
         test_pixel_reset_turns();
         test_pixel_reset_late_fill();
         test_pixel_reset_long_wait();
+        test_pixel_reset_offer();
       end
       "pixel_reset_counts": test_pixel_reset_counts();
       "pixel_reset_idle_drop": test_pixel_reset_idle_drop();
       "pixel_reset_turns": test_pixel_reset_turns();
       "pixel_reset_late_fill": test_pixel_reset_late_fill();
       "pixel_reset_long_wait": test_pixel_reset_long_wait();
+      "pixel_reset_offer": test_pixel_reset_offer();
       "fabric_reset": begin
         test_fabric_reset();
         test_fabric_reset_commit();
