@@ -354,6 +354,15 @@ where the tap's arrival plus that latency comes closest to the registers' mean a
 25 ps, which eases hold at the macro inputs without letting the macros set the skew. The SDC
 is read again after the taps, because the port budgets count from the mean arrival.
 
+A tap's stub loads its branch, and the tree stage sees it only through its estimate with the
+clock wires as M5. In the eighteenth pass two cache gates on one level-2 branch slowed the
+registers below it, and the routed tree read 86.0 ps of skew after the ECO's flavour step
+(``runs/route_eighteenth.rst``). The ECO's last step (``scripts/eco_clock_skew.tcl``) measures
+the skew with ``scripts/clock_tree.tcl`` in a session that loads the slow corner only, as
+``make clock-check`` does, and while it is over 77 ps it moves the clock cell that drives the
+worst pair's early sink one flavour slower, or else the one that drives its late sink one
+flavour faster, keeping each swap only if the worst setup and hold slack hold.
+
 Each scan chain runs through the registers of one clock gate before it moves to the next, and
 the gates follow each other in a serpentine over 36 um bands. Within a gate the chain takes
 the registers cluster by cluster, with the same bisection as the tree, so that consecutive

@@ -290,7 +290,7 @@ Pixel reset
 
 - ``fill_prev_ready``, ``fill_next_ready``, ``cand_ready`` and ``out_valid`` go low at the third ``pix_clk`` edge after ``pix_rst_n`` falls, one edge before the rest of the pixel domain is cleared, so no transfer is accepted by logic in reset. They stay low until the pixel domain has left reset.
 - All pixel-side state is cleared: the windows, the queue, the pipeline, the output buffer, the active configuration, the picture count and the mismatch counts. Beats in flight are lost.
-- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. Dropped transfers are not checked. The candidate port holds that beat. A fill port goes on taking the words of that picture into its window, up to 16 row pairs or up to the next start-of-picture word, and they are checked as they are written, except those of row pair 15, which are checked when the picture starts and not at all if it is dropped. A port whose picture number is behind the latest start that any port has shown since the reset (modulo 16) drops that picture as well and waits for its next start. A port that can take no more of its picture drops it too when the ports without a start have each dropped a transfer since the reset and then been offered nothing for 255 cycles. This is a fill port's drop when the other fill port waits so, and the candidate port's when both fill ports do. The other ports then drop that picture as well, so an upstream that holds a port back until another port moves on, to keep its fill ports together or a port from running too far ahead, still reaches a restart. Each port makes this drop once at most after the reset. Once the three numbers are equal, the picture that the ports hold is taken as the first of a new picture. The upstream must keep its three ports within seven pictures of each other. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
+- After the reset, each fill port and the candidate port accept and drop transfers until one carries the start-of-picture flag. Dropped transfers are not checked. The candidate port holds that beat. A fill port goes on taking the words of that picture into its window, up to 16 row pairs or up to the next start-of-picture word, and they are checked as they are written, except those of row pair 15, which are checked when the picture starts and not at all if it is dropped. A port whose picture number is behind the latest start that any port has shown since the reset (modulo 16) drops that picture as well and waits for its next start. A port without a start counts as idle once it has been offered nothing for 255 cycles after dropping a transfer since the reset, or for 8,191 cycles if it has dropped none, because a reset can clear the rest of a picture that the upstream had already sent. Only cycles in which another port holds a start are counted. A port that can take no more of its picture drops it too when the ports without a start are idle. This is a fill port's drop when the other fill port is idle, or holds a start while the candidate port is idle, and the candidate port's when each fill port holds a start or is idle and at least one of them is idle. The other ports then drop that picture as well, so an upstream that holds a port back until another port moves on, to keep its fill ports together, to keep a port from running too far ahead or to wait for another port's picture, still reaches a restart. Each port makes this drop once at most after the reset. A port that is offered nothing for 8,191 cycles after the reset while another port holds a start and can take no more therefore costs that picture, and the ports restart on a later one. Once the three numbers are equal, the picture that the ports hold is taken as the first of a new picture. The upstream must keep its three ports within seven pictures of each other. The three ports so restart on one picture, even when the reset comes after the first candidate beats of the next picture were accepted or between the start words of the two fill ports.
 - The pixel side asks the fabric side for a fresh copy of the held configuration and starts no group until it has it. ``out_valid`` stays low until the first beat of the new picture.
 - The fabric side keeps its registers. STATUS shows PIXEL_RESET while the pixel domain is in reset, and PENDING from the reset until the fresh copy has been taken. It falls within 30 ns after ``pix_rst_n`` rises. A write to COMMIT in that time gets ERROR.
 - From the edge at which PIXEL_RESET is first shown, every read of STATUS or ERRORS returns PICTURES and the three counts since the pixel reset. They read 0 while PIXEL_RESET is shown and until the pixel side's fresh counts are sampled, and the counts sampled after it never include pictures or mismatches from before the reset.
@@ -327,7 +327,7 @@ Where requests meet
    * - Candidate beats of the next picture
      - Accepted and held raw while the current picture runs, and projected with the next picture's phase
    * - A pixel reset while the three input ports stand in different pictures
-     - The ports restart together on the first picture number that all three show after the reset, or on a later one when a port has dropped its picture for idle time as described under Pixel reset. The pictures that only some ports had begun are dropped
+     - The ports restart together on the first picture number that all three show after the reset, or on a later one when a port has dropped its picture because the ports without a start were idle, as described under Pixel reset. The pictures that only some ports had begun are dropped
 
 Integration
 -----------

@@ -246,6 +246,6 @@ The interface note gives what the ports see after a pixel reset. We build it fro
 
 - After the reset each port drops transfers until a start of picture, judged at its head. The candidate queue holds that beat and reports no waiting picture. A fill port writes its picture into the window, up to 16 row pairs or up to a later start, which waits at its head, and a drop empties its window. The drops follow the interface note.
 - The sequencer keeps an aim, the earliest picture that the restart can be on. It is the latest start that a port has held since the reset, or the picture after one dropped for idle time. A port whose start is 1 to 8 pictures behind the aim (modulo 16) discards it and the transfers behind it that belong to the same picture, and drops again until its next start. The restart ends when all three ports hold the aim. Each outcome is registered. Within seven pictures between ports, a start is never more than 8 behind the aim or 7 ahead of it.
-- A port that holds the aim and can take no more of it also drops it when the ports without a start have each discarded a transfer since the reset and then gone 255 cycles without an offer. This is a fill port's drop when the other fill port waits so, and the candidate port's when both fill ports do. The aim then moves to the next picture and the other ports follow it, so an upstream that holds a port back until another one moves on still reaches a restart. Each port makes this drop once at most after the reset.
+- A port without a start is idle once it has gone 255 cycles without an offer after discarding a transfer since the reset, or 8,191 cycles if it has discarded none, counting only cycles in which another port holds a start. A reset can clear the rest of a picture that the upstream had already sent, and that upstream may then wait for another port before it offers more. A port that holds the aim and can take no more of it also drops it when the ports without a start are idle. This is a fill port's drop when the other fill port is idle, or holds a start while the candidate port is idle, and the candidate port's when each fill port holds a start or is idle and one of them is idle. The aim then moves to the next picture and the other ports follow it, so an upstream that holds a port back until another one moves on still reaches a restart. Each port makes this drop once at most after the reset. The idle count of each port runs behind a clock gate that opens only while the port drops and another port holds a start or an offer clears the count, so it is stopped at idle and in normal operation.
 - The ports run again at the latest from the fourth edge after the last start is accepted. The restart therefore adds four cycles once per reset and nothing in normal operation.
 - Each port then keeps the number of its current picture and adds one when its own count passes the end of a picture. A fill port compares it with bits 243:240 of the word that its count takes as the first of the picture, in place of the word column. The queue compares it with bits 26:23 of the first beat of a picture in its table walk. A difference counts as a mismatch in ERRORS, once for a word or beat, like the other position checks.
