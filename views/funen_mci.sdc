@@ -13,10 +13,10 @@ set_propagated_clock [get_clocks {pix_clk fab_clk}]
 # Each clock's arrival at the registers in ps, measured on the routed block with its extracted
 # parasitics from a sharp edge at the pin, as in the Liberty views. Port budgets count from
 # the register named in them, which is near the mean at SS.
-#   pix_clk at SS: mean 262.1, earliest register 221.7, latest 292.5
-#   pix_clk at FF: mean 176.3, earliest register 151.9, latest 198.7, nearest the mean align_next/half_select[11]$_DFF_P_/CLK
-#   fab_clk at SS: mean 135.0, earliest register 121.6, latest 146.2
-#   fab_clk at FF: mean 82.9, earliest register 74.5, latest 90.0, nearest the mean regs/commit$_SDFF_PN0_/CLK
+#   pix_clk at SS: mean 256.6, earliest register 222.3, latest 271.5
+#   pix_clk at FF: mean 173.5, earliest register 150.8, latest 188.4, nearest the mean cand_queue/mismatches[6]$_SDFFE_PN0P_/CLK
+#   fab_clk at SS: mean 135.2, earliest register 123.2, latest 146.4
+#   fab_clk at FF: mean 83.4, earliest register 76.2, latest 90.9, nearest the mean config_sync/u_acknowledge_sync_fab/q$_SDFF_PN0_/CLK
 
 # MODE
 # Functional mode holds scan shift off, so the clock gates follow their enables.
@@ -44,40 +44,40 @@ set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # FILL PORTS
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 460 [get_ports {fill_prev_valid fill_prev_data[*] fill_next_valid fill_next_data[*]}]
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {fill_prev_valid fill_prev_data[*] fill_next_valid fill_next_data[*]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 460 [get_ports {fill_prev_ready fill_next_ready}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {fill_prev_ready fill_next_ready}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 460 [get_ports {fill_prev_valid fill_prev_data[*] fill_next_valid fill_next_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {fill_prev_valid fill_prev_data[*] fill_next_valid fill_next_data[*]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 460 [get_ports {fill_prev_ready fill_next_ready}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {fill_prev_ready fill_next_ready}]
 
 # CANDIDATE PORT
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 340 [get_ports {cand_valid cand_data[*]}]
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {cand_valid cand_data[*]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 340 [get_ports cand_ready]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports cand_ready]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 340 [get_ports {cand_valid cand_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {cand_valid cand_data[*]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 340 [get_ports cand_ready]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports cand_ready]
 
 # OUTPUT PORT
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 380 [get_ports out_ready]
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports out_ready]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 380 [get_ports {out_valid out_data[*]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {out_valid out_data[*]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 380 [get_ports out_ready]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports out_ready]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 380 [get_ports {out_valid out_data[*]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {out_valid out_data[*]}]
 
 # REGISTER PORT
-set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -max 1000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -max 1000 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -max 1000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -max 1000 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # SCAN PORTS
 # Chains 0 to 14 shift on pix_clk and chain 15 on fab_clk. The specification gives the scan
 # ports no budget, so they get half a period, as in shift mode.
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 420 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -max 420 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock pix_clk -reference_pin [get_pins {cand_queue/gen_table[1].gen_column[0].value[15]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -max 1000 [get_ports {scan_in[15]}]
-set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -max 1000 [get_ports {scan_out[15]}]
-set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/running_fab$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 420 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -max 420 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock pix_clk -reference_pin [get_pins {address/half_fraction[12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -max 1000 [get_ports {scan_in[15]}]
+set_input_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -max 1000 [get_ports {scan_out[15]}]
+set_output_delay -clock fab_clk -reference_pin [get_pins {config_sync/request_fab$_SDFFCE_PN0P_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # The enables are held by case analysis above. A delay at time zero keeps them out of the
 # list of unconstrained inputs.
