@@ -323,7 +323,7 @@ Limits of the views:
 - The TT views are built the same way but are not compared with flat timing.
 - No port path passes through a cache macro, so no figure above rests on the macro's typical-only view.
 
-The views committed under ``views/`` are the seventeenth pass's (run ``route_seventeenth``, commit d66bcbe), written by this method, with the ``_min`` files. Against release 1.1's, the pins and outline are the same, and the arcs and input capacitances follow the new layout. On them the view test passes: no port is optimistic by more than 0.3 ps (input hold at SS). Release 1.1's views stay at its commit, 3eb3c39. ``views/README.rst`` names each file's generator.
+The views committed under ``views/`` are the nineteenth pass's (run ``route_nineteenth``, commit 63cfc45), written by this method, with the ``_min`` files. Against release 1.1's, the pins and outline are the same, and the arcs and input capacitances follow the new layout. On them the view test passes: no port is optimistic by more than 0.3 ps (input hold at SS). Release 1.1's views stay at its commit, 3eb3c39. ``views/README.rst`` names each file's generator.
 
 Supplies and IR drop
 --------------------

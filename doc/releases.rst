@@ -345,11 +345,26 @@ corner spacing on M4 in its ECO. Laid out from synthesis in an empty build folde
 ``SIGNOFF PASS`` with 31 checks passing. It is not a release: release 1.2's idle and half load ratios
 are missed, and no release run was made.
 
+A pixel reset that cleared the rest of a picture that the candidate upstream had already sent
+then hung the restart, when that upstream waited for the fill engine to finish the picture
+before it: both fill ports held the next start with full windows, and the candidate port,
+offered nothing, counted as never idle. A port that has dropped nothing since the reset now
+counts as idle after 8,191 cycles without an offer, and the fill ports drop their picture when
+the candidate port is idle. The eighteenth pass (run `route_eighteenth
+<../runs/route_eighteenth.rst>`__) laid that RTL out and missed two own targets: its idle
+counts ran from the reset and took idle power to 13.2% of full load, and its routed tree read
+86.0 ps of skew. The counts now run only while a port holds a start, and the ECO ends with a
+skew step. The nineteenth pass (run `route_nineteenth <../runs/route_nineteenth.rst>`__),
+from synthesis in an empty build folder, gives ``SIGNOFF PASS`` with 30 checks passing and
+``record`` not applicable in its first run, and every own check passes. It is not a release:
+release 1.2's idle and half load ratios are missed, and no release run was made.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
+     - Nineteenth pass
      - Seventeenth pass
      - Sixteenth pass
      - Fifteenth pass
@@ -360,12 +375,14 @@ are missed, and no release run was made.
      - SIGNOFF PASS
      - PASS
      - PASS
+     - PASS
      - FAIL on ``faults`` (``macro_turned`` not judged)
      - PASS
      - PASS
      - PASS
    * - Instances after the ECO
      - at most 69,500
+     - 67,610
      - 67,683
      - 67,657
      - 67,610
@@ -374,6 +391,7 @@ are missed, and no release run was made.
      - 65,630
    * - Hold cells (on scan links)
      - at most 2,500 (1,000)
+     - 1,206 (90)
      - 1,235 (90)
      - 1,234 (89)
      - 1,163 (91)
@@ -382,6 +400,7 @@ are missed, and no release run was made.
      - 1,237 (118)
    * - Standard-cell power at full load, SS
      - at most 28.5 mW (release 1.2)
+     - 27.90 mW
      - 27.96 mW
      - 27.90 mW
      - 27.86 mW
@@ -390,6 +409,7 @@ are missed, and no release run was made.
      - 28.03 mW
    * - Idle and half load, share of full load
      - at most 15% and 60%; 12.5% and 59.0% (release 1.2)
+     - 12.9% and 59.0%
      - 12.9% and 59.1%
      - 12.8% and 59.1%
      - 12.8% and 59.2%
@@ -398,6 +418,7 @@ are missed, and no release run was made.
      - 12.1% and 58.6%
    * - Worst cell slew at SS
      - at most 300 ps (release 1.2)
+     - 292.2 ps
      - 274.6 ps
      - 271.9 ps
      - 275.6 ps
@@ -406,6 +427,7 @@ are missed, and no release run was made.
      - 306.3 ps
    * - Setup and hold in sign-off
      - met
+     - +6.3 ps and +7.0 ps
      - +8.0 ps and +5.4 ps
      - +7.5 ps and +5.2 ps
      - +7.3 ps and +1.9 ps
@@ -414,6 +436,7 @@ are missed, and no release run was made.
      - +5.0 ps and +8.4 ps
    * - Pixel clock insertion and skew, tree's database and routed
      - 350 ps and 80 ps
+     - 344.8 and 67.9 ps, 292.4 and 63.7 ps
      - 345.9 and 69.6 ps, 291.2 and 62.7 ps
      - 345.9 and 69.6 ps, 295.0 and 66.4 ps
      - 341.8 and 68.2 ps, 296.1 and 64.0 ps
@@ -422,6 +445,7 @@ are missed, and no release run was made.
      - 345.4 and 67.9 ps, 300.0 and 66.1 ps
    * - Port register skew
      - 42.1 ps
+     - 31.1 ps
      - 28.9 ps
      - 29.3 ps
      - 30.5 ps
@@ -430,6 +454,7 @@ are missed, and no release run was made.
      - 32.4 ps
    * - Main testbench
      - 12 runs
+     - 12 runs, 11 of 12 gate failure cases (at 185cd83)
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
@@ -442,8 +467,8 @@ Open items
 
 The open items stand in ``signoff/pending``:
 
-- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (12.9% and 59.1% in the
-  seventeenth pass; the specification's 15% and 60% are met).
+- Idle and half load miss release 1.2's targets of 12.5% and 59.0% (12.9% and 59.0%, read as
+  12.86% and 59.001%, in the nineteenth pass; the specification's 15% and 60% are met).
 - The main testbench catches 11 of the 12 clock gate failure cases of ``tests/gates/run.sh``
   (see Known weaknesses).
 - Sign-off's DRC draws 90 of the die's 450 windows, and its deck drops M1 to M3 spacing
@@ -488,16 +513,25 @@ Known weaknesses
   database, so the second route rerouted 34,399 nets. A later metal-only ECO should route from
   a database written before the route, so that a retry starts from the base's wires.
 - A port that can take no more of its held picture drops it when the ports without a start
-  have each dropped a transfer since the reset and then had no offer for 255 cycles (each port
-  once at most after the reset). An upstream that pauses a port that long in the middle of a
-  picture at such a moment restarts on a later picture than the first that all three ports
-  show.
-- The ECO routes two nets again that it names (``scripts/eco_reroute.tcl``), for one corner
-  spacing on M4 that sign-off's routing check found and the router's own count passed. A
-  bare ``drt::check_drc`` of the whole database lists 903 markers, most at its tiles' edges,
-  so the flow has no check of its own that finds such a marker. A layout that changes before
-  the ECO needs the list read again from sign-off's routing check.
-- The routed layout holds 2,466 parallel runs under 44 nm on adjacent M4 to M7 tracks (S.5),
+  are idle (each port once at most after the reset). A port is idle after 255 cycles without
+  an offer once it has dropped a transfer since the reset, and after 8,191 cycles before that,
+  counting only cycles in which another port holds a start. An upstream that pauses a port
+  that long at such a moment, or starts a port that much later than the others after a reset,
+  restarts on a later picture than the first that all three ports show.
+- A hand mutant that drops the start term from the idle count's clock enable passes the main
+  testbench. The count that it leaves uncleared lasts a few cycles after a drop and matters
+  only after a second drop of the same port. This was reasoned, not proven.
+- The seventeenth pass's ECO routed two nets again that it named, for one corner spacing on M4
+  that sign-off's routing check found and the router's own count passed. Its script
+  (``scripts/eco_reroute.tcl``) stays in the tree, outside the build, and runs at commit
+  91dc077. A bare ``drt::check_drc`` of the whole database lists 903 markers, most at its
+  tiles' edges, so the flow has no check of its own that finds such a marker, and a later
+  layout that shows one in sign-off's routing check needs a list of its own.
+- The tree stage judges the cache gates' taps on its estimate with the clock wires as M5, which
+  missed how two stubs on one level-2 branch slowed the registers below it in the eighteenth
+  pass (86.0 ps of routed skew). The ECO's skew step mends such a tree with flavour swaps only,
+  which can move an arrival by about 15 ps at a cell, and only where setup and hold allow.
+- The routed layout holds 2,337 parallel runs under 44 nm on adjacent M4 to M7 tracks (S.5),
   mostly via landings of two nets that overlap by 1 nm. Sign-off counts M4.S.5 and M5.S.5 as
   rules that stock blocks break, and ``make drc-full`` counts S.5 without judging it.
 - The sign-off command's ``drc`` runs the flow's KLayout deck on a sampled fifth of the die's
@@ -510,10 +544,10 @@ Known weaknesses
 - An ECO group stands at the centre of its registers' set, which placement decides. A set
   that placement splits across a macro has its centre off the rows, as ``mci_regs`` as a whole
   had in the fifteenth pass; the check then fails and the sets must be split again.
-- On the tree's database the latest register keeps 4.1 ps of the 350 ps cap (345.9 ps in the
-  seventeenth pass, on the placement's estimate with the clock wires as M5); the routed tree
-  reads 291.2 ps.
-- Hold in sign-off is +5.4 ps in the seventeenth pass, on a scan input of ``fill_prev``.
+- On the tree's database the latest register keeps 5.2 ps of the 350 ps cap (344.8 ps in the
+  nineteenth pass, on the placement's estimate with the clock wires as M5); the routed tree
+  reads 292.4 ps.
+- Hold in sign-off is +7.0 ps and setup +6.3 ps in the nineteenth pass.
 - 88 clock buffers drive only spare flops (about 0.35 mW in a vectorless estimate), because
   most spare groups stand far from a free register.
 - CI takes 26 to 30.5 minutes against the aim of 20, in four runs on clean clones on this
@@ -533,8 +567,8 @@ Known weaknesses
   latest register came under the cap in release 1.1 only with the late register step, after
   two other attempts missed (run `route_tenth <../runs/route_tenth.rst>`__), and it keeps
   4.6 ps. Trunk, H stages and leaves stay SLVT.
-- Half load is 59.1% of full load in the seventeenth pass, 0.9 points under its limit and 0.1
-  over release 1.2's target. A change that adds switching behind the gates can take it over
+- Half load is 59.0% of full load in the nineteenth pass (59.001%), 1.0 point under its limit
+  and at release 1.2's target. A change that adds switching behind the gates can take it over
   the limit.
 - The junction links between the tree's groups can still capture later than they launch (336
   of 449 in the tree stage of release 1.1), and 66 of the 118 hold cells on scan links sit on
@@ -543,13 +577,13 @@ Known weaknesses
 - The Liberty views give each input its net's capacitance range and carry no hold guard. The
   latest clock-to-output arcs carry 0.5 ps, set from the view test's own harness, whose launch
   registers are DFFHQNx1 with no wire outside the block, and in which input hold reads at most
-  0.3 ps optimistic in the seventeenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
+  0.3 ps optimistic in the nineteenth pass. A much weaker chip driver, a long chip-side wire or a slow clock edge at
   the pin has not been compared (a 20 ps clock transition made input hold and output setup 4.5
   to 6.4 ps optimistic at SS). Output hold needs the ``_min`` views read for min analysis
   (`Funen-MCI integration <integration.rst>`__).
-- The committed views come from the seventeenth pass's build (commit d66bcbe), made from
-  synthesis in an empty build folder of the working checkout (run `route_seventeenth
-  <../runs/route_seventeenth.rst>`__). No clean clone has rebuilt them. A
+- The committed views come from the nineteenth pass's build (commit 63cfc45), made from
+  synthesis in an empty build folder of a checkout of commit 5efb484 (run `route_nineteenth
+  <../runs/route_nineteenth.rst>`__). No clean clone has rebuilt them. A
   pass with another tree or ECO builds other views, and sign-off's ``rebuilt`` check then fails
   until they are committed again.
 - The global route stage runs on one thread (37 min in the release build, against about 16 at

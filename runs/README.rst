@@ -447,3 +447,26 @@ Area is the standard-cell area at the stage named.
      - 0 router violations after the ECO's reroute; sign-off's routing, LVS and DRC find
        nothing; ``make drc-full`` finds no judged marker over the whole die
      - 10,485 um2 of standard cells after the ECO
+   * - ``route_eighteenth``
+     - the restart mend (commit a47234f) from synthesis in an empty build folder; ``SIGNOFF
+       PASS``, 30 passed, with ``record`` not applicable; ``make clock-check`` failed on 86.0 ps
+       of routed skew and idle power read 13.2% of full load, so the layout was not kept
+     - +10.2 ps in sign-off
+     - +0.1 ps after the tree stage
+     - +10.8 ps after the tree; +5.2 ps in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing
+     - 10,522 um2 of standard cells after the ECO
+   * - ``route_nineteenth``
+     - the restart mend with the idle counts gated while no port holds a start (commit
+       5efb484) and the ECO's skew step, from synthesis in an empty build folder; ``SIGNOFF
+       PASS``, 30 passed, with ``record`` not applicable, once the views were committed; the own
+       checks of ``make signoff`` passing; full load 27.90 mW; release 1.2's idle and half load
+       ratios missed (12.9%, 59.0%)
+     - +6.3 ps in sign-off
+     - +0.7 ps after the tree stage
+     - +10.8 ps after the tree; +7.0 ps in sign-off
+     - 0
+     - 0 router violations; sign-off's routing, LVS and DRC find nothing; ``make drc-full``
+       finds no judged marker over the whole die
+     - 10,497 um2 of standard cells after the ECO

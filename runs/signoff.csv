@@ -5,19 +5,19 @@ funen_mci,bench_pixels_per_cycle,0.8824
 funen_mci,bench_power_end_ns,3131.4
 funen_mci,bench_power_start_ns,1299.2
 funen_mci,bench_read_to_beat_cycles,14
-funen_mci,cell_area_um2,10484.8
+funen_mci,cell_area_um2,10496.7
 funen_mci,core_area_um2,41140.8
 funen_mci,die_area_um2,43017.3
-funen_mci,excepted_endpoints,1950
+funen_mci,excepted_endpoints,2004
 funen_mci,exceptions,16
-funen_mci,hold_slack_ns,0.005448
+funen_mci,hold_slack_ns,0.006967
 funen_mci,max_delays_ns,10.8417
 funen_mci,period_ns,0.84175
-funen_mci,power_mw,82.2745
-funen_mci,setup_slack_ns,0.008042
-funen_mci,synth_cells,61091
-funen_mci,timed_endpoints,50549
-funen_mci,wire_length_um,716436
+funen_mci,power_mw,82.2228
+funen_mci,setup_slack_ns,0.006333
+funen_mci,synth_cells,61159
+funen_mci,timed_endpoints,50623
+funen_mci,wire_length_um,712181
 funen_mci_eco1,bench_cycles,9522
 funen_mci_eco1,bench_halfload_pixels_per_cycle,0.419
 funen_mci_eco1,bench_pixels_per_cycle,0.8824
