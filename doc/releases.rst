@@ -491,8 +491,9 @@ Known weaknesses
   comes later, which then drops pictures until its number equals the other's. The restart then
   pairs pictures 16 apart. The interface note requires the upstream to keep its ports within
   seven pictures.
-- The restart state after a pixel reset (dropping, held, running) is written out twice, in
-  ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve both.
+- The restart state after a pixel reset (dropping, held, running) and its idle count are
+  written out twice, in ``mci_fill_port`` and ``mci_cand_queue``. A shared module would serve
+  both. The testbench's new restart cases also repeat much of their set-up and checks.
 - In release 1.1, STATUS keeps the old PICTURES count while the pixel domain is in reset, for
   up to about 10 ns. The present RTL masks it.
 - Icarus cannot parse ``rtl/mci_address.sv`` (loop-indexed selects of packed 2-D arrays). The
