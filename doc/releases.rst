@@ -355,8 +355,8 @@ the candidate port is idle. The eighteenth pass (run `route_eighteenth
 counts ran from the reset and took idle power to 13.2% of full load, and its routed tree read
 86.0 ps of skew. The counts now run only while a port holds a start, and the ECO ends with a
 skew step. The nineteenth pass (run `route_nineteenth <../runs/route_nineteenth.rst>`__),
-from synthesis in an empty build folder, gives ``SIGNOFF PASS`` with 30 checks passing and
-``record`` not applicable in its first run, and every own check passes. It is not a release:
+from synthesis in an empty build folder, gives ``SIGNOFF PASS`` with 31 checks passing once its views were committed, and every own
+check passes. It is not a release:
 release 1.2's idle and half load ratios are missed, and no release run was made.
 
 .. list-table::
@@ -454,7 +454,7 @@ release 1.2's idle and half load ratios are missed, and no release run was made.
      - 32.4 ps
    * - Main testbench
      - 12 runs
-     - 12 runs, 11 of 12 gate failure cases (at 185cd83)
+     - 12 runs, 11 of 12 gate failure cases (at 8f7abb7)
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases
      - 12 runs, 11 of 12 gate failure cases

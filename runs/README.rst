@@ -460,7 +460,7 @@ Area is the standard-cell area at the stage named.
    * - ``route_nineteenth``
      - the restart mend with the idle counts gated while no port holds a start (commit
        5efb484) and the ECO's skew step, from synthesis in an empty build folder; ``SIGNOFF
-       PASS``, 30 passed, with ``record`` not applicable, once the views were committed; the own
+       PASS``, 31 passed, once the views were committed; the own
        checks of ``make signoff`` passing; full load 27.90 mW; release 1.2's idle and half load
        ratios missed (12.9%, 59.0%)
      - +6.3 ps in sign-off

@@ -58,7 +58,13 @@ With the views committed, ``make signoff`` (01:38 to 02:04) gave::
 
    SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record
 
-``record`` wrote ``runs/signoff.csv`` in that run. ``faults`` passed on its four items, the two
+``record`` wrote ``runs/signoff.csv`` in that run. The sign-off command then ran again on the
+same build (``signoff run signoff/funen_mci.toml -j 8 --out build/signoff/full2``, 02:05 to
+02:24)::
+
+   SIGNOFF PASS funen_mci: 31 passed; not applicable: frozen, antenna, levels
+
+with ``record`` matching 21 of 21 figures. ``faults`` passed on its four items, the two
 whole-die rule faults among them. Sign-off's own DRC drew 90 windows and counted 42,089
 markers in the 16 rules that stock blocks break. Every own check of ``make signoff`` passes:
 ``make xcheck`` on the netlist, ``make clock-check`` on the tree's and the routed database,
@@ -152,11 +158,9 @@ What failed or went unchecked
 - Release 1.2's idle and half load ratios are missed: 12.9% and 59.0% against 12.5% and
   59.0% (the idle ratio reads 12.86%). The specification's 15% and 60% are met, and full load
   (27.90 mW) meets release 1.2's 28.5 mW.
-- ``tests/gates/run.sh`` on commit 185cd83, before the idle count's gating: 11 of 12 failure
-  cases caught, ``cfg_reset_lost`` still not. It was not run again on the final testbench.
+- ``tests/gates/run.sh`` on commit 8f7abb7: 11 of 12 failure cases caught, ``cfg_reset_lost``
+  still not.
 - Sign-off's DRC reads 90 of the 450 windows. ``make drc-full`` judges W.3 on M4 to M7 and S.1
   to S.6 on M2 and M3 over the whole die and counts S.5 without judging it. The deck's other
   rules were not measured outside the drawn windows, and W.4 and AUX.4 of M4 to M7 nowhere.
-- A second sign-off run on the same build, which would judge ``record`` against the figures
-  that the first run wrote, had not finished when this record was written.
 - The release run (a clean clone, ``make signoff``, ``signoff run --release``) was not made.

@@ -19,7 +19,7 @@ The main branch carries five mends of the restart and the fill ports found after
 
 The main testbench also checks that a start of a later picture waits at the head of a fill port that holds a picture after a pixel reset (`test=pixel_reset_later_start`, in the group `test=pixel_reset_boundary`).
 
-It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The nineteenth pass laid it out from synthesis in an empty build folder (stage inputs of commit 5efb484) and gave `SIGNOFF PASS funen_mci: 30 passed; not applicable: frozen, antenna, levels, record` with its views committed (figures below). Its ECO ends with a step that measures the pixel tree's skew as `make clock-check` does and changes the flavour of the clock cells at the worst pair where it is over 77 ps; on this layout it made no swap. The committed views under `views/` are the nineteenth pass's (commit 63cfc45). It is not a release: release 1.2's idle and half load ratios are missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7. The seventeenth pass's reroute of two named nets (`scripts/eco_reroute.tcl`) stays in the tree, outside the build, and runs at commit 91dc077.
+It also carries the mask of STATUS.PICTURES and the ERRORS counts while PIXEL_RESET is shown, which the eleventh pass made as ECO 1 on spare cells, and the spare cells with their flops on the free clock. The nineteenth pass laid it out from synthesis in an empty build folder (stage inputs of commit 5efb484) and gave `SIGNOFF PASS funen_mci: 31 passed` once its views were committed, with `record` matching 21 of 21 figures in the second sign-off run on its build (figures below). Its ECO ends with a step that measures the pixel tree's skew as `make clock-check` does and changes the flavour of the clock cells at the worst pair where it is over 77 ps; on this layout it made no swap. The committed views under `views/` are the nineteenth pass's (commit 63cfc45). It is not a release: release 1.2's idle and half load ratios are missed, and no release run was made. ECO 1's scripts, patches and configuration stay in the tree, outside the build and CI, and run at commit 6ea2ac7. The seventeenth pass's reroute of two named nets (`scripts/eco_reroute.tcl`) stays in the tree, outside the build, and runs at commit 91dc077.
 
 The release history, the comparisons and the known weaknesses are in [Releases](doc/releases.rst).
 
@@ -63,7 +63,7 @@ Closed by the eighteenth and nineteenth passes (runs [route_eighteenth], [route_
 
 Open (run [route_nineteenth]):
 - In `signoff/pending`: idle (12.9%) and half load (59.0%) miss release 1.2's 12.5% and 59.0% (half load reads 59.00%, idle 12.86%). The specification's 15% and 60% are met, and full load (27.90 mW) meets release 1.2's 28.5 mW.
-- In `signoff/pending`: `tests/gates/run.sh` finds 11 of its 12 clock gate failure cases caught by the main testbench (run on commit 185cd83). `cfg_reset_lost` has not been caught since commit 399526f ([Releases](doc/releases.rst), Known weaknesses).
+- In `signoff/pending`: `tests/gates/run.sh` finds 11 of its 12 clock gate failure cases caught by the main testbench (run on commit 8f7abb7). `cfg_reset_lost` has not been caught since commit 399526f ([Releases](doc/releases.rst), Known weaknesses).
 - In `signoff/pending`, with reasons that start with 'tool:': sign-off's DRC draws 90 of the die's 450 windows, and its deck drops M1 to M3 spacing markers at short edges and never finds M6.S.5 or M7.S.5. `make drc-full` stands in for the rules named above. The deck's other rules are not measured outside the windows, and the 2,337 short parallel runs on M4 to M7 stay in the layout.
 - A hand mutant that drops the start term from the idle count's clock enable passes the testbench ([Releases](doc/releases.rst), Known weaknesses).
 - The release run (clean clone, `make signoff`, `signoff run --release`) was not made.
